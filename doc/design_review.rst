@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below gives the failing case that was shown, its severity, the fix now in the plan and
+in doc/plan.rst, and what covers it. Coverage marked *planned* is not in place yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A one-line 2x2 hit with empty queues took 19 cycles once the registers on both sides of
+       the slice boundary and in front of every SRAM address were counted, over the 18-cycle
+       target.
+     - serious
+     - Budget counted edge by edge: descriptor lookup with the half-texel subtract, clamp with
+       the multiplies' partial products, bank address registers copied from the queue head so
+       that the issue decision drives the bank enables, select with conversion and compare with
+       weight in one cycle each. Base latency 12 cycles.
+     - Latency script (``make latency``), one line per footprint class.
+   * - DR-2
+     - Quads naming descriptors 1, 2, 3 and 4 read the single-port descriptor SRAM once per
+       cycle: 0.28 quads per ns against 1.0, and 20 cycles of latency.
+     - serious
+     - An 8-entry cache of decoded descriptors in flops with four read ports, filled by every
+       descriptor write in channel order.
+     - Bench runs ``workload`` (mixed indices, prints the throughput) and ``descriptors`` (a
+       write followed at once by a quad that uses it).
+   * - DR-3
+     - Pixel A misses in set 5 and evicts way 2; pixel C reads set 5 two cycles later, before the
+       deferred tag write, hits on the stale tag and filters the new line's texels as the old
+       line's.
+     - moderate
+     - A miss writes its tag in the next lookup slot, that lookup waits a cycle, and the one
+       lookup already in flight takes the new tag by forwarding.
+     - Slice pipeline model (``make model``) and bench run ``same_set`` with same-set lookups
+       1, 2 and 3 cycles after a miss.
+   * - DR-4
+     - 449 shader pins on the west edge had no way in: above the south band the west edge runs
+       beside slices that block M1 to M6, and the top's M7 runs north and south.
+     - serious
+     - A 24 um column along the west edge holds the shader pins and the shader side of both
+       crossings; the die is about 394 um wide.
+     - Floorplan check in CI (pin sides, no east or west pin below 12% of the height, channel
+       widths); pin comparison of floorplan B against A (*planned*).
+   * - DR-5
+     - A 2x2 hit at a tile corner touches four lines and a 4x4 hit takes four passes; on the
+       first budget they took 20 and 23 cycles.
+     - serious
+     - The 12-cycle base leaves six cycles for three extra lines and three extra passes, so
+       every hit with cached descriptors meets 18.
+     - Latency script, including a 4x4 footprint on four lines.
+   * - DR-6
+     - ``rst_smp_n`` falls while quads stream in; ``shd_req_ready`` stays high for one or two
+       shader edges until the synchronizer sees it, and the quads taken there are dropped.
+       Likewise ``shd_req_ready`` when ``rst_shd_n`` falls and ``l2_fill_ready`` when
+       ``rst_smp_n`` falls.
+     - serious
+     - Every ready and valid output is gated by the reset of each domain behind it, from a
+       synchronizer whose output asserts asynchronously.
+     - Bench runs ``reset_smp`` and ``reset_shd``: each reset alone in mid-traffic, no transfer
+       from the asserting edge on, an access in the first cycle after release.
+   * - DR-7
+     - A descriptor write is accepted and ``rst_smp_n`` falls before the sampler reads it from
+       the request FIFO; the write is lost while the shader core takes it as done.
+     - moderate
+     - doc/interface.rst states that a reset of either domain loses every accepted packet not
+       yet executed, descriptor writes included, returns no response for a lost quad, and that
+       the shader core must rewrite its descriptors after a sampler reset.
+     - Bench runs ``reset_smp`` and ``reset_shd``: no response for a lost quad, rewritten
+       descriptors take effect.
+   * - DR-8
+     - Sizing the pending queue to reach the cell estimate alone picks 16 entries at 21,600
+       cells whatever the workload needs, or forces 4 at 26,500.
+     - moderate
+     - The depth is set from measured occupancy first, then the depth nearest the 24,000-cell
+       estimate within 4 to 16 that covers it with headroom.
+     - Latency script's peak occupancy under a miss workload, and the trial synthesis record in
+       runs/.
+
+Found sound: early tag update with fills applied in pixel order, out-of-order fills and the 64
+staging IDs, the 28-bit tag with the XOR set index, bank parity across line edges and with
+clamping, lockstep dispatch with drifting slices, the two-clock reorder buffer, slice and die
+areas at 50% and 56%, slice pin counts against the south edge, L2 pins against the east edge, the
+north slices' buses on M7 over the south slices, the band's track count, fill and dispatch wire
+delays, the 4-cycle fill path, and the 1% and 2% split of the static drop.

@@ -1,0 +1,241 @@
+Oropesa-TMU plan
+================
+
+Oropesa-TMU is the shadow depth-compare sampler of one shader core. It takes quads of texel
+coordinates from the shader core, looks their texels up in four private texel caches, compares
+each texel with the pixel's reference depth and returns one 16-bit filtered result per pixel. It
+is built in ASAP7 as two levels: ``tmu_slice``, a hardened partition placed four times
+(``u_slice0`` to ``u_slice3``), and ``tmu_top``, which holds the slices, the shared front and back
+logic and four SRAMs. What is seen at the ports is specified in doc/interface.rst; this document
+is the design behind it.
+
+Data flow
+---------
+
+A packet enters on the shader channel and crosses into the sampler domain through an asynchronous
+FIFO of eight packets. The decode stage executes packets in channel order. A descriptor write
+goes into the descriptor SRAM and into an 8-entry cache of decoded descriptors in flops. A quad
+looks up its four descriptor indices in that cache through four read ports, so a quad whose
+pixels name up to four cached descriptors decodes in one cycle; each index that the cache lacks
+costs one SRAM read. The half-texel subtract is done here as well. An invalidate is broadcast to
+the four slices in channel order.
+
+Quads are dispatched in lockstep, pixel *i* to slice *i*, once every slice has an input credit
+and a reorder-buffer row is free. The row number, the quad's sequence number modulo 64, travels
+with each pixel.
+
+A slice works on one pixel at a time and in order. It clamps the footprint, forms the address of
+every line that the footprint touches, and looks each line up in a 4-way tag held in four 64x28
+SRAMs, one line per cycle. A miss picks a victim way, writes the new tag in the next lookup slot
+and allocates one of the slice's 16 staging entries, and the miss goes to the top. The pixel then
+waits in the pending queue while later pixels keep going through the tag check. At the head of
+the queue a pixel issues only when every line it needs is in the banks. A line that missed is
+written into the banks just before the pixel that missed it issues, so fills reach the banks in
+pixel order, which makes the early tag update safe: every older pixel that still needs the
+evicted line has read it already.
+
+The issue stage grants the four banks each cycle to one 2x2 pass or to one fill write. The banks
+are split by texel parity, so a 2x2 pass reads one texel from each bank, also across line edges.
+Each bank has its own lane (texel select, unorm to FP32 conversion, FP32 bias add and compare),
+and only four pass bits leave the lanes. The weight stage sums the bilinear weights of the
+passing positions, packs the pass bits for gather and averages four passes for 3x3 and 4x4.
+
+The top collects each slice's results in a small in-order FIFO and writes a reorder-buffer row
+once all four results of the oldest quad are in. The shader side reads the rows in order. Misses
+go round-robin to the L2 request port. Fills come back in any order and are written into the two
+staging SRAMs at the row of their staging ID. When a slice's queue head needs a landed line, the
+slice asks for it, the top reads the staging SRAMs and sends the line on the fill bus, and the
+slice writes it into its four banks.
+
+Texel cache
+-----------
+
+Each slice has a 16 KB cache of 256 lines of 64 bytes, as 64 sets of 4 ways. A line is split by
+texel parity into four 16-byte quarters, one per 256x128 bank, and the bank row is
+``{way, set}``. The set index is ``line[5:0] ^ line[11:6]``, so that power-of-two pitches do not
+put vertical neighbours in one set, and the 28-bit tag is ``line[33:6]``. The valid bits and the
+replacement pointers are flops, so an invalidate clears a slice in one cycle.
+
+A victim is an invalid way if there is one, else the set's round-robin way, and never a way that
+another line of the same footprint has already claimed. Since a footprint touches at most four
+lines and a set has four ways, a victim always exists.
+
+The tag SRAMs have one port. A miss decided in the compare stage is registered at the next edge
+and written at the one after, taking the slot of the next lookup, which waits a cycle. The one
+lookup that was already in flight to the same set takes the new tag from the write register by
+forwarding (design review DR-3).
+
+Latency budget
+--------------
+
+The budget is counted in sampler edges from the one at which a quad is loaded into the head
+register of the request FIFO. An SRAM captures its address at the edge that ends the cycle in
+which the address is formed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edges
+     - Step
+   * - 0 to 1
+     - descriptor cache lookup, half-texel subtract, dispatch register
+   * - 1 to 2
+     - flight to the slice's input register
+   * - 2 to 3
+     - clamp, bilinear weights, partial products of the two line-address multiplies
+   * - 3 to 4
+     - line-address adds; the tag SRAMs capture the set index at 4
+   * - 4 to 5
+     - tag compare, victim choice, queue write or bypass
+   * - 5 to 6
+     - issue check; the banks capture at 6
+   * - 6 to 7
+     - texel select and unorm to FP32 conversion
+   * - 7 to 9
+     - FP32 bias add
+   * - 9 to 10
+     - compare, weight and accumulate into the result register
+   * - 10 to 11
+     - flight to the collector's input register
+   * - 11 to 12
+     - collector; the reorder buffer captures the row at 12
+
+A 2x2 hit on one line reaches the reorder buffer in 12 cycles. Each extra line costs one tag
+cycle and each extra pass one issue cycle, so the worst hit, a 4x4 footprint on four lines, takes
+12 + 3 + 3 = 18 cycles, which is the specification's limit. Nothing in this budget is spare, so a
+stage that must be split to close timing has to be paid for by shortening another. A staged line
+takes one cycle in the staging SRAM, one to the bus pipeline register, one to the slice's fill
+register and one to the bank write: 4 cycles against the limit of 5.
+
+Clocks
+------
+
+``clk_smp`` is the 18 Gb/s GDDR6 pin rate divided by 16 outside the block, 1.125 GHz, and is
+constrained at 888 ps. The L2 fabric runs on it, so the L2 ports need no crossing. ``clk_shd``
+is 1.0 GHz and asynchronous to it. The two crossings are the request FIFO (Gray pointers through
+two-stage synchronizers, data read under the synchronized write pointer) and the reorder buffer,
+a two-clock register file written on ``clk_smp`` and read on ``clk_shd``, with its write pointer
+synchronized to the shader side and its read pointer back. In ``scan_shift`` both clock ports
+carry the 100 MHz shift clock.
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 27 ps of setup uncertainty and scan flops, a
+sampler stage has about 720 ps for logic and wire. The SRAMs' 218 ps clock-to-output becomes
+240 ps with the 10% derate on a typical-only view, so a bank output gets only a texel select and
+a conversion before its register. The expected worst paths are the bank output through select
+and conversion, the FP32 add, the line-address multiply, the tag compare to victim and tag write
+loop, the issue check loop, compare with weight and accumulate, and the request FIFO read with
+the descriptor cache lookup.
+
+Resets
+------
+
+``rst_smp_n`` and ``rst_shd_n`` are asserted asynchronously. Four synchronizers release them:
+each reset into its own domain, and each into the other domain. The synchronizer flops have an
+asynchronous reset, so their outputs assert at once and release after two edges, and
+``scan_mode`` holds them released so that both domains can shift. Every functional flop uses a
+synchronous reset from its domain's synchronizer, so that every one is a scan flop; ASAP7 has no
+scan flop with an asynchronous reset. Each ready and valid output is gated by the synchronizer
+outputs of every domain behind it (design review DR-6).
+
+The sampler side takes the shader reset, seen through its synchronizer, as a flush: every quad,
+pixel, result and fill request is dropped, and the tag valid bits and the descriptor cache are
+cleared. The miss queues, the L2 request port, the staging writes and the landed notices keep
+working, and a staging entry that waits for L2 stays allocated until its fill lands. Both ends of
+each crossing are held in reset while either domain is.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 25 10
+
+   * - Level
+     - Use
+     - Macro
+     - Count
+   * - ``tmu_slice``
+     - texel banks, 256 lines of 16 bytes
+     - ``fakeram_256x128``
+     - 4 per slice
+   * - ``tmu_slice``
+     - tag ways, 64 sets of 28 bits
+     - ``fakeram7_64x28``
+     - 4 per slice
+   * - ``tmu_top``
+     - descriptors
+     - ``fakeram7_64x256``
+     - 1
+   * - ``tmu_top``
+     - fill staging, low and high 256 bits
+     - ``fakeram7_64x256``
+     - 2
+   * - ``tmu_top``
+     - reorder buffer, write ``clk_smp``, read ``clk_shd``
+     - ``fakeregfile_64x64``
+     - 1
+
+That is 36 macros. Each sits behind a wrapper (``tmu_bank_ram``, ``tmu_tag_ram``,
+``tmu_wide_ram``, ``tmu_rob_ram``), and the project has its own behavioural models in
+rtl/macros/ because the platform ships stubs for three of them and a model with other ports for
+the register file. Their Liberty is typical only, so every timing and power figure that rests on
+it is an estimate.
+
+Floorplan A
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Size
+   * - Slice
+     - about 142 x 146 um, 50% starting utilization
+   * - Die bounding box
+     - 394 x 354 um, from 24 + 142 + 12 + 142 + 74 across and 50 + 146 + 12 + 146 up
+   * - Notch
+     - 62 x 146 um at the north-east corner
+   * - Channels between slices
+     - 12 um
+
+The four slices stand R0 in a 2x2 grid: ``u_slice0`` south-west, ``u_slice1`` south-east,
+``u_slice2`` north-west and ``u_slice3`` north-east. Each slice has its interface pins on its
+south edge. A 50 um band along the die's south edge holds the sampler side of the front logic at
+its west end (request FIFO read side, descriptor cache and SRAM, dispatch, collector, reorder
+buffer) and carries the dispatch, result and fill buses east and west. A 24 um column along the
+west edge, from the band up to the north-west slice's top, holds the shader pins and the shader
+side of both crossings, because the top cannot route across a slice on M1 to M6 and a pin beside
+a slice would have no way in (design review DR-4). The back logic (L2 port registers, miss
+arbiter, staging SRAMs, fill bus driver) is a 74 um column on the east edge, east of the
+south-east slice and below the notch. The north slices are reached over the south slices on M7,
+which runs north and south. The notch holds no cells, wires, pins or supply.
+
+The shader channel has 449 pins (``shd_*`` and ``clk_shd``). They sit on the west edge beside
+the west column, between 12% of the die height (42.5 um) and the top, 311 um of edge. The L2
+ports have 562 pins on the east edge beside the back column, between 42.5 um and the notch at
+208 um. Scan pins and the resets sit on the south edge. Keeping every east and west pin above the
+12% line lets floorplan B keep them where they are.
+
+Inside a slice the four texel banks (16.72 x 84 um each) stand in a row near the south edge, R0
+with their pins on their west side facing their lanes, so that fill data enter under the banks
+and the pass bits converge between them. The tag SRAMs, address generation, pending queue,
+issue and weight logic sit north of them.
+
+Power
+-----
+
+Slices route on M1 to M6 and bring their supplies out on M6 straps, with M5 straps over their
+SRAMs. The top routes signals up to M7 and runs its supply straps on M7 to M9, fed from M9. The
+static drop limit of 3% per rail is shared out as 1.0% inside a slice and 2.0% at the top,
+because the drops of the two levels add. SRAM power is taken as the specification assumes:
+1.8 mW per 256x128 or 64x256 macro, 0.8 mW for the 64x64 register file and 0.4 mW per 64x28.
+
+Sizes
+-----
+
+The estimates are 24,000 cells per slice and 16,000 at the top, 112,000 in all. The slice's
+pending queue depth, ``PENDING_DEPTH``, is set after the first synthesis from the measured queue
+occupancy under a miss workload, then the depth nearest the 24,000-cell estimate within 4 to 16
+that still covers it with headroom (design review DR-8).

@@ -1,0 +1,23 @@
+// Two-stage synchronizer for a level or a Gray-coded pointer
+module tmu_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      sync_out <= '0;
+    end else begin
+      stage1 <= async_in;
+      sync_out <= stage1;
+    end
+  end
+
+endmodule
