@@ -190,7 +190,8 @@ Descriptors
 
 The descriptor table holds 64 descriptors of 256 bits in a single-port SRAM at the top. A
 descriptor write stores all 256 bits; reserved bits are stored and ignored. The table is not
-cleared by either reset, and its contents after power-up are undefined until written.
+cleared by either reset, and its contents after power-up are undefined until written. A quad
+that names an unwritten descriptor still returns one response, whose value is undefined.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,8 @@ own (clamp to edge), so two positions can name the same texel.
      - ``(x0-1, y0-1)``, ``(x0+1, y0-1)``, ``(x0-1, y0+1)``, ``(x0+1, y0+1)``
 
 The layer is not clamped. A footprint touches at most two tile columns and two tile rows, so at
-most four lines.
+most four lines. Every position's line is read, whatever its weight, so a line whose positions all
+have zero weight is still requested from L2 on a miss.
 
 Texel to FP32
 ~~~~~~~~~~~~~
@@ -292,14 +294,18 @@ The biased texel is ``texel + bias`` in IEEE 754 binary32 arithmetic with round 
 with these differences. A denormal operand is taken as zero of the same sign, and a result whose
 magnitude is below ``2**-126`` is returned as zero of the sign of the exact sum. An exact sum of
 zero is +0, except that -0 plus -0 is -0. A NaN operand, or infinities of opposite signs, give a
-NaN. A result that rounds to ``2**128`` or more is an infinity.
+NaN. An infinity plus a finite operand is that infinity, and a result that rounds to ``2**128``
+or more is an infinity of the sign of the sum. Since denormal operands are flushed first, a
+nonzero exact sum below ``2**-126`` is always exactly representable, so the flush does not depend
+on rounding.
 
 Compare
 ~~~~~~~
 
 The pass bit is ``ref OP biased``, where a denormal ``ref`` is first taken as zero of its sign.
-Comparisons follow IEEE 754: -0 equals +0, and a NaN on either side makes every comparison false
-except not-equal.
+Comparisons follow IEEE 754: -0 equals +0, and a NaN on either side makes less, equal,
+less or equal, greater and greater or equal false and not-equal true. Never and always ignore the
+operands.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +377,15 @@ fill has been taken. The L2 fabric returns exactly one fill for each request, wi
 ID, in any order and after any latency. A fill for an ID that is not outstanding is an error of
 the fabric and its effect is undefined. Lines that the fabric was never written with read as the
 fabric defines; the block assumes nothing about them.
+
+Texel cache
+-----------
+
+Results never depend on what the caches hold, but timing does, and the same-set cases of the
+testbench need the mapping. Each slice caches 64-byte lines in 64 sets of four ways. The set of a
+line is ``line[5:0] ^ line[11:6]`` and its tag is ``line[33:6]``. A miss takes an invalid way if
+the set has one, else the set's round-robin way, and never a way that another line of the same
+footprint holds.
 
 Ordering and shared resources
 -----------------------------
