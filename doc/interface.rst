@@ -549,9 +549,12 @@ entry.
      - in, out
      - The slice's eight scan chains.
 
-Slice *s* owns staging IDs ``16s`` to ``16s + 15``. Its ``px_flush`` flushes everything but its
-staging entries, which keep their state, and the miss channel, whose requests are still sent. An
-entry that was waiting for L2 at a flush is freed when its ``fill_landed_valid`` arrives.
+Slice *s* owns staging IDs ``16s`` to ``16s + 15``. Its ``px_flush`` drops every pixel, result,
+fill request and fill in the slice, frees the staging entries whose line has landed, and clears
+the tag valid bits. An entry that still waits for L2 stays allocated, its request is still sent
+on the miss channel, and it is freed without a bank write when its ``fill_landed_valid``
+arrives. The top flushes its fill requests and the fill bus at the same time, so no line asked
+for before a flush reaches a slice after it.
 
 Scan
 ----

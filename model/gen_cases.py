@@ -1,0 +1,827 @@
+# Generator of the testbench's case folders
+
+import argparse
+import os
+import random
+import sys
+from dataclasses import dataclass
+from typing import Callable
+
+from model import fp32
+from model.case_files import Case
+from model.tmu_model import (
+    Descriptor, Memory, ModelError, Pixel, Sampler, FORMAT_D16, FORMAT_D24, FORMAT_D32F,
+    MODE_GATHER, MODE_PCF2, MODE_PCF3, MODE_PCF4, encode_descriptor_write,
+    encode_invalidate, encode_quad, encode_reserved, footprint, footprint_lines, line_address,
+    set_index, texel_value)
+
+MODES = (MODE_PCF2, MODE_GATHER, MODE_PCF3, MODE_PCF4)
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                            "tests", "cases")
+
+# binary32 values that the compare and bias add treat specially
+POSITIVE_ZERO = 0x00000000
+NEGATIVE_ZERO = 0x80000000
+SMALLEST_DENORMAL = 0x00000001
+LARGEST_DENORMAL = 0x007FFFFF
+SMALLEST_NORMAL = 0x00800000
+ONE = 0x3F800000
+LARGEST_FINITE = 0x7F7FFFFF
+INFINITY = 0x7F800000
+QUIET_NAN = 0x7FC00000
+SIGNALING_NAN = 0x7F800001
+SPECIALS = (POSITIVE_ZERO, NEGATIVE_ZERO, SMALLEST_DENORMAL, LARGEST_DENORMAL | fp32.SIGN,
+            SMALLEST_NORMAL, SMALLEST_NORMAL | fp32.SIGN, INFINITY, INFINITY | fp32.SIGN,
+            QUIET_NAN, SIGNALING_NAN | fp32.SIGN, LARGEST_FINITE, LARGEST_FINITE | fp32.SIGN)
+
+
+# binary32 helpers
+def ordered(bits):
+    """Integer that orders binary32 values, -0 just below +0."""
+    if bits & fp32.SIGN:
+        return -(bits & 0x7FFFFFFF) - 1
+    return bits
+
+
+def from_ordered(key):
+    if key < 0:
+        return (-key - 1) | fp32.SIGN
+    return key
+
+
+def step(bits, count):
+    key = ordered(bits) + count
+    key = max(min(key, ordered(INFINITY)), ordered(INFINITY | fp32.SIGN))
+    return from_ordered(key)
+
+
+def binary32(value):
+    return fp32.from_float(value)
+
+
+# textures
+@dataclass
+class Texture:
+    base: int
+    pitch: int
+    width_m1: int
+    height_m1: int
+    layer_stride: int
+    format: int
+    layers: int
+    values: Callable
+
+    @property
+    def tile_width(self):
+        return 8 if self.format == FORMAT_D16 else 4
+
+    def descriptor(self, compare, bias):
+        return Descriptor(self.base, self.pitch, self.width_m1, self.height_m1, self.layer_stride,
+                          self.format, compare, bias)
+
+    def make_line(self, rng):
+        data = bytearray()
+        if self.format == FORMAT_D16:
+            for _ in range(32):
+                data += self.values(rng).to_bytes(2, "little")
+        else:
+            for _ in range(16):
+                data += self.values(rng).to_bytes(4, "little")
+        return bytes(data)
+
+
+def unorm_values(width, center=None, spread=None):
+    """Codes clustered around a centre, with the end codes now and then."""
+    largest = (1 << width) - 1
+
+    def values(rng, center=center, spread=spread):
+        pick = rng.random()
+        if pick < 0.04:
+            code = 0
+        elif pick < 0.08:
+            code = largest
+        elif pick < 0.25:
+            code = rng.randrange(largest + 1)
+        else:
+            middle = center if center is not None else largest // 2
+            reach = spread if spread is not None else largest // 64
+            code = min(max(middle + rng.randint(-reach, reach), 0), largest)
+        if width == 24:
+            code |= rng.randrange(256) << 24
+        return code
+    return values
+
+
+def float_values(low, high, specials=0.0):
+    def values(rng):
+        if rng.random() < specials:
+            return rng.choice(SPECIALS)
+        return binary32(rng.uniform(low, high))
+    return values
+
+
+def palette_values(palette):
+    def values(rng):
+        return rng.choice(palette)
+    return values
+
+
+# case builder
+class Builder:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.memory = Memory()
+        self.packets = []
+        self.events = []
+        self.epoch = 0
+        self.warmup = 0
+        self.table = [None] * 64
+        self.textures = {}
+        self.quads = 0
+        self.owner = {}
+        self.history = []
+        self.quad_log = []
+
+    # textures and descriptors
+    def texture(self, format, width, height, layers=1, values=None, base=None, pitch_pad=0,
+                stride_pad=0, layer_stride=None):
+        tile_width = 8 if format == FORMAT_D16 else 4
+        pitch = -(-width // tile_width) + pitch_pad
+        if layer_stride is None:
+            layer_stride = pitch * -(-height // 4) + stride_pad
+        if base is None:
+            base = self.rng.randrange(1 << 34)
+        if values is None:
+            values = self.default_values(format)
+        return Texture(base, pitch, width - 1, height - 1, layer_stride, format, layers, values)
+
+    def default_values(self, format):
+        if format == FORMAT_D16:
+            return unorm_values(16, self.rng.randrange(1 << 16), self.rng.choice((8, 300, 4000)))
+        if format == FORMAT_D24:
+            spread = self.rng.choice((8, 3000, 1 << 18))
+            return unorm_values(24, self.rng.randrange(1 << 24), spread)
+        low = self.rng.uniform(-1.0, 1.0)
+        return float_values(low, low + self.rng.choice((1e-6, 0.01, 0.5)), specials=0.02)
+
+    def random_bias(self):
+        pick = self.rng.random()
+        if pick < 0.3:
+            return POSITIVE_ZERO
+        if pick < 0.4:
+            return NEGATIVE_ZERO
+        if pick < 0.8:
+            return binary32(self.rng.uniform(-0.01, 0.01))
+        return binary32(self.rng.choice((2.0 ** -24, -(2.0 ** -24), 2.0 ** -25, 0.5, -0.5)))
+
+    def write(self, index, texture, compare, bias):
+        descriptor = texture.descriptor(compare, bias)
+        reserved = self.rng.getrandbits(256)
+        filler = self.rng.getrandbits(380)
+        self.packets.append(encode_descriptor_write(index, descriptor.encode(reserved), filler))
+        self.table[index] = descriptor
+        self.textures[index] = texture
+
+    # other packets
+    def invalidate(self):
+        self.packets.append(encode_invalidate(self.rng.getrandbits(380)))
+
+    def reserved(self):
+        self.packets.append(encode_reserved(self.rng.getrandbits(380)))
+
+    def event(self):
+        """The next packet is sent in a new memory epoch."""
+        self.events.append(len(self.packets))
+        self.epoch += 1
+
+    def change_line(self, address):
+        texture = self.owner[address]
+        self.memory.write(address, texture.make_line(self.rng), self.epoch)
+
+    # lines and texels
+    def lines_of(self, mode, pixel):
+        descriptor = self.table[pixel.desc]
+        texture = self.textures[pixel.desc]
+        addresses = footprint_lines(mode, pixel, descriptor)
+        for address in addresses:
+            if address not in self.memory.versions:
+                self.memory.write(address, texture.make_line(self.rng), 0)
+                self.owner[address] = texture
+        return addresses
+
+    def biased_texels(self, mode, pixel):
+        self.lines_of(mode, pixel)
+        descriptor = self.table[pixel.desc]
+        texels = []
+        for positions in footprint(mode, pixel, descriptor):
+            for x, y in positions:
+                address = line_address(descriptor, x, y, pixel.layer)
+                line = self.memory.read(address, self.epoch)
+                texel = texel_value(descriptor, line, x, y)
+                texels.append(fp32.bias_add(texel, descriptor.bias))
+        return texels
+
+    def choose_ref(self, texels, specials=0.08):
+        rng = self.rng
+        numbers = [t for t in texels if not fp32.is_nan(t)] or [ONE]
+        pick = rng.random()
+        if pick < specials:
+            return rng.choice(SPECIALS)
+        pick = rng.random()
+        if pick < 0.4:
+            return rng.choice(numbers)
+        if pick < 0.7:
+            return step(rng.choice(numbers), rng.choice((-1, 1)))
+        low = fp32.to_float(min(numbers, key=ordered))
+        high = fp32.to_float(max(numbers, key=ordered))
+        if low != low or high != high or abs(low) == float("inf") or abs(high) == float("inf"):
+            return rng.choice(numbers)
+        return binary32(rng.uniform(low, high))
+
+    # pixels and quads
+    def pixel(self, index, x0, y0, layer=0, fx=None, fy=None):
+        """A pixel whose half-texel-moved base texel is (x0, y0)."""
+        if fx is None:
+            fx = self.fraction()
+        if fy is None:
+            fy = self.fraction()
+        return Pixel((x0 << 8) + fx + 128, (y0 << 8) + fy + 128, layer, 0, index)
+
+    def fraction(self):
+        pick = self.rng.random()
+        if pick < 0.06:
+            return 0
+        if pick < 0.1:
+            return 128
+        if pick < 0.13:
+            return 255
+        return self.rng.randrange(1, 256)
+
+    def random_pixel(self, index, margin=2):
+        texture = self.textures[index]
+        x0 = self.rng.randint(-margin, texture.width_m1 + margin)
+        y0 = self.rng.randint(-margin, texture.height_m1 + margin)
+        layer = self.rng.randrange(texture.layers)
+        return self.pixel(index, x0, y0, layer)
+
+    def quad(self, mode, pixels, specials=0.08):
+        """Append a quad, each reference picked from the pixel's own biased texels."""
+        finished = []
+        for pixel in pixels:
+            if self.table[pixel.desc] is None:
+                raise ModelError("%s: descriptor %d used before written" % (self.name, pixel.desc))
+            ref = self.choose_ref(self.biased_texels(mode, pixel), specials)
+            finished.append(Pixel(pixel.u, pixel.v, pixel.layer, ref, pixel.desc))
+        self.packets.append(encode_quad(mode, finished))
+        self.quads += 1
+        self.history = (self.history + [(mode, pixels)])[-16:]
+        self.quad_log.append((mode, pixels, [self.textures[p.desc] for p in pixels]))
+
+    def change_recent(self, count):
+        """New contents for the lines of the last quads; gives those quads for a replay."""
+        quads = self.history[-count:]
+        for mode, pixels in quads:
+            for pixel in pixels:
+                for address in self.lines_of(mode, pixel):
+                    if self.epoch not in self.memory.versions[address]:
+                        self.change_line(address)
+        return quads
+
+    # output
+    def case(self):
+        sampler = Sampler(self.memory)
+        responses = sampler.run(self.packets, self.events)
+        return Case(self.packets, responses, self.memory, self.events, self.warmup)
+
+    def finish(self, folder):
+        case = self.case()
+        case.write(os.path.join(folder, self.name))
+        return case
+
+
+# mixed: random everything
+def random_texture(builder):
+    rng = builder.rng
+    format = rng.choice((FORMAT_D16, FORMAT_D24, FORMAT_D32F, 3))
+    width = rng.choice((1, 2, 3, 7, 16, 33, rng.randint(1, 300)))
+    height = rng.choice((1, 2, 5, 16, 31, rng.randint(1, 300)))
+    layers = rng.choice((1, 1, 2, 6))
+    return builder.texture(format, width, height, layers, pitch_pad=rng.choice((0, 0, 3)))
+
+
+def mixed_stream(builder, packets, indices, changes=0):
+    """Random packets over the given descriptor indices, with memory changes at events."""
+    rng = builder.rng
+    for index in indices:
+        builder.write(index, random_texture(builder), rng.randrange(8), builder.random_bias())
+    change_points = sorted(rng.sample(range(packets // 4, packets), changes))
+
+    while len(builder.packets) < packets:
+        if change_points and len(builder.packets) >= change_points[0]:
+            change_points.pop(0)
+            builder.event()
+            replay = builder.change_recent(6)
+            builder.invalidate()
+            for mode, pixels in replay:
+                builder.quad(mode, pixels)
+            continue
+
+        pick = rng.random()
+        if pick < 0.06:
+            builder.write(rng.choice(indices), random_texture(builder), rng.randrange(8),
+                          builder.random_bias())
+        elif pick < 0.08:
+            builder.invalidate()
+        elif pick < 0.10:
+            builder.reserved()
+        else:
+            mode = rng.choice(MODES)
+            builder.quad(mode, [builder.random_pixel(rng.choice(indices)) for _ in range(4)])
+
+
+def make_mixed(folder):
+    builder = Builder("mixed", 1001)
+    mixed_stream(builder, 400, list(range(0, 64, 5)), changes=2)
+    return builder.finish(folder)
+
+
+# workload: one-line hits after a warm-up
+WORKLOAD_INDICES = (2, 11, 20, 29, 38, 47, 48, 57)
+
+
+def texture_lines(texture):
+    descriptor = texture.descriptor(0, 0)
+    return sorted({line_address(descriptor, x, y, layer)
+                   for layer in range(texture.layers)
+                   for y in range(0, texture.height_m1 + 1, 4)
+                   for x in range(0, texture.width_m1 + 1, texture.tile_width)})
+
+
+def one_line_pixel(builder, index):
+    """A pixel whose 2x2 footprint stays in one line, clamped at the texture edges."""
+    rng = builder.rng
+    texture = builder.textures[index]
+    tile_width = texture.tile_width
+    if rng.random() < 0.1:
+        x0 = rng.choice((-1, texture.width_m1))
+    else:
+        x0 = rng.randrange(0, texture.width_m1 + 1)
+        if x0 % tile_width == tile_width - 1 and x0 != texture.width_m1:
+            x0 -= 1
+    if rng.random() < 0.1:
+        y0 = rng.choice((-1, texture.height_m1))
+    else:
+        y0 = rng.randrange(0, texture.height_m1 + 1)
+        if y0 % 4 == 3 and y0 != texture.height_m1:
+            y0 -= 1
+    return builder.pixel(index, x0, y0, rng.randrange(texture.layers))
+
+
+def make_workload(folder):
+    builder = Builder("workload", 2002)
+    rng = builder.rng
+    shapes = [(FORMAT_D16, 16, 16), (FORMAT_D16, 13, 8), (FORMAT_D24, 8, 16), (FORMAT_D24, 7, 15),
+              (FORMAT_D32F, 8, 16), (FORMAT_D32F, 8, 13), (3, 6, 16), (FORMAT_D16, 32, 8)]
+    compares = [fp32.LESS, fp32.LESS_EQUAL, fp32.GREATER, fp32.GREATER_EQUAL, fp32.EQUAL,
+                fp32.NOT_EQUAL, fp32.LESS_EQUAL, fp32.GREATER]
+
+    # every line of all textures fits the 4-way sets of each slice twice over
+    per_set = {}
+    warm = []
+    for index, (format, width, height) in zip(WORKLOAD_INDICES, shapes):
+        while True:
+            texture = builder.texture(format, width, height, pitch_pad=rng.randrange(3))
+            lines = texture_lines(texture)
+            sets = [set_index(address) for address in lines]
+            if all(per_set.get(s, 0) + sets.count(s) <= 2 for s in set(sets)):
+                break
+        for s in sets:
+            per_set[s] = per_set.get(s, 0) + 1
+        builder.write(index, texture, compares.pop(0), builder.random_bias())
+        warm += [(index, address) for address in lines]
+
+    # warm-up: one quad per line, the same line in all four slices
+    for index, address in warm:
+        texture = builder.textures[index]
+        descriptor = builder.table[index]
+        for y in range(0, texture.height_m1 + 1, 4):
+            for x in range(0, texture.width_m1 + 1, texture.tile_width):
+                if line_address(descriptor, x, y, 0) == address:
+                    spot = (x, y)
+        pixels = [builder.pixel(index, spot[0], spot[1], 0, fx=rng.randrange(256),
+                                fy=rng.randrange(256)) for _ in range(4)]
+        builder.quad(rng.choice((MODE_PCF2, MODE_GATHER)), pixels)
+    builder.warmup = builder.quads
+
+    # measured quads start once the warm-up has drained
+    builder.event()
+    resident = {address for _, address in warm}
+    for _ in range(2048):
+        mode = rng.choice((MODE_PCF2, MODE_GATHER))
+        pixels = [one_line_pixel(builder, rng.choice(WORKLOAD_INDICES)) for _ in range(4)]
+        for pixel in pixels:
+            lines = builder.lines_of(mode, pixel)
+            if len(lines) != 1 or lines[0] not in resident:
+                raise ModelError("workload: a measured pixel needs lines %s" % lines)
+        builder.quad(mode, pixels, specials=0.02)
+    return builder.finish(folder)
+
+
+# misses: most pixels miss, all modes
+def make_misses(folder):
+    builder = Builder("misses", 3003)
+    rng = builder.rng
+    indices = list(range(3, 64, 5))
+    for index in indices:
+        format = rng.choice((FORMAT_D16, FORMAT_D24, FORMAT_D32F, 3))
+        texture = builder.texture(format, rng.choice((512, 2048, 32768)),
+                                  rng.choice((256, 4096, 32768)), layers=rng.choice((1, 6)))
+        builder.write(index, texture, rng.choice((1, 3, 4, 5, 6)), builder.random_bias())
+
+    recent = []
+    for number in range(300):
+        mode = MODES[number % 4]
+        pixels = []
+        for _ in range(4):
+            if recent and rng.random() < 0.1:
+                pixels.append(rng.choice(recent))
+            else:
+                pixels.append(builder.random_pixel(rng.choice(indices), margin=0))
+        recent = (recent + pixels)[-16:]
+        builder.quad(mode, pixels)
+    return builder.finish(folder)
+
+
+# formats: every format and compare function against special values
+FLOAT_PALETTE = (
+    POSITIVE_ZERO, NEGATIVE_ZERO, SMALLEST_DENORMAL, SMALLEST_DENORMAL | fp32.SIGN,
+    LARGEST_DENORMAL, LARGEST_DENORMAL | fp32.SIGN, SMALLEST_NORMAL, SMALLEST_NORMAL | fp32.SIGN,
+    binary32(1.5 * 2.0 ** -126), binary32(2.0 ** -125), binary32(-(2.0 ** -125)),
+    ONE, ONE | fp32.SIGN, binary32(0.5), 0x3F800001, 0x3F800002, 0x3F7FFFFF, 0x3FFFFFFF,
+    LARGEST_FINITE, LARGEST_FINITE | fp32.SIGN, 0x7F000000, 0x7F7FFFFE, INFINITY,
+    INFINITY | fp32.SIGN, QUIET_NAN, QUIET_NAN | fp32.SIGN, SIGNALING_NAN, 0xFFBFFFFF,
+    binary32(3.0), binary32(2.0 ** -24), binary32(0.1), binary32(-0.1))
+
+
+def tie_values(rng):
+    """Floats in [0.5, 2) with random low mantissa bits, where the ties below fall."""
+    return rng.choice((0x3F000000, 0x3F800000)) | rng.getrandbits(23)
+
+
+def float_biases():
+    return (
+        POSITIVE_ZERO, NEGATIVE_ZERO, SMALLEST_DENORMAL, LARGEST_DENORMAL | fp32.SIGN,
+        binary32(2.0 ** -24), binary32(-(2.0 ** -24)), binary32(2.0 ** -25),
+        binary32(-(2.0 ** -25)), binary32(3 * 2.0 ** -25), binary32(3 * 2.0 ** -24),
+        ONE, ONE | fp32.SIGN, binary32(-0.5), binary32(-(2.0 ** -125)),
+        binary32(-1.5 * 2.0 ** -126), SMALLEST_NORMAL, 0xBF800001,
+        LARGEST_FINITE, LARGEST_FINITE | fp32.SIGN, binary32(2.0 ** 103), binary32(2.0 ** 102),
+        INFINITY, INFINITY | fp32.SIGN, QUIET_NAN, SIGNALING_NAN | fp32.SIGN)
+
+
+def make_formats(folder):
+    builder = Builder("formats", 4004)
+    rng = builder.rng
+
+    # textures, two per format
+    unorm16 = (0, 1, 2, 0x7FFF, 0x8000, 0x8001, 0xFFFE, 0xFFFF, 0x5555, 0xAAAA)
+    unorm24 = (0, 1, 2, 0x7FFFFF, 0x800000, 0x800001, 0xFFFFFE, 0xFFFFFF, 0x555555, 0xAAAAAA)
+    textures = {
+        FORMAT_D16: [
+            builder.texture(FORMAT_D16, 16, 8, values=palette_values(unorm16)),
+            builder.texture(FORMAT_D16, 16, 8, values=unorm_values(16, 0xC000, 2))],
+        FORMAT_D24: [
+            builder.texture(FORMAT_D24, 8, 8, values=lambda r: rng.choice(unorm24)
+                            | r.getrandbits(8) << 24),
+            builder.texture(FORMAT_D24, 8, 8, values=unorm_values(24, 0xC00000, 2))],
+        FORMAT_D32F: [
+            builder.texture(FORMAT_D32F, 8, 8, values=palette_values(FLOAT_PALETTE)),
+            builder.texture(FORMAT_D32F, 8, 8, values=tie_values)],
+    }
+    textures[3] = textures[FORMAT_D32F]
+
+    # unorm biases also cancel a converted code exactly
+    biases = {
+        FORMAT_D16: float_biases() + (fp32.unorm_to_fp32(0x8000, 16) | fp32.SIGN,),
+        FORMAT_D24: float_biases() + (fp32.unorm_to_fp32(0x800000, 24) | fp32.SIGN,),
+        FORMAT_D32F: float_biases(),
+        3: float_biases(),
+    }
+
+    # each combination once, four to a group of writes and quads
+    combinations = [(format, compare, bias)
+                    for format in (FORMAT_D16, FORMAT_D24, FORMAT_D32F, 3)
+                    for compare in range(8)
+                    for bias in biases[format]]
+    rng.shuffle(combinations)
+    index = 0
+    for start in range(0, len(combinations), 4):
+        group = []
+        for format, compare, bias in combinations[start:start + 4]:
+            builder.write(index, rng.choice(textures[format]), compare, bias)
+            group.append(index)
+            index = (index + 1) % 64
+        for _ in range(2):
+            pixels = [builder.random_pixel(rng.choice(group), margin=1) for _ in range(4)]
+            builder.quad(rng.choice(MODES), pixels, specials=0.3)
+    return builder.finish(folder)
+
+
+# clamp: edges, negative and far coordinates, thin and single-texel textures
+def make_clamp(folder):
+    builder = Builder("clamp", 5005)
+    rng = builder.rng
+    shapes = [(FORMAT_D32F, 1, 1), (FORMAT_D16, 1, 1), (FORMAT_D24, 1, 9), (FORMAT_D16, 1, 5),
+              (FORMAT_D32F, 9, 1), (FORMAT_D16, 17, 1), (FORMAT_D24, 2, 2), (FORMAT_D32F, 5, 3),
+              (FORMAT_D16, 9, 6), (FORMAT_D32F, 32768, 4), (FORMAT_D16, 3, 32768),
+              (FORMAT_D24, 32768, 32768)]
+    indices = []
+    for number, (format, width, height) in enumerate(shapes):
+        index = 63 - number
+        texture = builder.texture(format, width, height, layers=rng.choice((1, 3)))
+        builder.write(index, texture, rng.choice((1, 3, 4, 6)), builder.random_bias())
+        indices.append(index)
+
+    def coordinate(high):
+        pick = rng.random()
+        if pick < 0.15:
+            return rng.choice((-(1 << 23), (1 << 23) - 1, -(1 << 23) + 255, (1 << 23) - 256))
+        if pick < 0.3:
+            return rng.choice((0, 127, 128, 129, 255, 256, -1, -128, -129))
+        if pick < 0.6:
+            texel = rng.choice((-3, -2, -1, 0, 1, high - 1, high, high + 1, high + 2, high + 9))
+        else:
+            texel = rng.randint(-40, high + 40)
+        value = (texel << 8) + builder.fraction() + 128
+        return min(max(value, -(1 << 23)), (1 << 23) - 1)
+
+    for _ in range(220):
+        mode = rng.choice(MODES)
+        pixels = []
+        for _ in range(4):
+            index = rng.choice(indices)
+            texture = builder.textures[index]
+            pixels.append(Pixel(coordinate(texture.width_m1), coordinate(texture.height_m1),
+                                rng.randrange(texture.layers), 0, index))
+        builder.quad(mode, pixels)
+    return builder.finish(folder)
+
+
+# footprints: every base position within a tile, in every mode
+def make_footprints(folder):
+    builder = Builder("footprints", 6006)
+    rng = builder.rng
+    formats = {10: FORMAT_D16, 21: FORMAT_D24, 32: FORMAT_D32F, 43: 3}
+    for index, format in formats.items():
+        texture = builder.texture(format, 40, 20, layers=2, pitch_pad=rng.randrange(1, 4))
+        builder.write(index, texture, rng.choice((1, 3, 4, 6, 2)), builder.random_bias())
+
+    for mode in MODES:
+        pixels = []
+        for repeat in range(2):
+            for index, format in formats.items():
+                tile_width = builder.textures[index].tile_width
+                for column in range(tile_width):
+                    for row in range(4):
+                        x0 = tile_width * rng.randrange(1, 3) + column
+                        y0 = 4 * rng.randrange(1, 3) + row
+                        pixels.append(builder.pixel(index, x0, y0, rng.randrange(2)))
+        rng.shuffle(pixels)
+        for start in range(0, len(pixels) - 3, 4):
+            builder.quad(mode, pixels[start:start + 4])
+    return builder.finish(folder)
+
+
+# descriptors: writes, invalidates, reserved packets and memory changes between quads
+def make_descriptors(folder):
+    builder = Builder("descriptors", 7007)
+    rng = builder.rng
+    textures = [random_texture(builder) for _ in range(24)]
+
+    def write(index):
+        builder.write(index, rng.choice(textures), rng.randrange(1, 7), builder.random_bias())
+
+    def quad(indices):
+        builder.quad(rng.choice(MODES), [builder.random_pixel(rng.choice(indices))
+                                         for _ in range(4)])
+
+    # more than eight descriptors in rotation, each used at once
+    rotation = rng.sample(range(64), 20)
+    for index in rotation:
+        write(index)
+        quad([index])
+    for _ in range(60):
+        quad(rng.sample(rotation, 4))
+
+    # old and new descriptor on one index back to back
+    for _ in range(20):
+        index = rng.choice(rotation)
+        quad([index])
+        write(index)
+        quad([index])
+        if rng.random() < 0.5:
+            write(index)
+            write(index)
+            quad([index, rng.choice(rotation)])
+
+    # reserved packets, some carrying a descriptor write or a quad
+    for _ in range(20):
+        index = rng.choice(rotation)
+        pick = rng.random()
+        if pick < 0.4:
+            fake = Builder("scratch", rng.getrandbits(32))
+            fake.write(index, rng.choice(textures), rng.randrange(8), builder.random_bias())
+            builder.packets.append(fake.packets[0] | (3 << 378))
+        elif pick < 0.7:
+            pixels = [builder.random_pixel(rng.choice(rotation)) for _ in range(4)]
+            builder.packets.append(encode_quad(rng.choice(MODES), pixels) | (3 << 378))
+        else:
+            builder.reserved()
+        quad([index])
+
+    # invalidates between quads
+    for _ in range(20):
+        builder.invalidate()
+        quad(rng.sample(rotation, 2))
+        quad(rng.sample(rotation, 3))
+
+    # memory changes, made visible by an invalidate on either side of the event
+    for number in range(8):
+        for _ in range(6):
+            quad(rng.sample(rotation, 4))
+        if number % 2:
+            builder.invalidate()
+            builder.event()
+        else:
+            builder.event()
+            builder.invalidate()
+        for mode, pixels in builder.change_recent(6):
+            builder.quad(mode, pixels)
+    return builder.finish(folder)
+
+
+# same_set: lookups of a set one, two and three lookup cycles after a miss in it
+def same_set_base(rng, wanted):
+    """A line address in set wanted; adding multiples of 4096 keeps the set."""
+    while True:
+        base = rng.randrange(1 << 34) & ~0xFFF
+        base |= rng.randrange(64) << 6
+        base |= wanted ^ ((base >> 6) & 63)
+        if set_index(base) == wanted and base + (255 << 12) < (1 << 34):
+            return base
+
+
+def make_same_set(folder):
+    builder = Builder("same_set", 8008)
+    rng = builder.rng
+    sets = rng.sample(range(64), 5)
+
+    # one texture per slice, one line per layer, all layers in the slice's set
+    for slice_index in range(4):
+        texture = builder.texture(FORMAT_D32F, 4, 4, layers=256,
+                                  base=same_set_base(rng, sets[slice_index]),
+                                  layer_stride=1 << 12,
+                                  values=float_values(0.25, 0.75))
+        builder.write(slice_index, texture, rng.choice((fp32.EQUAL, fp32.LESS_EQUAL,
+                                                        fp32.GREATER)), POSITIVE_ZERO)
+
+    # filler lookups in other sets
+    while True:
+        filler = builder.texture(FORMAT_D16, 16, 8, values=unorm_values(16, 0x4000, 50))
+        if not {set_index(a) for a in texture_lines(filler)} & set(sets[:4]):
+            break
+    builder.write(4, filler, fp32.LESS, POSITIVE_ZERO)
+
+    # all four lines of a tile-corner footprint in one set (2047 and 2048 share set 32)
+    corner = builder.texture(FORMAT_D32F, 8, 8, layers=64,
+                             base=(rng.randrange(1 << 20) << 12) | 2047, pitch_pad=4094,
+                             layer_stride=1 << 13, values=float_values(0.25, 0.75))
+    builder.write(5, corner, fp32.GREATER_EQUAL, POSITIVE_ZERO)
+    corner_lines = footprint_lines(MODE_PCF2, builder.pixel(5, 3, 3, 0), builder.table[5])
+    if len({set_index(a) for a in corner_lines}) != 1 or len(corner_lines) != 4:
+        raise ModelError("same_set: corner lines %s are not four lines of one set" % corner_lines)
+
+    def inner(index, layer):
+        return builder.pixel(index, rng.randrange(3), rng.randrange(3), layer)
+
+    # lookup sequences of each slice
+    sequences = []
+    for slice_index in range(4):
+        sequence = [inner(slice_index, layer) for layer in range(4)]
+        recent = [0, 1, 2, 3]
+        corner_layer = 0
+        for fresh in range(4, 4 + 44):
+            sequence.append(inner(slice_index, fresh))
+            recent = recent[-4:] + [fresh]
+            for _ in range(3):
+                pick = rng.random()
+                if pick < 0.65:
+                    sequence.append(inner(slice_index, rng.choice(recent)))
+                elif pick < 0.85:
+                    sequence.append(builder.pixel(4, rng.randrange(16), rng.randrange(8)))
+                else:
+                    corner_layer = rng.choice((corner_layer, corner_layer + 1))
+                    sequence.append(builder.pixel(5, 3, 3, corner_layer))
+        sequences.append(sequence)
+
+    # the epoch count is four bits, so only some rounds start from a drained sampler
+    drained = {4 + 4 * round for round in range(0, 44, 3)}
+    for number, pixels in enumerate(zip(*sequences)):
+        if number in drained:
+            builder.event()
+        builder.quad(MODE_PCF2 if rng.random() < 0.7 else MODE_GATHER, list(pixels))
+    return builder.finish(folder)
+
+
+# reset runs: mixed traffic with misses, then a stream that starts with descriptor writes
+RESET_INDICES = list(range(1, 64, 6))
+
+
+def reset_textures(seed):
+    rng = random.Random(seed)
+    builder = Builder("textures", seed)
+    return [builder.texture(rng.choice((FORMAT_D16, FORMAT_D24, FORMAT_D32F)),
+                            rng.choice((64, 1024, 8192)), rng.choice((64, 1024, 8192)),
+                            layers=rng.choice((1, 4))) for _ in range(16)]
+
+
+def reset_stream(builder, pool, first, packets, replay=()):
+    """Mixed traffic over the pool's textures; replay gives earlier quads to repeat."""
+    rng = builder.rng
+    for index in RESET_INDICES:
+        builder.write(index, first[index], rng.randrange(1, 7), builder.random_bias())
+    while len(builder.packets) < packets:
+        pick = rng.random()
+        if replay and pick < 0.5:
+            mode, pixels = rng.choice(replay)
+            builder.quad(mode, pixels)
+        elif pick < 0.05:
+            builder.write(rng.choice(RESET_INDICES), rng.choice(pool), rng.randrange(8),
+                          builder.random_bias())
+        elif pick < 0.07:
+            builder.invalidate()
+        else:
+            builder.quad(rng.choice(MODES), [builder.random_pixel(rng.choice(RESET_INDICES))
+                                             for _ in range(4)])
+
+
+def make_reset(folder):
+    pool = reset_textures(9009)
+    before = Builder("reset_before", 9010)
+    first = {index: before.rng.choice(pool) for index in RESET_INDICES}
+    reset_stream(before, pool, first, 240)
+    before.finish(folder)
+
+    # every line of the first stream is kept with new contents, and half of the second
+    # stream repeats its quads, so a line held across the reset gives a wrong result
+    after = Builder("reset_after", 9011)
+    for epoch, address, data in before.memory.items():
+        texture = before.owner[address]
+        after.memory.write(address, texture.make_line(after.rng), 0)
+        after.owner[address] = texture
+    last = {index: before.textures[index] for index in RESET_INDICES}
+    replay = [(mode, pixels) for mode, pixels, textures in before.quad_log
+              if all(texture is last[p.desc] for p, texture in zip(pixels, textures))]
+    reset_stream(after, pool, last, 200, replay)
+    return before.case(), after.finish(folder)
+
+
+def make_reset_before(folder):
+    return make_reset(folder)[0]
+
+
+def make_reset_after(folder):
+    return make_reset(folder)[1]
+
+
+CASES = {
+    "workload": make_workload,
+    "misses": make_misses,
+    "formats": make_formats,
+    "clamp": make_clamp,
+    "footprints": make_footprints,
+    "descriptors": make_descriptors,
+    "same_set": make_same_set,
+    "mixed": make_mixed,
+    "reset_before": make_reset_before,
+    "reset_after": make_reset_after,
+}
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="Write the testbench's case folders.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", default=CASES_FOLDER, help="folder of the case folders")
+    options = parser.parse_args(arguments)
+
+    for name in options.names or CASES:
+        case = CASES[name](options.output)
+        print("%-13s %5d packets %5d responses %5d lines %2d events %4d warm-up"
+              % (name, len(case.requests), len(case.responses),
+                 sum(1 for _ in case.memory.items()), len(case.events), case.warmup))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,128 @@
+// Result collector and the reorder buffer's write side.
+// Each slice's results enter an input register at edge 11 and then a small in-order FIFO. When
+// the heads of all four queues, the input register standing in for an empty FIFO, hold the results
+// of the oldest quad, its row is written into the reorder buffer at edge 12 and a credit goes back
+// to every slice. The write pointer goes to the shader side in Gray code.
+module tmu_collector (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [3:0]  res_valid,
+  input  logic [63:0] res_data,
+  input  logic [23:0] res_row,
+  output logic [3:0]  res_credit,
+
+  output logic [6:0]  rob_write_pointer_gray,
+  input  logic        rob_read_clk,
+  input  logic        rob_read,
+  input  logic [5:0]  rob_read_address,
+  output logic [63:0] rob_read_data
+);
+
+  localparam int DEPTH = tmu_pkg::RES_CREDITS;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [3:0]  head_valid;
+  logic [3:0]  head_current;
+  logic [63:0] head_data;
+  logic        write;
+  logic [6:0]  write_pointer;
+  logic [6:0]  write_pointer_next;
+
+  // per-slice input register and result FIFO
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic                    in_valid;
+    logic [15:0]             in_data;
+    logic [5:0]              in_row;
+    logic [21:0]             entry [DEPTH];
+    logic [POINTER_BITS-1:0] write_address;
+    logic [POINTER_BITS-1:0] read_address;
+    logic [POINTER_BITS:0]   count;
+    logic                    empty;
+    logic                    push;
+    logic                    pop;
+    logic [21:0]             head;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_valid <= 1'b0;
+      end else begin
+        in_valid <= res_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      in_data <= res_data[16*s +: 16];
+      in_row <= res_row[6*s +: 6];
+    end
+
+    // the input register is the head while the FIFO is empty
+    assign empty = count == 0;
+    assign head = empty ? {in_row, in_data} : entry[read_address];
+    assign head_valid[s] = !empty | in_valid;
+    assign head_current[s] = head[21:16] == write_pointer[5:0];
+    assign head_data[16*s +: 16] = head[15:0];
+
+    assign pop = write & !empty;
+    assign push = in_valid & !(write & empty);
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic [21:0] result;
+
+      tmu_clock_gate u_gate (
+        .clk(clk),
+        .enable(push && write_address == POINTER_BITS'(e)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        result <= {in_row, in_data};
+      end
+
+      assign entry[e] = result;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_address <= '0;
+        read_address <= '0;
+        count <= '0;
+        res_credit[s] <= 1'b0;
+      end else begin
+        write_address <= write_address + POINTER_BITS'(push);
+        read_address <= read_address + POINTER_BITS'(pop);
+        count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+        res_credit[s] <= write;
+      end
+    end
+  end
+
+  // row write once all four results of the oldest quad are in
+  assign write = (&head_valid) & (&head_current);
+  assign write_pointer_next = write_pointer + 7'(write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      rob_write_pointer_gray <= '0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      rob_write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  tmu_rob_ram u_rob_ram (
+    .write_clk(clk),
+    .write(write),
+    .write_address(write_pointer[5:0]),
+    .write_data(head_data),
+    .read_clk(rob_read_clk),
+    .read(rob_read),
+    .read_address(rob_read_address),
+    .read_data(rob_read_data)
+  );
+
+endmodule
