@@ -223,6 +223,79 @@ with their pins on their west side facing their lanes, so that fill data enter u
 and the pass bits converge between them. The tag SRAMs, address generation, pending queue,
 issue and weight logic sit north of them.
 
+Slice port budgets
+------------------
+
+Every slice port is registered at both ends, so a port path runs from a register on one side of
+the slice boundary to a register on the other within one sampler cycle. That leaves 861 ps, the
+888 ps period less 27 ps of setup uncertainty. The slice's SDC gives each port the top's share of
+this as its input or output delay, counted from the mean clock arrival at the slice's registers,
+and the slice keeps the rest. The minimum delay is 0 on every port, so the slice meets hold
+against any top.
+
+Both sides are estimated at the slow corner with the 5% derate, from the kit's Liberty and the
+platform's wire resistance and capacitance. A register's clock-to-output is about 90 ps and its
+setup time about 30 ps. A repeated M7 wire costs about 50 ps per 100 um (BUFx6f to BUFx12f every
+150 to 200 um). The top's longest wires run to the north slices, which are reached over the south
+ones: about 370 um from the west end of the south band to the north-east slice's pins, and about
+400 um from the east column to the far pins of the north-west slice, with the fill bus branching
+to all four slices. Inside the slice, a pin is up to about 100 um from its register, since the
+pins are on the south edge and the address and weight logic sits north of the banks. The fill
+register sits under the banks beside its pins, and the reset fans out to every control flop of
+the slice.
+
+Each budget then splits what these estimates leave about equally between the two sides, so that
+each keeps about 200 ps for detours, buffering and placement that the estimates do not cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 60
+
+   * - Interface
+     - In (ps)
+     - Out (ps)
+     - Reason
+   * - Pixels (``px_*``), results (``res_*``)
+     - 500
+     - 450
+     - Dispatch and collector at the west end of the south band, up to 370 um from the
+       north-east slice. Top side in: 90 + 185 + 20 = 295 ps. Top side out: 185 + 20 + 30 =
+       235 ps. Slice side: about 120 ps in, 180 ps out (register 100 um from the pin, 10 fF
+       load).
+   * - Misses and fill requests (``miss_*``, ``fill_req_*``)
+     - 500
+     - 450
+     - Miss arbiter and staging in the east column, up to about 350 um from the north-west
+       slice. Estimates as for the pixels.
+   * - Fill bus and landed notices (``fill_valid``, ``fill_entry``, ``fill_data``,
+       ``fill_landed_*``)
+     - 540
+     - --
+     - One register in the east column drives all four slices, up to 400 um away. Top side:
+       90 + 200 + 20 + 20 for the branches = 330 ps. Slice side: about 80 ps, since the fill
+       register sits beside its pins.
+   * - Reset (``rst_smp_n``)
+     - 420
+     - --
+     - From the top's sampler synchronizer in the south band, 295 ps as for the pixels. The
+       slice keeps 441 ps for a reset tree to some thousands of flops (about 250 ps and 30 ps
+       of setup). The margins, 125 ps at the top and 160 ps in the slice, are the smallest of
+       any slice port.
+   * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - 222
+     - 222
+     - A quarter of the period, as the top's other ports. These hold still in functional mode,
+       and ``scan_en`` gets 639 ps for its tree to every scan flop and clock gate.
+
+In ``scan_shift`` every slice port has a quarter of the 10 ns shift period, 2,500 ps, as at the
+top. Outputs drive 10 fF, a top repeater up to about 50 um from the pin, and inputs are driven by
+a ``BUFx2_ASAP7_75t_R``. The slice's configuration for sign-off holds the SDC to these figures.
+The estimates leave out the real routes and the clock skew between the levels, so the flat timing
+across both levels is what confirms them. On the first placed slice, repaired after global
+placement and timed with estimated wires and ideal clocks, every port path met its budget. The
+closest were the reset into the tag valid bits, with 62 ps to spare, and ``fill_req_entry``,
+with 72 ps, whose output buffering had not been sized yet.
+
 Power
 -----
 

@@ -1,0 +1,68 @@
+# tmu_top, scan shift mode (ps, fF)
+
+# The shift clock drives both clock ports
+create_clock -name clk_smp -period 10000 [get_ports clk_smp]
+create_clock -name clk_shd -period 10000 [get_ports clk_shd]
+set_clock_uncertainty -setup 30 [get_clocks {clk_smp clk_shd}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_smp clk_shd}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Shift: scan_en selects the scan inputs and opens every clock gate, and scan_mode holds the
+# reset synchronizers out of reset.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take twice the derate.
+foreach macro {fakeram7_64x256 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Drive and load
+# A flow that writes timing views sets writing_timing_views to 1, because write_timing_model
+# would add the clock ports' driving cell to every arc.
+if {!([info exists ::writing_timing_views] && $::writing_timing_views)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port budgets: a quarter of the shift period on every port
+source /opt/signoff/sdc.tcl
+set sampler [at_mean_arrival clk_smp]
+set shader [at_mean_arrival clk_shd]
+
+# Shader channel, west
+set shader_inputs [get_ports {shd_req_valid shd_req_data[*] shd_rsp_ready}]
+set shader_outputs [get_ports {shd_req_ready shd_rsp_valid shd_rsp_data[*]}]
+set_input_delay {*}$shader -max 2500 $shader_inputs
+set_input_delay {*}$shader -min 0 $shader_inputs
+set_output_delay {*}$shader -max 2500 $shader_outputs
+set_output_delay {*}$shader -min 0 $shader_outputs
+
+# L2 ports and scan chains. A top chain of either clock takes its budget against clk_smp, since
+# both clocks are the one shift clock here.
+set sampler_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_data[*] scan_in[*]}]
+set sampler_outputs [get_ports {l2_req_valid l2_req_addr[*] l2_req_id[*] l2_fill_ready scan_out[*]}]
+set_input_delay {*}$sampler -max 2500 $sampler_inputs
+set_input_delay {*}$sampler -min 0 $sampler_inputs
+set_output_delay {*}$sampler -max 2500 $sampler_outputs
+set_output_delay {*}$sampler -min 0 $sampler_outputs
+
+# Resets
+# Both resets are asynchronous in every mode. scan_mode blocks them here, so these bounds only
+# keep the two modes alike.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_smp_n rst_shd_n}]
+set_false_path -hold -from [get_ports {rst_smp_n rst_shd_n}]
+
+# Crossings between the two clocks
+# No shift path crosses between the clock ports, since no chain mixes domains. The functional
+# crossings keep their bounds so that the skew between the two trees is not taken for a hold miss.
+source [file join [file dirname [info script]] tmu_top.crossings.sdc]
