@@ -1,0 +1,339 @@
+// Oropesa-TMU top-level testbench
+module tmu_tb;
+  import tmu_tb_pkg::*;
+
+  // the port outputs that a reset must drop at once, and the time they get to rise after it
+  localparam real RISE_LIMIT_NS = 4.0 * SHD_PERIOD_NS;
+  localparam real RESET_HOLD_NS = 12.0;
+  localparam real WATCHDOG_NS = 1_000_000.0;
+  localparam int ERROR_LIMIT = 20;
+
+  logic clk_smp;
+  logic clk_shd;
+  logic rst_smp_n;
+  logic rst_shd_n;
+
+  logic shd_req_valid;
+  logic shd_req_ready;
+  logic [379:0] shd_req_data;
+  logic shd_rsp_valid;
+  logic shd_rsp_ready;
+  logic [63:0] shd_rsp_data;
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic [33:0] l2_req_addr;
+  logic [5:0] l2_req_id;
+  logic l2_fill_valid;
+  logic l2_fill_ready;
+  logic [5:0] l2_fill_id;
+  logic [511:0] l2_fill_data;
+  logic [47:0] scan_out;
+
+  logic scan_mode;
+  logic start;
+  logic hold_finish;
+  int epoch;
+  logic after_phase;
+  logic invalidate_seen;
+  int responses_taken;
+  int response_count;
+  logic shader_done;
+  int shader_errors;
+  int l2_errors;
+  int outstanding_count;
+  int l2_requests;
+  int l2_fills;
+  int l2_late_requests;
+  int own_errors;
+
+  string test;
+  settings_t settings;
+  real smp_period_ns;
+
+  tmu_top dut (
+    .clk_smp(clk_smp),
+    .clk_shd(clk_shd),
+    .rst_smp_n(rst_smp_n),
+    .rst_shd_n(rst_shd_n),
+    .shd_req_valid(shd_req_valid),
+    .shd_req_ready(shd_req_ready),
+    .shd_req_data(shd_req_data),
+    .shd_rsp_valid(shd_rsp_valid),
+    .shd_rsp_ready(shd_rsp_ready),
+    .shd_rsp_data(shd_rsp_data),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_id(l2_req_id),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_ready(l2_fill_ready),
+    .l2_fill_id(l2_fill_id),
+    .l2_fill_data(l2_fill_data),
+    .scan_en(1'b0),
+    .scan_mode(scan_mode),
+    .scan_in(48'd0),
+    .scan_out(scan_out)
+  );
+
+  tmu_shader_agent u_shader (
+    .clk_shd(clk_shd),
+    .rst_smp_n(rst_smp_n),
+    .rst_shd_n(rst_shd_n),
+    .scan_mode(scan_mode),
+    .start(start),
+    .hold_finish(hold_finish),
+    .shd_req_valid(shd_req_valid),
+    .shd_req_ready(shd_req_ready),
+    .shd_req_data(shd_req_data),
+    .shd_rsp_valid(shd_rsp_valid),
+    .shd_rsp_ready(shd_rsp_ready),
+    .shd_rsp_data(shd_rsp_data),
+    .epoch(epoch),
+    .after_phase(after_phase),
+    .invalidate_seen(invalidate_seen),
+    .responses_taken(responses_taken),
+    .response_count(response_count),
+    .done(shader_done),
+    .errors(shader_errors)
+  );
+
+  tmu_l2_model u_l2 (
+    .clk_smp(clk_smp),
+    .rst_smp_n(rst_smp_n),
+    .rst_shd_n(rst_shd_n),
+    .scan_mode(scan_mode),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_id(l2_req_id),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_ready(l2_fill_ready),
+    .l2_fill_id(l2_fill_id),
+    .l2_fill_data(l2_fill_data),
+    .epoch(epoch),
+    .after_phase(after_phase),
+    .invalidate_seen(invalidate_seen),
+    .outstanding_count(outstanding_count),
+    .requests_taken(l2_requests),
+    .fills_given(l2_fills),
+    .late_requests(l2_late_requests),
+    .errors(l2_errors)
+  );
+
+  task automatic report_error(input string message);
+    own_errors = own_errors + 1;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endtask
+
+  // clocks
+  initial begin
+    clk_smp = 1'b0;
+    smp_period_ns = 0.888;
+    void'($value$plusargs("period_ns=%f", smp_period_ns));
+    #(SMP_OFFSET_NS);
+    forever begin
+      #(smp_period_ns / 2.0);
+      clk_smp = ~clk_smp;
+    end
+  end
+
+  initial begin
+    clk_shd = 1'b0;
+    #(SHD_OFFSET_NS);
+    forever begin
+      #(SHD_PERIOD_NS / 2.0);
+      clk_shd = ~clk_shd;
+    end
+  end
+
+  // distance from t to the nearest edge of a clock
+  function automatic real edge_distance(input real t, input real offset, input real half_period);
+    real phase;
+    phase = t - offset;
+    phase = phase - half_period * $floor(phase / half_period);
+    return (phase < half_period - phase) ? phase : half_period - phase;
+  endfunction
+
+  // waits until an instant at least 80 ps from every edge of both clocks
+  task automatic wait_asynchronous_instant();
+    real t;
+    t = $realtime + 0.137;
+    while (edge_distance(t, SMP_OFFSET_NS, smp_period_ns / 2.0) < 0.080
+           || edge_distance(t, SHD_OFFSET_NS, SHD_PERIOD_NS / 2.0) < 0.080) begin
+      t = t + 0.013;
+    end
+    #(t - $realtime);
+  endtask
+
+  // every ready and valid output behind a reset drops in the instant of its assertion
+  task automatic check_dropped(input bit sampler);
+    #0.001;
+    if (shd_req_ready) begin
+      report_error("shd_req_ready did not drop with the reset");
+    end
+    if (shd_rsp_valid) begin
+      report_error("shd_rsp_valid did not drop with the reset");
+    end
+    if (sampler && l2_req_valid) begin
+      report_error("l2_req_valid did not drop with rst_smp_n");
+    end
+    if (sampler && l2_fill_ready) begin
+      report_error("l2_fill_ready did not drop with rst_smp_n");
+    end
+  endtask
+
+  // after a release the port rises within four cycles of the slower clock
+  task automatic check_rise(input bit sampler, input real released_at);
+    while (!(shd_req_ready && (!sampler || l2_fill_ready)) && $realtime - released_at < RISE_LIMIT_NS + 0.001) begin
+      #0.001;
+    end
+    if (!shd_req_ready) begin
+      report_error($sformatf("shd_req_ready still low %0.3f ns after the reset ended", RISE_LIMIT_NS));
+    end
+    if (sampler && !l2_fill_ready) begin
+      report_error($sformatf("l2_fill_ready still low %0.3f ns after rst_smp_n ended", RISE_LIMIT_NS));
+    end
+  endtask
+
+  // waits for an L2 fill to be taken, then some sampler cycles, so that a reset meets a line on its
+  // way through staging
+  task automatic wait_after_fill(input int cycles);
+    int waited;
+    waited = 0;
+    while (!(l2_fill_valid && l2_fill_ready) && waited < 500) begin
+      @(posedge clk_smp);
+      waited++;
+    end
+    repeat (cycles) begin
+      @(posedge clk_smp);
+    end
+  endtask
+
+  // One domain is reset six times: in the first case once it has misses in flight, then five times in
+  // the after case, which starts over after each reset, at a few cycles after an L2 fill. Staging
+  // entries that a reset leaves waiting for L2 pile up over the resets if the block leaks them.
+  localparam int RESET_COUNT = 6;
+
+  task automatic reset_in_traffic(input int kind);
+    real released_at;
+    int waited;
+    for (int number = 0; number < RESET_COUNT; number++) begin
+      if (number == 0) begin
+        wait (responses_taken * 5 >= response_count * 2);
+        waited = 0;
+        while (outstanding_count == 0 && waited < 400) begin
+          @(posedge clk_smp);
+          waited++;
+        end
+      end else begin
+        wait (responses_taken * 100 >= response_count * (15 * number - 5));
+        wait_after_fill(number - 1);
+      end
+      wait_asynchronous_instant();
+      $display("reset %s asserted at %0.3f ns after %0d of %0d responses, %0d L2 requests outstanding",
+               kind == RESET_SMP ? "rst_smp_n" : "rst_shd_n", $realtime, responses_taken, response_count, outstanding_count);
+      if (kind == RESET_SMP) begin
+        rst_smp_n = 1'b0;
+      end else begin
+        rst_shd_n = 1'b0;
+      end
+      check_dropped(kind == RESET_SMP);
+      #(RESET_HOLD_NS);
+      wait_asynchronous_instant();
+      rst_smp_n = 1'b1;
+      rst_shd_n = 1'b1;
+      released_at = $realtime;
+      $display("reset released at %0.3f ns", released_at);
+      check_rise(kind == RESET_SMP, released_at);
+    end
+  endtask
+
+  // Under scan_mode the reset synchronizers hold both domains out of reset, so pulses of either
+  // reset in mid-traffic must lose nothing.
+  task automatic reset_under_scan_mode();
+    wait (responses_taken * 10 >= response_count * 3);
+    wait_asynchronous_instant();
+    $display("rst_shd_n pulsed under scan_mode at %0.3f ns", $realtime);
+    rst_shd_n = 1'b0;
+    #(RESET_HOLD_NS);
+    wait_asynchronous_instant();
+    rst_shd_n = 1'b1;
+    wait (responses_taken * 10 >= response_count * 6);
+    wait_asynchronous_instant();
+    $display("rst_smp_n pulsed under scan_mode at %0.3f ns", $realtime);
+    rst_smp_n = 1'b0;
+    #(RESET_HOLD_NS);
+    wait_asynchronous_instant();
+    rst_smp_n = 1'b1;
+  endtask
+
+  // the run
+  initial begin
+    real released_at;
+    own_errors = 0;
+    scan_mode = 1'b0;
+    start = 1'b0;
+    rst_smp_n = 1'b1;
+    rst_shd_n = 1'b1;
+    test = "";
+    void'($value$plusargs("test=%s", test));
+    settings = run_settings(test);
+    if (!settings.known) begin
+      $display("BENCH FAIL: unknown run '%s'", test);
+      $finish;
+    end
+    hold_finish = settings.reset_kind == 2'(RESET_SMP) || settings.reset_kind == 2'(RESET_SHD);
+    $display("run %s", test);
+
+    // power-up reset of both domains, released shader side first
+    #0.05;
+    rst_smp_n = 1'b0;
+    rst_shd_n = 1'b0;
+    check_dropped(1'b1);
+    #20.0;
+    wait_asynchronous_instant();
+    rst_shd_n = 1'b1;
+    #1.7;
+    wait_asynchronous_instant();
+    rst_smp_n = 1'b1;
+    released_at = $realtime;
+    start = 1'b1;
+    check_rise(1'b1, released_at);
+    if (settings.reset_kind == 2'(RESET_SCAN)) begin
+      wait_asynchronous_instant();
+      scan_mode = 1'b1;
+    end
+
+    if (settings.reset_kind == 2'(RESET_SMP) || settings.reset_kind == 2'(RESET_SHD)) begin
+      reset_in_traffic(int'(settings.reset_kind));
+      hold_finish = 1'b0;
+    end else if (settings.reset_kind == 2'(RESET_SCAN)) begin
+      reset_under_scan_mode();
+    end
+
+    wait (shader_done);
+    $display("L2: %0d requests, %0d fills, %0d sent after the shader reset, %0d outstanding at the end",
+             l2_requests, l2_fills, l2_late_requests, outstanding_count);
+    if (shader_errors + l2_errors + own_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", shader_errors + l2_errors + own_errors);
+    end
+    $finish;
+  end
+
+  // watchdog and error limit
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL: watchdog at %0.0f ns, %0d of %0d responses taken", $realtime, responses_taken, response_count);
+    $finish;
+  end
+
+  always @(posedge clk_shd) begin
+    if (shader_errors + l2_errors + own_errors > ERROR_LIMIT) begin
+      $display("BENCH FAIL: more than %0d errors", ERROR_LIMIT);
+      $finish;
+    end
+  end
+
+endmodule
