@@ -61,7 +61,6 @@ module tmu_back (
   logic [1:0]  stage8_mode;
   logic [5:0]  stage8_row;
 
-  logic        stage9_first;
   logic        stage9_last;
   logic [1:0]  stage9_mode;
   logic [5:0]  stage9_row;
@@ -82,7 +81,6 @@ module tmu_back (
     stage8_mode <= stage7_mode;
     stage8_row <= stage7_row;
 
-    stage9_first <= stage8_first;
     stage9_last <= stage8_last;
     stage9_mode <= stage8_mode;
     stage9_row <= stage8_row;
@@ -152,8 +150,9 @@ module tmu_back (
     .flush(flush),
     .stage7_weight(stage7_weight),
     .stage7_bank_of(stage7_bank_of),
+    .stage8_first(stage8_first),
+    .stage8_mode(stage8_mode),
     .valid(stage9_valid),
-    .first(stage9_first),
     .last(stage9_last),
     .mode(stage9_mode),
     .row(stage9_row),

@@ -1,12 +1,13 @@
-// Binary32 adder for operands with denormals flushed, two pipeline stages, near and far paths.
+// Binary32 adder for operands with denormals flushed, two pipeline stages with a near and a far path.
 //
-// The near path takes subtractions whose exponents differ by at most one: the operands need at
-// most a one-bit shift, the difference is formed in the first stage, and the second stage
-// normalises it with a tree leading-zero count. A rounding is needed only when nothing cancels, and
-// then it is an exact tie. The far path takes every other sum: the first stage aligns the smaller
-// significand with guard, round and sticky bits, and the second stage adds and rounds, where the
-// total needs at most one bit of normalisation, so the three possible roundings are formed side by
-// side. The larger magnitude is always the minuend, so no result is negative.
+// The near path takes subtractions whose exponents differ by at most one. Its first stage forms
+// both differences and the magnitude compare picks one, and its second stage normalises with a tree
+// leading-zero count and rounds only an uncancelled difference, which is then an exact tie. The far
+// path takes every other sum: the first stage orders the operands by exponent (equal exponents
+// reach it only for an addition) and aligns the smaller significand with guard, round and sticky
+// bits, and the second stage adds and forms side by side the three roundings of a total that needs
+// at most one bit of normalisation. The larger magnitude is always the minuend, so no result is
+// negative.
 module tmu_fp32_add (
   input  logic        clk,
   input  logic [31:0] a,

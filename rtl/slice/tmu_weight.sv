@@ -1,20 +1,20 @@
 // Pass-bit weighting, pass accumulation and the result register.
 //
 // Each footprint position takes the pass bit of the bank that holds its texel, so two positions
-// clamped onto one texel share a bit. The weights are known from the issue, so we sum them per bank
-// at edge 8 and per pair of banks at edge 9. In the last cycle the low pair of pass bits picks one
-// of four sums formed beside the compare (running total plus the low banks' weights) and the high
-// pair picks the high banks' weight, leaving one addition after the pass bits. A 2x2 pass returns
-// its weighted sum, a gather pass its position bits, and the four passes of a 3x3 or 4x4 footprint
-// are summed in the accumulator and returned as a quarter of the total.
+// clamped onto one texel share a bit. A 2x2 pass returns its weighted sum, a gather pass its
+// position bits, and the four passes of a 3x3 or 4x4 footprint are summed in the accumulator and
+// returned as a quarter of the total. The weights are known from the issue, so we sum them per bank
+// at edge 8 and for every set of banks at edge 9, and in the last cycle the running total is added
+// to each of the sixteen sums beside the compare, leaving only a select after the pass bits.
 module tmu_weight (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
   input  logic [67:0] stage7_weight,
   input  logic [7:0]  stage7_bank_of,
+  input  logic        stage8_first,
+  input  logic [1:0]  stage8_mode,
   input  logic        valid,
-  input  logic        first,
   input  logic        last,
   input  logic [1:0]  mode,
   input  logic [5:0]  row,
@@ -33,12 +33,10 @@ module tmu_weight (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_weight[b] = 19'd0;
-      for (int p = 0; p < 4; p++) begin
-        if (stage7_bank_of[2*p +: 2] == 2'(b)) begin
-          bank_weight[b] = bank_weight[b] + {2'b00, stage7_weight[17*p +: 17]};
-        end
-      end
+      bank_weight[b] = ({19{stage7_bank_of[1:0] == 2'(b)}} & {2'b00, stage7_weight[16:0]})
+                     + ({19{stage7_bank_of[3:2] == 2'(b)}} & {2'b00, stage7_weight[33:17]})
+                     + ({19{stage7_bank_of[5:4] == 2'(b)}} & {2'b00, stage7_weight[50:34]})
+                     + ({19{stage7_bank_of[7:6] == 2'(b)}} & {2'b00, stage7_weight[67:51]});
     end
   end
 
@@ -47,41 +45,50 @@ module tmu_weight (
     stage8_bank_of <= stage7_bank_of;
   end
 
-  // weight options of the two bank pairs, edge 9
-  logic [3:0][18:0] low_weight;
-  logic [3:0][18:0] high_weight;
-  logic [7:0]       bank_of;
+  // weight of every set of passing banks, edge 9; a 2x2 or gather pass starts from zero
+  logic [15:0][18:0] set_weight;
+  logic [15:0][18:0] set_weight_q;
+  logic [7:0]        bank_of;
+  logic              restart;
+  logic              restart_q;
 
-  always_ff @(posedge clk) begin
-    low_weight[0] <= 19'd0;
-    low_weight[1] <= bank_weight_q[0];
-    low_weight[2] <= bank_weight_q[1];
-    low_weight[3] <= bank_weight_q[0] + bank_weight_q[1];
-    high_weight[0] <= 19'd0;
-    high_weight[1] <= bank_weight_q[2];
-    high_weight[2] <= bank_weight_q[3];
-    high_weight[3] <= bank_weight_q[2] + bank_weight_q[3];
-    bank_of <= stage8_bank_of;
-  end
-
-  // running total plus each low option, formed while the compare runs
-  logic [18:0]      previous;
-  logic [18:0]      accumulator;
-  logic [3:0][18:0] low_total;
-
-  assign previous = (first | mode == MODE_PCF2 | mode == MODE_GATHER) ? 19'd0 : accumulator;
+  assign restart = stage8_first | stage8_mode == MODE_PCF2 | stage8_mode == MODE_GATHER;
 
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      low_total[m] = previous + low_weight[m];
+    for (int m = 0; m < 16; m++) begin
+      set_weight[m] = ({19{m[0]}} & bank_weight_q[0]) + ({19{m[1]}} & bank_weight_q[1])
+                    + ({19{m[2]}} & bank_weight_q[2]) + ({19{m[3]}} & bank_weight_q[3]);
     end
   end
 
-  // pass bits select, then one addition
-  logic [18:0] total;
-  logic [3:0]  position_pass;
+  always_ff @(posedge clk) begin
+    set_weight_q <= set_weight;
+    bank_of <= stage8_bank_of;
+    restart_q <= restart;
+  end
 
-  assign total = low_total[bank_pass[1:0]] + high_weight[bank_pass[3:2]];
+  // every total and result the pass bits can choose, formed while the compare runs
+  logic [18:0]       previous;
+  logic [18:0]       accumulator;
+  logic [15:0][18:0] total_option;
+  logic [15:0][15:0] result_option;
+
+  assign previous = restart_q ? 19'd0 : accumulator;
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      total_option[m] = previous + set_weight_q[m];
+      if (mode == MODE_PCF2) begin
+        result_option[m] = |total_option[m][18:16] ? 16'hFFFF : total_option[m][15:0];
+      end else begin
+        result_option[m] = total_option[m][18] ? 16'hFFFF : total_option[m][17:2];
+      end
+    end
+  end
+
+  // pass bits select
+  logic [3:0]  position_pass;
+  logic [15:0] result;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -89,21 +96,12 @@ module tmu_weight (
     end
   end
 
+  assign result = mode == MODE_GATHER ? {12'd0, position_pass} : result_option[bank_pass];
+
   always_ff @(posedge clk) begin
     if (valid) begin
-      accumulator <= total;
+      accumulator <= total_option[bank_pass];
     end
-  end
-
-  // result encoding; a 2x2 or gather pass starts from zero, so its total is its own sum
-  logic [15:0] result;
-
-  always_comb begin
-    case (mode)
-      MODE_PCF2: result = |total[18:16] ? 16'hFFFF : total[15:0];
-      MODE_GATHER: result = {12'd0, position_pass};
-      default: result = total[18] ? 16'hFFFF : total[17:2];
-    endcase
   end
 
   // result register
