@@ -25,6 +25,7 @@ module tmu_miss_queue
   logic [POINTER-1:0] read_pointer;
   logic [POINTER-1:0] write_pointer;
   logic [POINTER:0]   count;
+  logic [POINTER:0]   count_after_send;
   logic [CREDIT_BITS-1:0] credits;
   logic               credit_returned;
   logic               send;
@@ -48,7 +49,9 @@ module tmu_miss_queue
     assign queue[i] = entry;
   end
 
+  // the push arrives late from the tag compare, so it only picks the count
   assign send = count != '0 && credits != '0;
+  assign count_after_send = send ? count - 1'b1 : count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,7 +65,7 @@ module tmu_miss_queue
       if (send) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (POINTER+1)'(push) - (POINTER+1)'(send);
+      count <= push ? count_after_send + 1'b1 : count_after_send;
     end
   end
 

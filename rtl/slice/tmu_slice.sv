@@ -60,7 +60,7 @@ module tmu_slice
   logic            lookup_last;
   logic [1:0]      lookup_line;
   logic [5:0]      lookup_set;
-  logic [27:0]     lookup_tag;
+  tag_carry_save_t lookup_tag;
   sample_t         lookup_sample;
   logic            staging_one_free;
   logic            staging_two_free;

@@ -1,7 +1,7 @@
-// Pixel input register and input buffer. A pixel goes straight from the input register to address
-// generation when the buffer is empty and the address stage takes it, and waits in the buffer
-// otherwise. A credit returns to the top for every pixel or invalidate that leaves for the address
-// stage, whether it passed through the buffer or not.
+// Pixel input: a head register that address generation reads directly, and a buffer behind it.
+// A pixel from the top loads the head at once when the buffer is empty and the head is free,
+// and waits in the buffer otherwise, so the head always holds the oldest pixel. A credit returns
+// to the top for every pixel or invalidate that leaves the head for the address stage.
 module tmu_slice_input
   import tmu_pkg::*;
   import tmu_slice_pkg::*;
@@ -18,48 +18,52 @@ module tmu_slice_input
   input  logic   out_take
 );
 
-  localparam int DEPTH = PX_CREDITS;
+  // the head holds one of the pixels that the credits allow
+  localparam int DEPTH = PX_CREDITS - 1;
   localparam int POINTER = $clog2(DEPTH);
 
-  logic               input_valid;
-  pixel_t             input_pixel;
-  logic               input_clk;
   pixel_t             buffer [DEPTH];
   logic [DEPTH-1:0]   buffer_clk;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER-1:0] write_pointer;
   logic [POINTER:0]   count;
   logic               buffer_empty;
+  logic               head_valid;
+  logic               head_free;
+  logic               head_clk;
+  logic               head_load;
   logic               push;
   logic               pop;
 
-  // input register
-  tmu_clock_gate u_input_gate (
+  // head or buffer
+  assign head_free = !head_valid || out_take;
+  assign pop = head_free && !buffer_empty;
+  assign head_load = pop || (head_free && px_valid);
+  assign push = px_valid && !(head_free && buffer_empty);
+
+  // head register
+  tmu_clock_gate u_head_gate (
     .clk(clk),
-    .enable(px_valid),
+    .enable(head_load),
     .test_enable(scan_en),
-    .gated_clk(input_clk)
+    .gated_clk(head_clk)
   );
 
-  always_ff @(posedge input_clk) begin
-    input_pixel <= px_pixel;
+  always_ff @(posedge head_clk) begin
+    out_pixel <= buffer_empty ? px_pixel : buffer[read_pointer];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= px_valid;
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= !buffer_empty || px_valid;
     end
   end
 
-  // buffer or bypass
-  assign buffer_empty = count == '0;
-  assign out_valid = !buffer_empty || input_valid;
-  assign out_pixel = buffer_empty ? input_pixel : buffer[read_pointer];
-  assign pop = out_take && !buffer_empty;
-  assign push = input_valid && !(buffer_empty && out_take);
+  assign out_valid = head_valid;
 
+  // buffer
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     tmu_clock_gate u_entry_gate (
       .clk(clk),
@@ -71,7 +75,7 @@ module tmu_slice_input
     pixel_t entry;
 
     always_ff @(posedge buffer_clk[i]) begin
-      entry <= input_pixel;
+      entry <= px_pixel;
     end
 
     assign buffer[i] = entry;
@@ -82,6 +86,7 @@ module tmu_slice_input
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      buffer_empty <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= write_pointer == POINTER'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
@@ -90,6 +95,7 @@ module tmu_slice_input
         read_pointer <= read_pointer == POINTER'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
       count <= count + (POINTER+1)'(push) - (POINTER+1)'(pop);
+      buffer_empty <= count + (POINTER+1)'(push) - (POINTER+1)'(pop) == '0;
     end
   end
 

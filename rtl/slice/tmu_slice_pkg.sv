@@ -20,6 +20,13 @@ package tmu_slice_pkg;
     logic [5:0]  row;
   } pixel_t;
 
+  // line tag bits [33:6] in carry-save form: sum + carry + carry_in
+  typedef struct packed {
+    logic [27:0] sum;
+    logic [27:0] carry;
+    logic        carry_in;
+  } tag_carry_save_t;
+
   // one 2x2 pass: line and slot read by each bank, bank of each position
   typedef struct packed {
     logic [3:0][1:0] bank_line;

@@ -35,7 +35,7 @@ module tmu_staging
   logic [3:0]           landed_entry;
   logic [ENTRIES-1:0]   free;
   logic [ENTRIES-1:0]   available;
-  logic [4:0]           available_count;
+  logic [2:0]           available_at_least;
 
   // landing notice register
   always_ff @(posedge clk) begin
@@ -100,13 +100,27 @@ module tmu_staging
     end
   end
 
-  // free count flags after this edge; the allocation arrives late and only picks between them
+  // Free count flags after this edge: at least one, two and three free entries, merged pairwise
+  // so that no adder sits on the path. The allocation arrives late and only picks between them.
+  function automatic logic [2:0] merge(input logic [2:0] left, input logic [2:0] right);
+    merge[0] = left[0] | right[0];
+    merge[1] = left[1] | right[1] | (left[0] & right[0]);
+    merge[2] = left[2] | right[2] | (left[1] & right[0]) | (left[0] & right[1]);
+  endfunction
+
   always_comb begin
-    available_count = '0;
+    logic [ENTRIES-1:0][2:0] count;
+
     for (int i = 0; i < ENTRIES; i++) begin
       available[i] = settled[i] == FREE;
-      available_count = available_count + 5'(available[i]);
+      count[i] = {2'b00, available[i]};
     end
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      for (int i = 0; i < ENTRIES; i = i + 2 * span) begin
+        count[i] = merge(count[i], count[i+span]);
+      end
+    end
+    available_at_least = count[0];
   end
 
   always_ff @(posedge clk) begin
@@ -114,11 +128,11 @@ module tmu_staging
       one_free <= 1'b1;
       two_free <= 1'b1;
     end else if (allocate) begin
-      one_free <= available_count >= 5'd2;
-      two_free <= available_count >= 5'd3;
+      one_free <= available_at_least[1];
+      two_free <= available_at_least[2];
     end else begin
-      one_free <= available_count >= 5'd1;
-      two_free <= available_count >= 5'd2;
+      one_free <= available_at_least[0];
+      two_free <= available_at_least[1];
     end
   end
 

@@ -1,9 +1,9 @@
-// Tag check of one line per cycle against four tag ways. A miss picks a victim way (an invalid way
-// first, else the set's round-robin way, never a way that another line of the same footprint holds),
-// allocates a staging entry and sends the line to the miss queue. Its tag is written in the next
-// lookup slot, which the address stage leaves free, and the one lookup already in flight compares
-// against the write register instead of the way's stale output. The valid bits and round-robin
-// pointers are flops and change at the edge that ends the compare.
+// Tag check of one line per cycle against four tag ways, with the tag in carry-save form. A miss
+// picks a victim way (an invalid way first, else the set's round-robin way, never a way that another
+// line of the same footprint holds) from registers only, allocates a staging entry and writes its tag
+// in the next lookup slot; the lookup already in flight compares against the write register. The
+// valid bits and round-robin pointers take the miss from the write register one edge later, and
+// that lookup sees the update early.
 module tmu_tag
   import tmu_slice_pkg::*;
 (
@@ -17,7 +17,7 @@ module tmu_tag
   input  logic            lookup_last,
   input  logic [1:0]      lookup_line,
   input  logic [5:0]      lookup_set,
-  input  logic [27:0]     lookup_tag,
+  input  tag_carry_save_t lookup_tag,
   input  sample_t         lookup_sample,
   output logic            lookup_ready,
   output logic            lookup_ready_last,
@@ -34,18 +34,36 @@ module tmu_tag
   output logic [3:0][7:0] pixel_rows
 );
 
+  // sum + carry + carry_in == value, from the carry-save identity: with k the carries of
+  // sum + carry + ~value, the sum bits and k differ in every place exactly when the two are equal
+  function automatic logic equal_carry_save(input tag_carry_save_t tag, input logic [27:0] value);
+    logic [27:0] half;
+    logic [27:0] carries;
+
+    half = tag.sum ^ tag.carry ^ ~value;
+    carries[0] = tag.carry_in;
+    for (int i = 1; i < 28; i++) begin
+      carries[i] = value[i-1] ? (tag.sum[i-1] & tag.carry[i-1]) : (tag.sum[i-1] | tag.carry[i-1]);
+    end
+    return &(half ^ carries);
+  endfunction
+
   logic                compare_valid;
   logic                compare_inval;
   logic                compare_first;
   logic                compare_last;
   logic [1:0]          compare_line;
   logic [5:0]          compare_set;
-  logic [27:0]         compare_tag;
+  logic [5:0]          state_set;
+  logic [5:0]          claim_set;
+  tag_carry_save_t     compare_tag;
+  logic [27:0]         compare_tag_value;
   sample_t             compare_sample;
   logic                sample_clk;
   logic                write_valid;
   logic [5:0]          write_set;
   logic [1:0]          write_way;
+  logic                write_advance;
   logic [27:0]         write_tag;
   logic                write_clk;
   logic [63:0][3:0]    valid;
@@ -93,6 +111,19 @@ module tmu_tag
     end
   end
 
+  // Copies of the set for the victim's two inputs, each with fewer loads. They load under other
+  // conditions than the set itself, which keeps synthesis from merging them with it: the set
+  // state is read for every lookup, and the claimed ways only for a footprint's later lines.
+  always_ff @(posedge clk) begin
+    state_set <= lookup_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid && !lookup_first) begin
+      claim_set <= lookup_set;
+    end
+  end
+
   tmu_clock_gate u_sample_gate (
     .clk(clk),
     .enable(lookup_valid && lookup_last && !lookup_inval),
@@ -104,88 +135,90 @@ module tmu_tag
     compare_sample <= lookup_sample;
   end
 
+  tmu_prefix_add #(.WIDTH(28)) u_tag_value (
+    .a(compare_tag.sum),
+    .b(compare_tag.carry),
+    .carry_in(compare_tag.carry_in),
+    .sum(compare_tag_value)
+  );
+
   // lookup launch: room for a miss and a queue entry beyond the lookup in compare
   assign lookup_ready = !write_valid && (compare_valid ? staging_two_free : staging_one_free);
   assign lookup_ready_last = lookup_ready && ((compare_valid && compare_last) ? queue_room_two : queue_room_one);
 
-  // hit
+  // set state, with the pending write's update
+  logic       forward_set;
+  logic [3:0] write_one_hot;
   logic [3:0] set_valid;
   logic [1:0] set_pointer;
-  logic       forward_set;
-  logic       forward_match;
-  logic [3:0] match;
-  logic [3:0] hit_ways;
-  logic       hit;
-  logic [1:0] hit_way;
 
-  assign set_valid = valid[compare_set];
-  assign set_pointer = pointer[compare_set];
+  assign forward_set = write_valid && write_set == state_set;
+  assign write_one_hot = 4'b0001 << write_way;
+  assign set_valid = valid[state_set] | (forward_set ? write_one_hot : 4'b0000);
+  assign set_pointer = (forward_set && write_advance) ? write_way + 2'd1 : pointer[state_set];
 
-  // The write register holds a tag that reaches its way only at the next edge, so the lookup
-  // captured with it takes that way's tag from the register.
-  assign forward_set = write_valid && write_set == compare_set;
-  assign forward_match = write_tag == compare_tag;
-
-  always_comb begin
-    hit_way = '0;
-    for (int w = 0; w < 4; w++) begin
-      if (forward_set && write_way == 2'(w)) begin
-        match[w] = forward_match;
-      end else begin
-        match[w] = way_tag[w] == compare_tag;
-      end
-      hit_ways[w] = set_valid[w] && match[w];
-      if (hit_ways[w]) begin
-        hit_way = 2'(w);
-      end
-    end
-  end
-
-  assign hit = |hit_ways;
-
-  // victim
+  // victim, from registers only
   logic [3:0] claimed;
   logic [3:0] open_ways;
   logic       use_invalid;
+  logic [3:0] invalid_pick;
+  logic [3:0] rotation_pick;
   logic [1:0] victim;
 
   always_comb begin
     claimed = '0;
     for (int k = 0; k < 4; k++) begin
-      if (!compare_first && done[k] && lines[k].set == compare_set) begin
+      if (!compare_first && done[k] && lines[k].set == claim_set) begin
         claimed[lines[k].way] = 1'b1;
       end
     end
   end
 
   assign open_ways = ~claimed & ~set_valid;
-  assign use_invalid = |open_ways;
+  assign use_invalid = open_ways != 4'b0000;
+  assign invalid_pick = open_ways & ~(open_ways << 1) & ~(open_ways << 2) & ~(open_ways << 3);
+
+  // first way not claimed, counting from the set's pointer
+  always_comb begin
+    logic [7:0] rotated;
+    logic [3:0] first;
+    logic [7:0] back;
+
+    rotated = {~claimed, ~claimed} >> set_pointer;
+    first = rotated[3:0] & ~(rotated[3:0] << 1) & ~(rotated[3:0] << 2) & ~(rotated[3:0] << 3);
+    back = {first, first} >> (3'd4 - 3'(set_pointer));
+    rotation_pick = back[3:0];
+  end
 
   always_comb begin
-    logic [1:0] way;
+    logic [3:0] pick;
 
-    way = set_pointer;
-    victim = set_pointer;
-    if (use_invalid) begin
-      for (int w = 3; w >= 0; w--) begin
-        if (open_ways[w]) begin
-          victim = 2'(w);
-        end
-      end
-    end else begin
-      for (int k = 3; k >= 0; k--) begin
-        way = set_pointer + 2'(k);
-        if (!claimed[way]) begin
-          victim = way;
-        end
-      end
-    end
+    pick = use_invalid ? invalid_pick : rotation_pick;
+    victim = {pick[3] | pick[2], pick[3] | pick[1]};
   end
+
+  // hit: a tag in flight to its way is taken from the write register
+  logic       forward_match;
+  logic [3:0] match;
+  logic [3:0] hit_ways;
+  logic       hit;
+  logic [1:0] hit_way;
+
+  assign forward_match = equal_carry_save(compare_tag, write_tag);
+
+  for (genvar w = 0; w < 4; w++) begin : g_match
+    assign match[w] = (forward_set && write_way == 2'(w)) ? forward_match : equal_carry_save(compare_tag, way_tag[w]);
+    assign hit_ways[w] = set_valid[w] && match[w];
+  end
+
+  // a line sits in one way at most
+  assign hit = hit_ways != 4'b0000;
+  assign hit_way = {hit_ways[3] | hit_ways[2], hit_ways[3] | hit_ways[1]};
 
   // miss
   assign allocate = compare_valid && !hit && !flush;
   assign allocate_entry = staging_free_entry;
-  assign allocate_address = {compare_tag, compare_set ^ compare_tag[5:0]};
+  assign allocate_address = {compare_tag_value, compare_set ^ compare_tag_value[5:0]};
 
   tmu_clock_gate u_write_gate (
     .clk(clk),
@@ -197,7 +230,8 @@ module tmu_tag
   always_ff @(posedge write_clk) begin
     write_set <= compare_set;
     write_way <= victim;
-    write_tag <= compare_tag;
+    write_advance <= !use_invalid;
+    write_tag <= compare_tag_value;
   end
 
   always_ff @(posedge clk) begin
@@ -208,27 +242,28 @@ module tmu_tag
     end
   end
 
-  // valid bits and replacement pointers
+  // Valid bits and replacement pointers, from the write register. An invalidate that reaches the
+  // compare in the cycle after a miss clears the bit that the miss sets at the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n || flush || compare_inval) begin
       valid <= '0;
-    end else if (allocate) begin
-      valid[compare_set][victim] <= 1'b1;
+    end else if (write_valid) begin
+      valid[write_set][write_way] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-    end else if (allocate && !use_invalid) begin
-      pointer[compare_set] <= victim + 2'd1;
+    end else if (write_valid && write_advance) begin
+      pointer[write_set] <= write_way + 2'd1;
     end
   end
 
   // lines of the current footprint
   line_t result;
 
-  assign result.way = hit ? hit_way : victim;
+  assign result.way = {hit_way[1] | (!hit & victim[1]), hit_way[0] | (!hit & victim[0])};
   assign result.set = compare_set;
   assign result.missed = !hit;
   assign result.entry = staging_free_entry;
