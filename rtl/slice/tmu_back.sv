@@ -4,8 +4,8 @@
 // to binary32 (edge 7), adds the bias (edges 8 and 9) and compares it with the reference, and the
 // weight stage sums the weights of the passing positions into the result register at edge 10.
 // Nothing here stalls. Registers are named by the edge that loads them, and only their valid bits
-// are reset and flushed. The bias is flushed at edge 7, and the reference and the compare function
-// are decoded at edge 8, so that the lanes start their stages from ready operands.
+// are reset and flushed. The lanes flush the bias at edge 7, and the reference and the compare
+// function are decoded at edge 8, so that the lanes start their stages from ready operands.
 module tmu_back (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,7 +51,6 @@ module tmu_back (
   logic [1:0]  stage7_mode;
   logic [5:0]  stage7_row;
   logic [2:0]  stage7_compare;
-  logic [31:0] stage7_bias;
   logic [31:0] stage7_ref;
   logic [7:0]  stage7_bank_of;
   logic [67:0] stage7_weight;
@@ -71,7 +70,6 @@ module tmu_back (
     stage7_mode <= issue_mode;
     stage7_row <= issue_row;
     stage7_compare <= issue_compare;
-    stage7_bias <= ~|issue_bias[30:23] ? {issue_bias[31], 31'd0} : issue_bias;
     stage7_ref <= issue_ref;
     stage7_bank_of <= issue_bank_of;
     stage7_weight <= issue_weight;
@@ -109,21 +107,15 @@ module tmu_back (
     endcase
   end
 
-  // compare operands, edges 8 and 9
+  // compare operands, edge 8; each lane registers its own copy at edge 9
   logic        stage8_ref_nan;
   logic [31:0] stage8_ref;
   logic [3:0]  stage8_pass_when;
-  logic        stage9_ref_nan;
-  logic [31:0] stage9_ref;
-  logic [3:0]  stage9_pass_when;
 
   always_ff @(posedge clk) begin
     stage8_ref_nan <= ref_nan;
     stage8_ref <= ref_flushed;
     stage8_pass_when <= pass_when;
-    stage9_ref_nan <= stage8_ref_nan;
-    stage9_ref <= stage8_ref;
-    stage9_pass_when <= stage8_pass_when;
   end
 
   // bank lanes
@@ -135,10 +127,10 @@ module tmu_back (
       .word(bank_data[128*b +: 128]),
       .slot(issue_slot[3*b +: 3]),
       .format(issue_format),
-      .bias(stage7_bias),
-      .pass_when(stage9_pass_when),
-      .reference(stage9_ref),
-      .reference_nan(stage9_ref_nan),
+      .issue_bias(issue_bias),
+      .stage8_pass_when(stage8_pass_when),
+      .stage8_reference(stage8_ref),
+      .stage8_reference_nan(stage8_ref_nan),
       .pass(bank_pass[b])
     );
   end
@@ -150,6 +142,7 @@ module tmu_back (
     .flush(flush),
     .stage7_weight(stage7_weight),
     .stage7_bank_of(stage7_bank_of),
+    .stage8_valid(stage8_valid),
     .stage8_first(stage8_first),
     .stage8_mode(stage8_mode),
     .valid(stage9_valid),

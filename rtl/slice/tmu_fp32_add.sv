@@ -7,10 +7,13 @@
 // reach it only for an addition) and aligns the smaller significand with guard, round and sticky
 // bits, and the second stage adds and forms side by side the three roundings of a total that needs
 // at most one bit of normalisation. The larger magnitude is always the minuend, so no result is
-// negative.
+// negative. The caller may hand a in two forms, a itself and a_base with a_increment, for a value
+// rounded just before the add, so that the magnitude compare starts from a_base.
 module tmu_fp32_add (
   input  logic        clk,
   input  logic [31:0] a,
+  input  logic [31:0] a_base,
+  input  logic        a_increment,
   input  logic [31:0] b,
   output logic [31:0] sum
 );
@@ -43,6 +46,18 @@ module tmu_fp32_add (
     return zero4[1] ? {1'b1, count4[0]} : {1'b0, count4[1]};
   endfunction
 
+  // left shift by the count's high bits first, which the tree gives earliest
+  function automatic logic [24:0] normalise(input logic [24:0] bits, input logic [4:0] count);
+    logic [24:0] moved;
+    moved = bits;
+    for (int k = 4; k >= 0; k--) begin
+      if (count[k]) begin
+        moved = moved << (1 << k);
+      end
+    end
+    return moved;
+  endfunction
+
   // operand classes
   logic        a_zero;
   logic        a_special;
@@ -67,14 +82,21 @@ module tmu_fp32_add (
   assign b_inf = b_special & ~|b[22:0];
   assign b_significand = {~b_zero, b[22:0]};
 
-  // magnitude order, for the near path and the sign
-  logic a_larger;
-  logic magnitudes_equal;
-  logic large_sign;
-  logic subtract;
+  // magnitude order, for the near path and the sign. Whenever the magnitudes differ, a_base alone
+  // gives their order, and a tie with the increment is a_base equal to b less one.
+  logic [30:0] b_less_one;
+  logic        base_equal;
+  logic        base_equal_less_one;
+  logic        a_larger;
+  logic        magnitudes_equal;
+  logic        large_sign;
+  logic        subtract;
 
-  assign a_larger = a[30:0] >= b[30:0];
-  assign magnitudes_equal = a[30:0] == b[30:0];
+  assign b_less_one = b[30:0] - 31'd1;
+  assign base_equal = a_base[30:0] == b[30:0];
+  assign base_equal_less_one = a_base[30:0] == b_less_one;
+  assign a_larger = a_base[30:0] >= b[30:0];
+  assign magnitudes_equal = a_increment ? base_equal_less_one : base_equal;
   assign large_sign = a_larger ? a[31] : b[31];
   assign subtract = a[31] ^ b[31];
 
@@ -93,19 +115,24 @@ module tmu_fp32_add (
   assign large_exponent = b_above ? b[30:23] : a[30:23];
   assign near = subtract & ~|distance[7:1];
 
-  // far path: align the significand of the smaller exponent
+  // far path: align the significand of the smaller exponent. For a subtraction it is inverted
+  // before the shift, which then fills with ones, to keep the inversion off the shift's path.
   logic [23:0] large_significand;
   logic [23:0] small_significand;
+  logic [23:0] small_addend;
   logic [4:0]  shift;
+  logic [58:0] fill_and_addend;
   logic [26:0] shifted;
   logic [23:0] lost_mask;
   logic        lost;
-  logic [26:0] aligned;
+  logic        sticky;
 
   assign large_significand = b_above ? b_significand : a_significand;
   assign small_significand = b_above ? a_significand : b_significand;
+  assign small_addend = b_above ? a_significand ^ {24{subtract}} : b_significand ^ {24{subtract}};
   assign shift = |distance[7:5] ? 5'd31 : distance[4:0];
-  assign shifted = {small_significand, 3'b000} >> shift;
+  assign fill_and_addend = {{32{subtract}}, small_addend, {3{subtract}}} >> shift;
+  assign shifted = fill_and_addend[26:0];
 
   // bits that fall below the sticky position
   always_comb begin
@@ -115,7 +142,7 @@ module tmu_fp32_add (
   end
 
   assign lost = |(small_significand & lost_mask);
-  assign aligned = {shifted[26:1], shifted[0] | lost};
+  assign sticky = subtract ? shifted[0] & ~lost : shifted[0] | lost;
 
   // near path: the exponents differ by one exactly when their low bits do
   logic        near_one;
@@ -143,7 +170,7 @@ module tmu_fp32_add (
   assign zero_next = (a_zero & b_zero) | (subtract & magnitudes_equal);
   assign zero_sign_next = a[31] & b[31];
 
-  // edge 8 register; the far addend is inverted here for a subtraction
+  // edge 8 register
   logic [23:0] large_q;
   logic [27:0] addend_q;
   logic        subtract_q;
@@ -159,7 +186,7 @@ module tmu_fp32_add (
 
   always_ff @(posedge clk) begin
     large_q <= large_significand;
-    addend_q <= subtract ? ~{1'b0, aligned} : {1'b0, aligned};
+    addend_q <= {subtract, shifted[26:1], sticky};
     subtract_q <= subtract;
     near_difference_q <= near_difference;
     near_q <= near;
@@ -232,7 +259,7 @@ module tmu_fp32_add (
   logic        shifted_underflow;
 
   assign near_shift = leading_zeros({near_difference_q, 7'h7F});
-  assign near_normal = near_difference_q << near_shift;
+  assign near_normal = normalise(near_difference_q, near_shift);
   assign near_rounded = {1'b0, near_difference_q[24:1]}
                       + {24'd0, near_difference_q[0] & near_difference_q[1]};
   assign near_index = {1'b0, near_rounded[24]} + 2'd1;

@@ -56,14 +56,14 @@ module back_tb;
     .res_row(res_row)
   );
 
-  // lane registers observed at edges 7 and 9
+  // lane registers observed at edges 7 and 9; the edge 7 texel is the register plus its round bit
   logic [3:0][31:0] texel_seen;
   logic [3:0][31:0] biased_seen;
 
-  assign texel_seen[0] = dut.g_lane[0].u_lane.texel_q;
-  assign texel_seen[1] = dut.g_lane[1].u_lane.texel_q;
-  assign texel_seen[2] = dut.g_lane[2].u_lane.texel_q;
-  assign texel_seen[3] = dut.g_lane[3].u_lane.texel_q;
+  assign texel_seen[0] = dut.g_lane[0].u_lane.texel_q + 32'(dut.g_lane[0].u_lane.texel_round_q);
+  assign texel_seen[1] = dut.g_lane[1].u_lane.texel_q + 32'(dut.g_lane[1].u_lane.texel_round_q);
+  assign texel_seen[2] = dut.g_lane[2].u_lane.texel_q + 32'(dut.g_lane[2].u_lane.texel_round_q);
+  assign texel_seen[3] = dut.g_lane[3].u_lane.texel_q + 32'(dut.g_lane[3].u_lane.texel_round_q);
   assign biased_seen[0] = dut.g_lane[0].u_lane.biased;
   assign biased_seen[1] = dut.g_lane[1].u_lane.biased;
   assign biased_seen[2] = dut.g_lane[2].u_lane.biased;

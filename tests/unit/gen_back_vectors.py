@@ -407,6 +407,16 @@ def d32f_ties(count):
         pixel(random_source.choice([2, 3]), [raw], bias, reference_near(values), random_source.randrange(8), GATHER)
 
 
+# D16 texels that round up, against biases that cancel them or meet them within an ulp
+def d16_adds(count):
+    for _ in range(count):
+        raw = [random_source.getrandbits(random_source.randrange(2, 16)) for _ in range(4)]
+        anchor = texel_value(random_source.choice(raw), D16)
+        bias = partner_of(anchor) & 0xFFFFFFFF if random_source.random() < 0.8 else random_binary32()
+        values = [bias_add(texel_value(code, D16), bias) for code in raw]
+        pixel(D16, [raw], bias, reference_near(values), random_source.randrange(8), GATHER)
+
+
 # whole pixels in every mode, with gaps between passes
 def mixed_pixels(count):
     for _ in range(count):
@@ -456,6 +466,7 @@ def main():
     d24_codes()
     d32f_adds(2500)
     d32f_ties(800)
+    d16_adds(1500)
     mixed_pixels(800)
     flushed_pixels(300)
     mixed_pixels(200)
