@@ -5,6 +5,7 @@ import os
 import random
 import sys
 from dataclasses import dataclass
+from fractions import Fraction
 from typing import Callable
 
 from model import fp32
@@ -13,7 +14,7 @@ from model.tmu_model import (
     Descriptor, Memory, ModelError, Pixel, Sampler, FORMAT_D16, FORMAT_D24, FORMAT_D32F,
     MODE_GATHER, MODE_PCF2, MODE_PCF3, MODE_PCF4, encode_descriptor_write,
     encode_invalidate, encode_quad, encode_reserved, footprint, footprint_lines, line_address,
-    set_index, texel_value)
+    set_index, texel_offset, texel_value, weights)
 
 MODES = (MODE_PCF2, MODE_GATHER, MODE_PCF3, MODE_PCF4)
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
@@ -222,6 +223,20 @@ class Builder:
                 texels.append(fp32.bias_add(texel, descriptor.bias))
         return texels
 
+    def positions(self, mode, pixel):
+        """(weight, bank, texel, biased) of every footprint position, pass after pass."""
+        self.lines_of(mode, pixel)
+        descriptor = self.table[pixel.desc]
+        weight = weights(pixel)
+        found = []
+        for places in footprint(mode, pixel, descriptor):
+            for number, (x, y) in enumerate(places):
+                line = self.memory.read(line_address(descriptor, x, y, pixel.layer), self.epoch)
+                texel = texel_value(descriptor, line, x, y)
+                found.append((weight[number], (x % 2) + 2 * (y % 2), texel,
+                              fp32.bias_add(texel, descriptor.bias)))
+        return found
+
     def choose_ref(self, texels, specials=0.08):
         rng = self.rng
         numbers = [t for t in texels if not fp32.is_nan(t)] or [ONE]
@@ -265,13 +280,20 @@ class Builder:
         layer = self.rng.randrange(texture.layers)
         return self.pixel(index, x0, y0, layer)
 
-    def quad(self, mode, pixels, specials=0.08):
-        """Append a quad, each reference picked from the pixel's own biased texels."""
+    def quad(self, mode, pixels, specials=0.08, chooser=None):
+        """Append a quad, each reference picked from the pixel's own biased texels.
+
+        chooser(mode, pixel) replaces the usual pick where a section needs particular references.
+        """
         finished = []
         for pixel in pixels:
             if self.table[pixel.desc] is None:
                 raise ModelError("%s: descriptor %d used before written" % (self.name, pixel.desc))
-            ref = self.choose_ref(self.biased_texels(mode, pixel), specials)
+            if chooser is None:
+                ref = self.choose_ref(self.biased_texels(mode, pixel), specials)
+            else:
+                self.lines_of(mode, pixel)
+                ref = chooser(mode, pixel)
             finished.append(Pixel(pixel.u, pixel.v, pixel.layer, ref, pixel.desc))
         self.packets.append(encode_quad(mode, finished))
         self.quads += 1
@@ -450,7 +472,51 @@ def make_misses(folder):
                 pixels.append(builder.random_pixel(rng.choice(indices), margin=0))
         recent = (recent + pixels)[-16:]
         builder.quad(mode, pixels)
+
+    add_wide_addresses(builder, rng.sample(range(64), 16), 120)
     return builder.finish(folder)
+
+
+# wide line addresses: random pitches, layer strides, rows and layers
+def wide_texture(builder):
+    rng = builder.rng
+    format = rng.choice((FORMAT_D16, FORMAT_D24, FORMAT_D32F, 3))
+    width = rng.choice((32768, rng.randint(1, 32768)))
+    height = rng.choice((32768, rng.randint(16384, 32768), rng.randint(1, 32768)))
+    pitch = rng.getrandbits(16) | rng.choice((0, 0x8000))
+    layer_stride = rng.getrandbits(28) | rng.choice((0, 0x8000000))
+    return Texture(rng.getrandbits(34), pitch, width - 1, height - 1, layer_stride, format, 256,
+                   builder.default_values(format))
+
+
+def add_wide_addresses(builder, indices, quads):
+    """Lines whose address uses every bit of both products and wraps at 2**34."""
+    rng = builder.rng
+    for index in indices:
+        builder.write(index, wide_texture(builder), rng.choice(COMPARES), builder.random_bias())
+
+    for number in range(quads):
+        mode = MODES[number % 4]
+        pixels = []
+        for _ in range(4):
+            index = rng.choice(indices)
+            texture = builder.textures[index]
+            x0 = min(rng.randint(-2, texture.width_m1 + 2), 32766)
+            pick = rng.random()
+            if pick < 0.35:
+                y0 = rng.randint(texture.height_m1 - 2, min(texture.height_m1 + 3000, 32766))
+            elif pick < 0.45:
+                y0 = rng.randint(-3, 1)
+            else:
+                y0 = rng.randint(0, texture.height_m1)
+            pixels.append(builder.pixel(index, x0, y0, rng.randrange(256)))
+        builder.quad(mode, pixels)
+
+        # the same base texels at once, so that a lookup meets the tag write of its own miss
+        if mode in (MODE_PCF2, MODE_GATHER):
+            again = [builder.pixel(p.desc, (p.u - 128) >> 8, (p.v - 128) >> 8, p.layer)
+                     for p in pixels]
+            builder.quad(rng.choice((MODE_PCF2, MODE_GATHER)), again)
 
 
 # formats: every format and compare function against special values
@@ -478,6 +544,191 @@ def float_biases():
         binary32(-1.5 * 2.0 ** -126), SMALLEST_NORMAL, 0xBF800001,
         LARGEST_FINITE, LARGEST_FINITE | fp32.SIGN, binary32(2.0 ** 103), binary32(2.0 ** 102),
         INFINITY, INFINITY | fp32.SIGN, QUIET_NAN, SIGNALING_NAN | fp32.SIGN)
+
+
+# sums at the flush threshold
+SMALLEST_NORMAL_VALUE = Fraction(1, 2 ** 126)
+COMPARES = (fp32.LESS, fp32.EQUAL, fp32.LESS_EQUAL, fp32.GREATER, fp32.NOT_EQUAL,
+            fp32.GREATER_EQUAL)
+
+
+def exact_bits(value):
+    """binary32 bits of a value that is exactly a normal binary32, else None."""
+    if value == 0:
+        return None
+    bits = fp32.round_fraction(value)
+    if fp32.to_fraction(bits) != value or fp32.is_denormal(bits) or fp32.is_infinity(bits):
+        return None
+    return bits
+
+
+def flush_alternative(texel, bias):
+    """The biased texel that the opposite flush decision gives, or None away from 2**-126."""
+    if any(fp32.is_nan(v) or fp32.is_infinity(v) for v in (texel, bias)):
+        return None
+    exact = (fp32.to_fraction(fp32.flush_denormal(texel))
+             + fp32.to_fraction(fp32.flush_denormal(bias)))
+    if exact == 0:
+        return None
+    if abs(exact) < SMALLEST_NORMAL_VALUE:
+        return fp32.round_fraction(exact)
+    if abs(exact) < 4 * SMALLEST_NORMAL_VALUE:
+        return fp32.SIGN if exact < 0 else 0
+    return None
+
+
+def visible(mode, weight):
+    return mode == MODE_GATHER or weight > 0
+
+
+def telling_ref(builder, mode, pixel):
+    """The reference that tells the kept and the flushed sum apart at the most positions."""
+    descriptor = builder.table[pixel.desc]
+    pairs = []
+    for weight, _, texel, biased in builder.positions(mode, pixel):
+        other = flush_alternative(texel, descriptor.bias)
+        if other is not None and visible(mode, weight):
+            pairs.append((biased, other))
+    candidates = {POSITIVE_ZERO, NEGATIVE_ZERO, SMALLEST_DENORMAL,
+                  SMALLEST_DENORMAL | fp32.SIGN}
+    for magnitude in (SMALLEST_NORMAL, step(SMALLEST_NORMAL, 1), step(SMALLEST_NORMAL, 2),
+                      binary32(2.0 ** -125), step(binary32(2.0 ** -125), -1)):
+        candidates |= {magnitude, magnitude | fp32.SIGN}
+    for biased, other in pairs:
+        candidates |= {biased, step(biased, 1), step(biased, -1), other}
+    candidates = sorted(candidates)
+    builder.rng.shuffle(candidates)
+
+    def told(ref):
+        return sum(fp32.compare(descriptor.compare, ref, biased)
+                   != fp32.compare(descriptor.compare, ref, other) for biased, other in pairs)
+    return max(candidates, key=told)
+
+
+def distinct_fractions(rng):
+    """Fractions whose four weights give sixteen different sums."""
+    while True:
+        fx = rng.randrange(1, 256)
+        fy = rng.randrange(1, 256)
+        weight = [wx * wy for wy in (256 - fy, fy) for wx in (256 - fx, fx)]
+        sums = {sum(w for k, w in enumerate(weight) if mask >> k & 1) for mask in range(16)}
+        if len(sums) == 16:
+            return fx, fy
+
+
+def threshold_texels(bias, negative):
+    """D32F texels whose sums with the bias fall at, just above and just below 2**-126."""
+    value = fp32.to_fraction(bias)
+    unit = Fraction(2) ** (((bias & fp32.EXPONENT) >> 23) - 150)
+    tiny = Fraction(1, 2 ** 149)
+    magnitudes = [SMALLEST_NORMAL_VALUE + k * unit for k in (-2, -1, 0, 1, 2)]
+    magnitudes += [k * unit for k in (1, 2, 3)]
+    magnitudes += [2 * SMALLEST_NORMAL_VALUE + k * unit for k in (-1, 0, 1)]
+    magnitudes += [SMALLEST_NORMAL_VALUE + k * tiny for k in (-1, 1)]
+    texels = [POSITIVE_ZERO, NEGATIVE_ZERO]
+    for magnitude in magnitudes:
+        texel = exact_bits((-magnitude if negative else magnitude) - value)
+        if texel is not None and texel not in texels:
+            texels.append(texel)
+    return texels
+
+
+def threshold_biases(rng, exponents):
+    biases = []
+    for sign in (0, fp32.SIGN):
+        for exponent in exponents:
+            for mantissa in (0, 1, 0x400000, 0x7FFFFF, rng.getrandbits(23)):
+                biases.append(sign | exponent << 23 | mantissa)
+    return biases
+
+
+def threshold_pixel(builder, index):
+    rng = builder.rng
+    fx, fy = distinct_fractions(rng)
+    return builder.pixel(index, rng.randint(1, 5), rng.randint(1, 5), fx=fx, fy=fy)
+
+
+def threshold_mode(rng):
+    pick = rng.random()
+    if pick < 0.6:
+        return MODE_GATHER
+    if pick < 0.85:
+        return MODE_PCF2
+    return rng.choice((MODE_PCF3, MODE_PCF4))
+
+
+def add_threshold_sums(builder, index):
+    """Bias adds whose exact sums lie near 2**-126, with and without cancellation, with
+    references between zero and the sum."""
+    rng = builder.rng
+
+    # D32F: one texture for each bias and sign of the sum
+    for bias in threshold_biases(rng, (1, 2, 3, 10, 23, 24, 25)):
+        for negative in (False, True):
+            texels = threshold_texels(bias, negative)
+            if bias & ~fp32.SIGN == SMALLEST_NORMAL:
+                texels += [POSITIVE_ZERO, NEGATIVE_ZERO] * 3
+            texture = builder.texture(FORMAT_D32F, 8, 8, values=palette_values(texels))
+            builder.write(index, texture, rng.choice(COMPARES), bias)
+
+            # a zero texel with a bias of exactly 2**-126 is the only sum at the threshold
+            # without cancellation, so that bias gets more zeros and more quads
+            for _ in range(6 if bias & ~fp32.SIGN == SMALLEST_NORMAL else 1):
+                mode = threshold_mode(rng)
+                builder.quad(mode, [threshold_pixel(builder, index) for _ in range(4)],
+                             chooser=lambda mode, pixel: telling_ref(builder, mode, pixel))
+            index = (index + 1) % 64
+
+    # D16 and D24: a code of zero leaves the bias alone
+    biases = threshold_biases(rng, (1, 2, 3))
+    biases = [b for b in biases if b & fp32.SIGN] + [0x80000001, 0x807FFFFF, 0x00800000,
+                                                     0x00800001]
+    for format in (FORMAT_D16, FORMAT_D24):
+        width = 16 if format == FORMAT_D16 else 24
+        largest = (1 << width) - 1
+
+        def codes(r, width=width, largest=largest):
+            code = 0 if r.random() < 0.7 else r.choice((1, 2, largest, r.randrange(largest)))
+            if width == 24:
+                code |= r.getrandbits(8) << 24
+            return code
+        for bias in biases:
+            texture = builder.texture(format, 16, 8, values=codes)
+            builder.write(index, texture, rng.choice(COMPARES), bias)
+            for _ in range(6 if bias & ~fp32.SIGN == SMALLEST_NORMAL else 2):
+                mode = threshold_mode(rng)
+                builder.quad(mode, [threshold_pixel(builder, index) for _ in range(4)],
+                             chooser=lambda mode, pixel: telling_ref(builder, mode, pixel))
+            index = (index + 1) % 64
+    return index
+
+
+# references one ulp from a biased texel, in every bank
+def add_ulp_references(builder, index):
+    rng = builder.rng
+    for compare in COMPARES:
+        group = []
+        for format in (FORMAT_D16, FORMAT_D24, FORMAT_D32F):
+            values = float_values(-1.5, 1.5) if format == FORMAT_D32F else None
+            texture = builder.texture(format, 16, 8, values=values)
+            bias = rng.choice((POSITIVE_ZERO, NEGATIVE_ZERO, binary32(0.001), binary32(-0.25),
+                               binary32(2.0 ** -24), binary32(-(2.0 ** -20))))
+            builder.write(index, texture, compare, bias)
+            group.append(index)
+            index = (index + 1) % 64
+        for bank in range(4):
+            for delta in (-1, 0, 1):
+                def chooser(mode, pixel, bank=bank, delta=delta):
+                    found = builder.positions(mode, pixel)[:4]
+                    return step([biased for _, b, _, biased in found if b == bank][0], delta)
+                mode = MODE_GATHER if rng.random() < 0.75 else MODE_PCF2
+                pixels = []
+                for _ in range(4):
+                    fx, fy = distinct_fractions(rng)
+                    pixels.append(builder.pixel(rng.choice(group), rng.randint(0, 14),
+                                                rng.randint(0, 6), fx=fx, fy=fy))
+                builder.quad(mode, pixels, chooser=chooser)
+    return index
 
 
 def make_formats(folder):
@@ -525,6 +776,9 @@ def make_formats(folder):
         for _ in range(2):
             pixels = [builder.random_pixel(rng.choice(group), margin=1) for _ in range(4)]
             builder.quad(rng.choice(MODES), pixels, specials=0.3)
+
+    index = add_threshold_sums(builder, index)
+    add_ulp_references(builder, index)
     return builder.finish(folder)
 
 
@@ -590,7 +844,63 @@ def make_footprints(folder):
         rng.shuffle(pixels)
         for start in range(0, len(pixels) - 3, 4):
             builder.quad(mode, pixels[start:start + 4])
+
+    add_saturation(builder, (54, 55, 56))
     return builder.finish(folder)
+
+
+# 3x3 and 4x4 sums a few units short of 4 * 65536, where the floor and the limit both show
+def write_texture_lines(builder, texture, value_at):
+    """Writes every line of layer 0 with the texel codes that value_at(x, y) gives."""
+    descriptor = texture.descriptor(0, 0)
+    size = descriptor.texel_bytes
+    lines = {}
+    for y in range(texture.height_m1 + 1):
+        for x in range(texture.width_m1 + 1):
+            address = line_address(descriptor, x, y, 0)
+            data = lines.setdefault(address, bytearray(64))
+            offset = texel_offset(descriptor, x, y)
+            data[offset:offset + size] = value_at(x, y).to_bytes(size, "little")
+    for address, data in lines.items():
+        builder.memory.write(address, bytes(data), builder.epoch)
+        builder.owner[address] = texture
+
+
+def add_saturation(builder, indices):
+    rng = builder.rng
+    passing = binary32(0.75)
+    failing = binary32(0.25)
+    texture = builder.texture(FORMAT_D32F, 32, 32, values=float_values(0.25, 0.75))
+
+    # one failing texel every six columns and rows, so a footprint holds at most one
+    def value_at(x, y):
+        return failing if x % 6 == 2 and y % 6 == 2 else passing
+    write_texture_lines(builder, texture, value_at)
+    references = {fp32.LESS: binary32(0.5), fp32.LESS_EQUAL: binary32(0.5),
+                  fp32.NOT_EQUAL: failing}
+    for index, compare in zip(indices, references):
+        builder.write(index, texture, compare, POSITIVE_ZERO)
+
+    def chooser(mode, pixel):
+        return references[builder.table[pixel.desc].compare]
+
+    # small weights at every position, the failing texel at every footprint place or absent
+    small = (0, 1, 2, 3, 253, 254, 255)
+    for number in range(64):
+        mode = (MODE_PCF3, MODE_PCF4)[number % 2]
+        places = range(3) if mode == MODE_PCF3 else range(-1, 3)
+        pixels = []
+        for _ in range(4):
+            column = 2 + 6 * rng.randrange(1, 4)
+            row = 2 + 6 * rng.randrange(1, 4)
+            if rng.random() < 0.2:
+                column += 3
+                row += 3
+            x0 = column - rng.choice(places)
+            y0 = row - rng.choice(places)
+            pixels.append(builder.pixel(rng.choice(indices), x0, y0, fx=rng.choice(small),
+                                        fy=rng.choice(small)))
+        builder.quad(mode, pixels, chooser=chooser)
 
 
 # descriptors: writes, invalidates, reserved packets and memory changes between quads
@@ -677,11 +987,12 @@ def make_same_set(folder):
     rng = builder.rng
     sets = rng.sample(range(64), 5)
 
-    # one texture per slice, one line per layer, all layers in the slice's set
+    # One texture per slice, one line per layer, all layers in the slice's set. An odd multiple
+    # of 4096 as layer stride keeps the set and gives the tags random carries in their high bits.
     for slice_index in range(4):
         texture = builder.texture(FORMAT_D32F, 4, 4, layers=256,
                                   base=same_set_base(rng, sets[slice_index]),
-                                  layer_stride=1 << 12,
+                                  layer_stride=(2 * rng.randrange(1 << 15) + 1) << 12,
                                   values=float_values(0.25, 0.75))
         builder.write(slice_index, texture, rng.choice((fp32.EQUAL, fp32.LESS_EQUAL,
                                                         fp32.GREATER)), POSITIVE_ZERO)
@@ -714,9 +1025,11 @@ def make_same_set(folder):
         for fresh in range(4, 4 + 44):
             sequence.append(inner(slice_index, fresh))
             recent = recent[-4:] + [fresh]
-            for _ in range(3):
+            for later in range(3):
                 pick = rng.random()
-                if pick < 0.65:
+                if later == 0 and pick < 0.4:
+                    sequence.append(inner(slice_index, fresh))
+                elif pick < 0.65:
                     sequence.append(inner(slice_index, rng.choice(recent)))
                 elif pick < 0.85:
                     sequence.append(builder.pixel(4, rng.randrange(16), rng.randrange(8)))
@@ -731,7 +1044,72 @@ def make_same_set(folder):
         if number in drained:
             builder.event()
         builder.quad(MODE_PCF2 if rng.random() < 0.7 else MODE_GATHER, list(pixels))
+
+    add_claimed_ways(builder, range(16, 31), 40)
     return builder.finish(folder)
+
+
+def add_claimed_ways(builder, indices, rounds):
+    """Tile-corner footprints whose first three lines hit and whose last line misses.
+
+    Every texture has the same base and a pitch of a different multiple of 4096, so lines 0 and
+    2 of a footprint share one set and lines 1 and 3 another. A two-line pixel first brings in
+    line 2, and the corner pixel after it then misses only on line 3. Those misses turn the
+    pointer of the second set, and whenever it reaches the way of line 1 the miss must pass
+    over it. Line 1 fails the compare and every other line passes, so a line 1 that lost its
+    way shows in the result.
+    """
+    rng = builder.rng
+    while True:
+        base = rng.randrange(1 << 34) & ~0xFFF | rng.randrange(4094)
+        if len({set_index(base), set_index(base + 1), set_index(base + 2)}) == 3:
+            break
+    textures = [Texture(base, multiple << 12, 7, 7, 0, FORMAT_D32F, 1, None)
+                for multiple in range(1, len(indices) + 1)]
+    for texture, index in zip(textures, indices):
+        builder.write(index, texture, rng.choice((fp32.LESS, fp32.LESS_EQUAL, fp32.GREATER,
+                                                  fp32.GREATER_EQUAL)), POSITIVE_ZERO)
+
+    # A hit in a third set between the two pixels takes the lookup stall that follows the miss
+    # of line 2, so that the corner pixel's four lookups come in consecutive cycles.
+    filler = indices[-1] + 1
+    builder.write(filler, Texture(base + 2, 4096, 3, 3, 0, FORMAT_D32F, 1, None), fp32.LESS,
+                  POSITIVE_ZERO)
+
+    # line contents: 0.25 in line 1, 0.75 in every line 3, 0.5 elsewhere
+    def fill(address, texture, value):
+        builder.memory.write(address, binary32(value).to_bytes(4, "little") * 16, builder.epoch)
+        builder.owner[address] = texture
+    fill(base, textures[0], 0.5)
+    fill(base + 1, textures[0], 0.25)
+    fill(base + 2, textures[0], 0.5)
+    for texture in textures:
+        fill(base + texture.pitch, texture, 0.5)
+        fill(base + texture.pitch + 1, texture, 0.75)
+
+    # a line of the second set first, so that line 1 takes another way than line 0
+    reference = binary32(0.4)
+    builder.quad(MODE_GATHER, [builder.pixel(indices[0], 5, 7) for _ in range(4)],
+                 chooser=lambda mode, pixel: reference)
+
+    order = [list(indices[1:]) for _ in range(4)]
+    for textures_now in order:
+        rng.shuffle(textures_now)
+    for number in range(rounds):
+        chosen = [textures_now[number % len(textures_now)] for textures_now in order]
+        steps = [(chosen, 1), ([filler] * 4, 1), (chosen, 3)]
+
+        # another miss in the first set now and then keeps the two pointers apart
+        if rng.random() < 0.5:
+            other = [textures_now[(number + 7) % len(textures_now)] for textures_now in order]
+            steps.insert(0, (other, 1))
+        for indices_now, x0 in steps:
+            pixels = []
+            for index in indices_now:
+                fx, fy = distinct_fractions(rng)
+                pixels.append(builder.pixel(index, x0, 3, fx=fx, fy=fy))
+            builder.quad(MODE_GATHER if rng.random() < 0.7 else MODE_PCF2, pixels,
+                         chooser=lambda mode, pixel: reference)
 
 
 # reset runs: mixed traffic with misses, then a stream that starts with descriptor writes

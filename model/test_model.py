@@ -15,9 +15,9 @@ from model.case_files import Case
 from model.gen_cases import CASES, CASES_FOLDER, ordered, step
 from model.tmu_model import (
     Descriptor, Memory, ModelError, Pixel, Sampler, FORMAT_D16, FORMAT_D24, FORMAT_D32F,
-    MODE_GATHER, MODE_PCF2, MODE_PCF3, MODE_PCF4, decode_packet, encode_descriptor_write,
-    encode_invalidate, encode_quad, footprint, footprint_lines, half_texel, line_address,
-    sample, set_index, texel_offset, texel_value)
+    KIND_DESCRIPTOR, KIND_QUAD, MODE_GATHER, MODE_PCF2, MODE_PCF3, MODE_PCF4, decode_packet,
+    encode_descriptor_write, encode_invalidate, encode_quad, footprint, footprint_lines,
+    half_texel, line_address, sample, set_index, texel_offset, texel_value, weights)
 
 
 def f32(value):
@@ -370,6 +370,126 @@ class CaseFolderTest(unittest.TestCase):
                         kept = handle.read()
                     self.assertTrue(fresh == kept, "%s/%s.hex differs from the generator's"
                                     % (name, file))
+
+
+def case_positions(name):
+    """(mode, slice, pixel, descriptor, weight, bank, texel, biased) of every quad's positions."""
+    case = Case.read(os.path.join(CASES_FOLDER, name))
+    table = [None] * 64
+    epoch = 0
+    events = list(case.events)
+    for number, word in enumerate(case.requests):
+        while events and events[0] <= number:
+            events.pop(0)
+            epoch += 1
+        packet = decode_packet(word)
+        if packet.kind == KIND_DESCRIPTOR:
+            table[packet.index] = Descriptor.decode(packet.descriptor)
+        if packet.kind != KIND_QUAD:
+            continue
+        for slice_index, pixel in enumerate(packet.pixels):
+            descriptor = table[pixel.desc]
+            weight = weights(pixel)
+            for positions in footprint(packet.mode, pixel, descriptor):
+                for position, (x, y) in enumerate(positions):
+                    address = line_address(descriptor, x, y, pixel.layer)
+                    texel = texel_value(descriptor, case.memory.read(address, epoch), x, y)
+                    yield (packet.mode, slice_index, pixel, descriptor, weight[position],
+                           (x % 2) + 2 * (y % 2), texel, fp32.bias_add(texel, descriptor.bias))
+
+
+def visible(mode, weight):
+    return mode == MODE_GATHER or weight > 0
+
+
+class CaseContentTest(unittest.TestCase):
+    def test_flush_shows_in_every_slice_and_bank(self):
+        threshold = Fraction(1, 2 ** 126)
+        seen = set()
+        for mode, slice_index, pixel, descriptor, weight, bank, texel, biased in \
+                case_positions("formats"):
+            other = gen_cases.flush_alternative(texel, descriptor.bias)
+            if other is None or not visible(mode, weight):
+                continue
+            if fp32.compare(descriptor.compare, pixel.ref, biased) \
+                    == fp32.compare(descriptor.compare, pixel.ref, other):
+                continue
+            texel_part = fp32.to_fraction(fp32.flush_denormal(texel))
+            bias_part = fp32.to_fraction(fp32.flush_denormal(descriptor.bias))
+            exact = texel_part + bias_part
+            if abs(exact) < threshold:
+                place = "below"
+            elif abs(exact) == threshold:
+                place = "at"
+            else:
+                place = "above"
+            kind = "float" if descriptor.format >= FORMAT_D32F else "unorm"
+            seen.add((kind, place, exact < 0, texel_part * bias_part < 0, slice_index, bank))
+        every = [(s, b) for s in range(4) for b in range(4)]
+        wanted = set()
+        for negative in (False, True):
+            wanted |= {("float", place, negative, True) + sb for place in ("below", "at", "above")
+                       for sb in every}
+            wanted |= {("float", place, negative, False) + sb for place in ("at", "above")
+                       for sb in every}
+        wanted |= {("unorm", place, True, False) + sb for place in ("at", "above") for sb in every}
+        self.assertEqual(wanted - seen, set())
+
+    def test_references_one_ulp_from_every_bank(self):
+        seen = set()
+        for mode, slice_index, pixel, descriptor, weight, bank, texel, biased in \
+                case_positions("formats"):
+            if not visible(mode, weight):
+                continue
+            for delta in (-1, 0, 1):
+                if pixel.ref == step(biased, delta):
+                    seen.add((descriptor.compare, slice_index, bank, delta))
+        wanted = {(compare, s, b, delta) for compare in range(1, 7) for s in range(4)
+                  for b in range(4) for delta in (-1, 0, 1)}
+        self.assertEqual(wanted - seen, set())
+
+    def test_every_bit_of_both_line_address_products(self):
+        layer_ones = layer_zeros = row_ones = row_zeros = 0
+        wrapped = False
+        for _, _, pixel, descriptor, _, _, _, _ in case_positions("misses"):
+            layer_product = pixel.layer * descriptor.layer_stride
+            _, y = footprint(MODE_PCF2, pixel, descriptor)[0][0]
+            row_product = (y // 4) * descriptor.pitch
+            layer_ones |= layer_product
+            layer_zeros |= ~layer_product
+            row_ones |= row_product
+            row_zeros |= ~row_product
+            total = descriptor.base + layer_product + row_product
+            wrapped = wrapped or total >= 1 << 34
+        self.assertEqual(layer_ones & layer_zeros & ((1 << 34) - 1), (1 << 34) - 1)
+        self.assertEqual(row_ones & row_zeros & ((1 << 29) - 1), (1 << 29) - 1)
+        self.assertTrue(wrapped)
+
+    def test_corner_footprints_share_sets_in_pairs(self):
+        case = Case.read(os.path.join(CASES_FOLDER, "same_set"))
+        table = [None] * 64
+        paired = 0
+        for word in case.requests:
+            packet = decode_packet(word)
+            if packet.kind == KIND_DESCRIPTOR:
+                table[packet.index] = Descriptor.decode(packet.descriptor)
+            if packet.kind != KIND_QUAD:
+                continue
+            for pixel in packet.pixels:
+                lines = footprint_lines(packet.mode, pixel, table[pixel.desc])
+                sets = [set_index(address) for address in lines]
+                if len(sets) == 4 and sets[0] == sets[2] != sets[1] == sets[3]:
+                    paired += 1
+        self.assertGreaterEqual(paired, 4 * 30)
+
+    def test_distinct_fractions(self):
+        rng = random.Random(3)
+        for _ in range(50):
+            fx, fy = gen_cases.distinct_fractions(rng)
+            pixel = Pixel(fx + 128, fy + 128, 0, 0, 0)
+            weight = weights(pixel)
+            sums = {sum(w for k, w in enumerate(weight) if mask >> k & 1) for mask in range(16)}
+            self.assertEqual(len(sums), 16)
 
 
 class OrderingHelperTest(unittest.TestCase):
