@@ -103,11 +103,11 @@ pins.
      - in
      - both
      - Test mode. Holds the reset synchronizers' resets inactive.
-   * - ``scan_in[47:0]``
+   * - ``scan_in[55:0]``
      - in
      - both
      - Scan chain inputs (see `Scan`_).
-   * - ``scan_out[47:0]``
+   * - ``scan_out[55:0]``
      - out
      - both
      - Scan chain outputs. Tied low in the RTL until scan is inserted.
@@ -545,9 +545,9 @@ entry.
    * - ``scan_en``
      - in
      - Scan shift enable and clock-gate test enable.
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
-     - The slice's eight scan chains.
+     - The slice's ten scan chains.
 
 Slice *s* owns staging IDs ``16s`` to ``16s + 15``. Its ``px_flush`` drops every pixel, result,
 fill request and fill in the slice, frees the staging entries whose line has landed, and clears
@@ -561,6 +561,7 @@ Scan
 
 The functional flops are scan flops in ``scan_shift`` mode, where both clock ports carry the
 100 MHz shift clock and ``scan_en`` and ``scan_mode`` are held high. A chain holds at most 1,000
-flops, never mixes clock domains and never ends on a synchronizer's first stage. Chains 0 to 31
-belong to the slices (slice *s* has chains ``8s`` to ``8s + 7``), and chains 32 to 47 to the top.
-Scan outputs invert, since the ASAP7 scan flop has only an inverted output.
+flops, never mixes clock domains and never ends on a synchronizer's first stage. Chains 0 to 39
+belong to the slices (slice *s* has chains ``10s`` to ``10s + 9``), chains 40 to 49 to the top's
+sampler domain and chains 50 to 55 to its shader domain. The ASAP7 scan flop has only an inverted
+output, so a chain's output is its input inverted once for each flop, as its length gives.

@@ -8,7 +8,7 @@ package tmu_pkg;
   localparam int STAGING_ENTRIES = 16;
 
   // scan chains
-  localparam int SLICE_CHAINS = 8;
+  localparam int SLICE_CHAINS = 10;
   localparam int TOP_CHAINS = 16;
   localparam int SCAN_CHAINS = 4 * SLICE_CHAINS + TOP_CHAINS;
 

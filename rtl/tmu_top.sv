@@ -34,8 +34,6 @@ module tmu_top (
 
   logic         sampler_rst_n;
   logic         sampler_shader_rst_n;
-  logic         shader_rst_n;
-  logic         shader_sampler_rst_n;
 
   logic [3:0]   request_write_pointer_gray;
   logic [3:0]   request_read_pointer_gray;
@@ -74,7 +72,7 @@ module tmu_top (
   logic [3:0]   fill_entry;
   logic [511:0] fill_data;
 
-  // reset synchronizers: each reset into each clock domain
+  // reset synchronizers of the south band and the slices; the west and east columns have their own
   tmu_reset_sync u_reset_sampler (
     .clk(clk_smp),
     .async_rst_n(rst_smp_n),
@@ -89,25 +87,12 @@ module tmu_top (
     .sync_rst_n(sampler_shader_rst_n)
   );
 
-  tmu_reset_sync u_reset_shader (
-    .clk(clk_shd),
-    .async_rst_n(rst_shd_n),
-    .scan_mode(scan_mode),
-    .sync_rst_n(shader_rst_n)
-  );
-
-  tmu_reset_sync u_reset_sampler_in_shader (
-    .clk(clk_shd),
-    .async_rst_n(rst_smp_n),
-    .scan_mode(scan_mode),
-    .sync_rst_n(shader_sampler_rst_n)
-  );
-
   // west column
   tmu_shader_side u_shader_side (
     .clk_shd(clk_shd),
-    .shader_rst_n(shader_rst_n),
-    .sampler_rst_n(shader_sampler_rst_n),
+    .rst_shd_n(rst_shd_n),
+    .rst_smp_n(rst_smp_n),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .shd_req_valid(shd_req_valid),
     .shd_req_ready(shd_req_ready),
@@ -162,8 +147,9 @@ module tmu_top (
   // east column
   tmu_l2_side u_l2_side (
     .clk_smp(clk_smp),
-    .sampler_rst_n(sampler_rst_n),
-    .shader_rst_n(sampler_shader_rst_n),
+    .rst_smp_n(rst_smp_n),
+    .rst_shd_n(rst_shd_n),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),
@@ -224,8 +210,8 @@ module tmu_top (
     .fill_entry(fill_entry),
     .fill_data(fill_data),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0])
+    .scan_in(scan_in[9:0]),
+    .scan_out(scan_out[9:0])
   );
 
   tmu_slice u_slice1 (
@@ -265,8 +251,8 @@ module tmu_top (
     .fill_entry(fill_entry),
     .fill_data(fill_data),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8])
+    .scan_in(scan_in[19:10]),
+    .scan_out(scan_out[19:10])
   );
 
   tmu_slice u_slice2 (
@@ -306,8 +292,8 @@ module tmu_top (
     .fill_entry(fill_entry),
     .fill_data(fill_data),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16])
+    .scan_in(scan_in[29:20]),
+    .scan_out(scan_out[29:20])
   );
 
   tmu_slice u_slice3 (
@@ -347,8 +333,8 @@ module tmu_top (
     .fill_entry(fill_entry),
     .fill_data(fill_data),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24])
+    .scan_in(scan_in[39:30]),
+    .scan_out(scan_out[39:30])
   );
 
   // the top's own chains, tied low until scan is inserted

@@ -27,7 +27,7 @@ module tmu_tb;
   logic l2_fill_ready;
   logic [5:0] l2_fill_id;
   logic [511:0] l2_fill_data;
-  logic [47:0] scan_out;
+  logic [55:0] scan_out;
 
   logic scan_mode;
   logic start;
@@ -71,7 +71,7 @@ module tmu_tb;
     .l2_fill_data(l2_fill_data),
     .scan_en(1'b0),
     .scan_mode(scan_mode),
-    .scan_in(48'd0),
+    .scan_in(56'd0),
     .scan_out(scan_out)
   );
 
@@ -312,6 +312,7 @@ module tmu_tb;
     end
 
     wait (shader_done);
+    u_l2.check_burst();
     $display("L2: %0d requests, %0d fills, %0d sent after the shader reset, %0d outstanding at the end",
              l2_requests, l2_fills, l2_late_requests, outstanding_count);
     if (shader_errors + l2_errors + own_errors == 0) begin

@@ -5,7 +5,7 @@
 module tmu_slice
   import tmu_slice_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 8
+  parameter int PENDING_DEPTH = 16
 ) (
   input  logic         clk_smp,
   input  logic         rst_smp_n,
@@ -43,8 +43,8 @@ module tmu_slice
   input  logic [3:0]   fill_entry,
   input  logic [511:0] fill_data,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [9:0]   scan_in,
+  output logic [9:0]   scan_out
 );
 
   logic            flush;

@@ -3,8 +3,9 @@
 // domain only; fill requests and lines in flight are flushed by a shader-domain reset too.
 module tmu_l2_side (
   input  logic         clk_smp,
-  input  logic         sampler_rst_n,
-  input  logic         shader_rst_n,
+  input  logic         rst_smp_n,
+  input  logic         rst_shd_n,
+  input  logic         scan_mode,
   input  logic         scan_en,
 
   // L2 request and fill ports
@@ -32,6 +33,24 @@ module tmu_l2_side (
   output logic [3:0]   fill_entry,
   output logic [511:0] fill_data
 );
+
+  logic sampler_rst_n;
+  logic shader_rst_n;
+
+  // Synchronizers beside the L2 pins, so that the gated ready and valid outputs stay short
+  tmu_reset_sync u_reset_sampler (
+    .clk(clk_smp),
+    .async_rst_n(rst_smp_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(sampler_rst_n)
+  );
+
+  tmu_reset_sync u_reset_shader_in_sampler (
+    .clk(clk_smp),
+    .async_rst_n(rst_shd_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(shader_rst_n)
+  );
 
   tmu_miss_arbiter u_miss_arbiter (
     .clk(clk_smp),

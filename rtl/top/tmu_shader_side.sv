@@ -1,8 +1,9 @@
 // Shader side of the request FIFO and of the reorder buffer, placed in the west column
 module tmu_shader_side (
   input  logic         clk_shd,
-  input  logic         shader_rst_n,
-  input  logic         sampler_rst_n,
+  input  logic         rst_shd_n,
+  input  logic         rst_smp_n,
+  input  logic         scan_mode,
   input  logic         scan_en,
 
   // shader request channel
@@ -28,6 +29,24 @@ module tmu_shader_side (
   output logic [5:0]   rob_read_address,
   input  logic [63:0]  rob_read_data
 );
+
+  logic shader_rst_n;
+  logic sampler_rst_n;
+
+  // Synchronizers beside the shader pins, so that the gated ready and valid outputs stay short
+  tmu_reset_sync u_reset_shader (
+    .clk(clk_shd),
+    .async_rst_n(rst_shd_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(shader_rst_n)
+  );
+
+  tmu_reset_sync u_reset_sampler_in_shader (
+    .clk(clk_shd),
+    .async_rst_n(rst_smp_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(sampler_rst_n)
+  );
 
   tmu_request_write u_request_write (
     .clk(clk_shd),

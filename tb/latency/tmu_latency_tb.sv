@@ -21,7 +21,7 @@ module tmu_latency_tb;
   logic l2_fill_ready;
   logic [5:0] l2_fill_id;
   logic [511:0] l2_fill_data;
-  logic [47:0] scan_out;
+  logic [55:0] scan_out;
 
   logic start;
   int epoch;
@@ -58,7 +58,7 @@ module tmu_latency_tb;
     .l2_fill_data(l2_fill_data),
     .scan_en(1'b0),
     .scan_mode(1'b0),
-    .scan_in(48'd0),
+    .scan_in(56'd0),
     .scan_out(scan_out)
   );
 

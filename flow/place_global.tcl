@@ -1,0 +1,44 @@
+# Global placement, then scan chains stitched by location
+source flow/setup.tcl
+source flow/scan.tcl
+source flow/fanout_tree.tcl
+open_stage $build_dir/pdn.odb
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# High-fanout inputs get their own trees once the loads are placed
+foreach port $tree_ports {
+  set_dont_touch [get_nets $port]
+}
+set placement_modes [list -timing_driven]
+if {$place_routability} {
+  lappend placement_modes -routability_driven
+}
+global_placement -density $place_density -pad_left $place_pad_sites -pad_right $place_pad_sites \
+  {*}$placement_modes
+
+# Chains by location, one clock domain each
+set chain_report [open $build_dir/scan_chains.txt w]
+foreach {clock_port first_chain chains} $scan_chains {
+  set lengths [scan_stitch_domain $clock_port $first_chain $chains $sync_first_stage_pattern]
+  set index $first_chain
+  foreach length $lengths {
+    puts $chain_report "$index $clock_port $length"
+    incr index
+  }
+}
+close $chain_report
+
+foreach port $tree_ports {
+  unset_dont_touch [get_nets $port]
+  build_fanout_tree $port $tree_group_size $tree_buffer_cell
+}
+
+estimate_parasitics -placement
+report_stage place_global
+
+# A failed check keeps its database for diagnosis under another name
+if {[catch {check_constraints} message]} {
+  write_db $build_dir/place_global-failed.odb
+  error $message
+}
+write_db $build_dir/place_global.odb

@@ -1,0 +1,58 @@
+# tmu_slice settings by stage
+
+# Synthesis
+set synth_period_ps 888
+set synth_blackboxes {}
+set synth_keep_modules {}
+
+# Views of hardened blocks inside this level: none
+set block_lefs {}
+set block_libraries {SS {} TT {} FF {}}
+
+# Die and rows; the outline is the one of the top's floorplan A
+set die_width 141.912
+set die_height 145.800
+set core_margin 1.080
+set utilization_basis core
+set target_utilization_pct {40 60}
+
+# Routing
+set min_route_layer M2
+set max_route_layer M6
+set pin_layer M5
+
+# Texel banks in a row near the south edge, each with its lane to the west.
+# Positions sit on a 0.432 um grid in x and 2.16 um in y, so that rows and
+# the macros' M4 pins stay on their tracks.
+set bank_master fakeram_256x128
+set tag_master fakeram7_64x28
+set bank_orient R0
+set bank_pitch 34.992
+set bank_y 10.800
+set tag_orient R0
+set tag_y 101.520
+set macro_halo 2.0
+
+# Pins by interface along the south edge; fill data quarter q sits under bank q
+set clock_port clk_smp
+set pin_min_spacing_tracks 2
+
+# Power grid
+set pdn_top_layer M6
+set pdn_strap_pitch 5.4
+set pdn_macro_strap_pitch 2.16
+
+# Placement
+set place_density 0.62
+set place_pad_sites 1
+set place_routability 1
+set tree_ports {scan_en}
+set tree_group_size 24
+set tree_buffer_cell BUFx4f_ASAP7_75t_L
+
+# Scan: chains of one domain only
+set scan_enable_port scan_en
+set scan_chains {clk_smp 0 10}
+set scan_max_length 1000
+set sync_first_stage_pattern {*sync*stage1*}
+set macro_orientations [dict create $bank_master $bank_orient $tag_master $tag_orient]

@@ -1,0 +1,78 @@
+# tmu_top settings by stage
+
+# Synthesis: the slice is a hardened block, and the top's three partitions keep
+# their hierarchy so that their cells can be fenced by instance path
+set synth_period_ps 888
+set slice_dir [file dirname $::env(BUILD_DIR)]/tmu_slice
+set synth_blackboxes [list tmu_slice $slice_dir/synth.v]
+set synth_keep_modules {tmu_shader_side tmu_front tmu_l2_side}
+
+# Views of the placed slice
+set block_lefs [list $slice_dir/tmu_slice.lef]
+set block_libraries [dict create \
+  SS $slice_dir/tmu_slice_SS.lib TT $slice_dir/tmu_slice_TT.lib FF $slice_dir/tmu_slice_FF.lib]
+
+# Notched die: the notch at the north-east corner holds no cells, wires, pins or supply
+set die_width 394.200
+set die_height 354.240
+set notch_x 332.208
+set notch_y 208.170
+set core_margin 1.080
+# Utilization of the top counts its own cells over the core that macros leave free
+set utilization_basis free
+set target_utilization_pct {10 50}
+
+# Routing
+set min_route_layer M2
+set max_route_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Slices R0 in a 2x2 grid with 11.88 um channels, above the south band and east of the west column
+set slice_master tmu_slice
+set slice_orient R0
+set slice_places {u_slice0 {24.192 49.680} u_slice1 {177.984 49.680} u_slice2 {24.192 207.360} u_slice3 {177.984 207.360}}
+
+# SRAMs: reorder buffer and descriptor table at the band's west end, staging in the back column
+set sram_orient R0
+set sram_places {
+  u_front.u_collector.u_rob_ram.u_ram {3.456 8.640}
+  u_front.u_descriptor_cache.u_descriptor_ram.u_ram {25.920 2.160}
+  u_l2_side.u_staging.u_staging_low.u_ram {351.216 58.320}
+  u_l2_side.u_staging.u_staging_high.u_ram {351.216 112.320}
+}
+set macro_halo 2.0
+set macro_orientations [dict create $slice_master $slice_orient fakeram7_64x256 $sram_orient fakeregfile_64x64 $sram_orient]
+
+# Fences by module instance: x0 y0 x1 y1. They are off: with them global_placement stops
+# at its first iteration (GPL-0304, a region's target density computed as -0.01).
+set place_fences 0
+set fences {
+  u_shader_side {1.080 49.680 23.328 353.160}
+  u_front {1.080 1.080 170.000 49.140}
+  u_l2_side {320.544 1.080 393.120 207.090}
+}
+
+# Pins: shader on the west edge, L2 on the east edge, all above 12% of the die height
+set pin_floor_fraction 0.12
+set clock_ports {clk_smp clk_shd}
+
+# Power grid
+set pdn_top_layer M9
+
+# Placement
+set place_density 0.55
+set place_pad_sites 1
+# The top's own cells fill about a fifth of its free area, so routability mode
+# only costs time there (25 minutes of inflation rounds in the first run).
+set place_routability 0
+set tree_ports {scan_en}
+set tree_group_size 24
+set tree_buffer_cell BUFx4f_ASAP7_75t_L
+
+# Scan: the top's own chains 40 to 55, ten for the sampler domain and six for the shader,
+# in proportion to their flops (about 4,900 and 3,200 in the first run)
+set scan_enable_port scan_en
+set scan_chains {clk_smp 40 10 clk_shd 50 6}
+set scan_max_length 1000
+set sync_first_stage_pattern {*sync*stage1*}

@@ -1,0 +1,142 @@
+# tmu_top floorplan: notched die, slices, SRAMs, fences, taps and pins
+source flow/setup.tcl
+source flow/scan.tcl
+
+read_views SS
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Notched die and core
+set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set core_outline [list $core_margin $core_margin \
+  [expr {$die_width - $core_margin}] $core_margin \
+  [expr {$die_width - $core_margin}] [expr {$notch_y - $core_margin}] \
+  [expr {$notch_x - $core_margin}] [expr {$notch_y - $core_margin}] \
+  [expr {$notch_x - $core_margin}] [expr {$die_height - $core_margin}] \
+  $core_margin [expr {$die_height - $core_margin}]]
+initialize_floorplan -site $site_name -die_area $die_outline -core_area $core_outline
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Scan flops go in before placement so that the placer sees their size
+scan_swap_flops $scan_enable_port
+
+proc place_fixed {name x y orient} {
+  global block dbu
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    error "Floorplan: no instance $name"
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+# Slices and SRAMs
+foreach {name place} $slice_places {
+  place_fixed $name {*}$place $slice_orient
+}
+foreach {name place} $sram_places {
+  place_fixed $name {*}$place $sram_orient
+}
+check_macros $macro_orientations
+
+# Keep-outs around every macro
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Fences: each partition's cells stay in its area, which other cells may share.
+# The placers take a region's members from its group.
+foreach {module box} [expr {$place_fences ? $fences : {}}] {
+  set region [odb::dbRegion_create $block $module]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $module]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $module.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "Floorplan: fence $module holds no cells"
+  }
+  puts "Fence $module: $members cells"
+}
+
+# Pins by interface and edge, none on the notch and none below 12% of the die height.
+# place_pins does not take the notched outline, so each edge is filled in bus order here.
+proc ports_matching {pattern} {
+  set names {}
+  foreach port [get_ports -quiet $pattern] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+suppress_message PPL 70
+proc place_edge_pins {names edge from to layer} {
+  global die_width
+  set step [expr {($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    switch $edge {
+      left {
+        set location [list 0 $along]
+        set size {0.084 0.024}
+      }
+      right {
+        set location [list $die_width $along]
+        set size {0.084 0.024}
+      }
+      bottom {
+        set location [list $along 0]
+        set size {0.024 0.084}
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+proc with_clock {names clock} {
+  return [linsert $names [expr {[llength $names] / 2}] $clock]
+}
+set floor [expr {$pin_floor_fraction * $die_height}]
+set column_bottom [lindex [dict get $slice_places u_slice0] 1]
+
+# Shader channel beside the west column, clk_shd among its pins
+place_edge_pins [with_clock [concat [ports_matching shd_req_*] [ports_matching shd_rsp_*]] clk_shd] \
+  left $column_bottom [expr {$die_height - $core_margin}] $pin_layer_horizontal
+
+# L2 ports beside the back column, below the notch, clk_smp among them
+place_edge_pins [with_clock [concat [ports_matching l2_req_*] [ports_matching l2_fill_*]] clk_smp] \
+  right [expr {$floor + $core_margin}] [expr {$notch_y - $core_margin}] $pin_layer_horizontal
+
+# Scan and resets on the south edge, under the band
+place_edge_pins [concat [ports_matching rst_*] scan_en scan_mode [ports_matching scan_in*] [ports_matching scan_out*]] \
+  bottom 30 [expr {$notch_x - 30}] $pin_layer_vertical
+
+# Every port placed
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    error "Floorplan: port [$bterm getName] has no pin"
+  }
+}
+
+report_stage floorplan
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,44 @@
+# tmu_top power grid: M1 and M2 rails, M5 and M6 straps for the top's cells,
+# M7 to M9 straps over the whole core, fed from M9
+source flow/setup.tcl
+open_stage $build_dir/floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cell grid and the upper mesh
+define_pdn_grid -name core -pins $pdn_top_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default via arrays above M6 break the cut spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Slices bring their supply out on M6 straps, joined from the M7 straps above
+define_pdn_grid -name slices -macro -cells $slice_master -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMs: M5 straps across their M4 rails
+define_pdn_grid -name srams -macro -cells {fakeram7_64x256 fakeregfile_64x64} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+check_supplies -floorplanning
+
+report_stage pdn
+write_db $build_dir/pdn.odb
