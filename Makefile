@@ -137,3 +137,23 @@ check-floorplan: $(BUILD)/tmu_slice/layout.json $(BUILD)/tmu_top/layout.json
 
 clean:
 	rm -rf $(BUILD)/tmu_slice $(BUILD)/tmu_top
+
+# Checks outside the physical flow
+.PHONY: ci model latency bench
+
+# Landing checks, as .ci/run calls them
+ci:
+	bash scripts/ci.sh
+
+# Protocol models with rumur, outside CI (about three minutes)
+model:
+	bash formal/run.sh $(BUILD)/formal
+
+# Hit and fill latency and pending-queue occupancy, probed inside the RTL
+latency:
+	python3 scripts/latency.py --jobs 4 --build $(BUILD)/latency
+
+# Testbench and mutants of both levels
+bench:
+	signoff run signoff/tmu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_top
+	signoff run signoff/tmu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_slice

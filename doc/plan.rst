@@ -65,6 +65,12 @@ and written at the one after, taking the slot of the next lookup, which waits a 
 lookup that was already in flight to the same set takes the new tag from the write register by
 forwarding (design review DR-3).
 
+Only the set index needs a carry-propagate add before the tag lookup. The rest of the line
+address leaves the address stage in carry-save form, and the tag compare works on that form, so
+no long carry chain follows the tag SRAM's output. The victim is chosen from registered state
+only, and the valid bits and replacement pointers are updated from the write register one edge
+later, with the lookup in flight seeing the update through the same forwarding.
+
 Latency budget
 --------------
 
@@ -83,9 +89,10 @@ which the address is formed.
    * - 1 to 2
      - flight to the slice's input register
    * - 2 to 3
-     - clamp, bilinear weights, partial products of the two line-address multiplies
+     - clamp, the weights' corner product, the line-address products in carry-save form
    * - 3 to 4
-     - line-address adds; the tag SRAMs capture the set index at 4
+     - three carry-save levels of the line address, the 12-bit set-index add and the weights;
+       the tag SRAMs capture the set index at 4
    * - 4 to 5
      - tag compare, victim choice, queue write or bypass
    * - 5 to 6
