@@ -1,0 +1,93 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS with scan flops, clock gates, 5%
+derates and the SDC's uncertainty, with estimated wires and ideal clocks until the clock tree is
+built. Hold, overflow and DRC columns stay empty until a run reaches the stage that measures
+them. Records are beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 9 10 9 10 6 6 6 12
+
+   * - Run
+     - When
+     - RTL
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, utilization
+   * - 1
+     - 12-19 22:47
+     - 9b5f0ec
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 39,018
+   * - 1
+     - 12-19 23:40
+     - 610ad89
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 24,741
+   * - 2
+     - 12-19 23:10
+     - 9b5f0ec
+     - slice
+     - placed
+     - -430.8
+     - -298,710
+     -
+     -
+     -
+     - 47,431, 62.1%
+   * - 2
+     - 12-19 23:58
+     - 23:56
+     - slice
+     - placed
+     - -37.5
+     - -815.1
+     -
+     -
+     -
+     - 56,883, 67.5%
+   * - 2
+     - 12-20 00:25
+     - 00:23
+     - slice
+     - placed
+     - -3.7
+     - -9.7
+     -
+     -
+     -
+     - 53,911, 65.9%
+   * - 3
+     - 12-20 00:50
+     - top 23:45, slice 00:23
+     - top
+     - placed
+     - -290.2
+     - -3,851
+     -
+     -
+     -
+     - 30,533
+
+RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
+the first back-half restructure, and that of 00:23 the control restructure too (both committed
+as b3b1554 and 3c53dc4 with small later edits).
