@@ -549,7 +549,7 @@ entry.
      - in, out
      - The slice's ten scan chains.
 
-Slice *s* owns staging IDs ``16s`` to ``16s + 15``. Its ``px_flush`` drops every pixel, result,
+Slice *s* owns staging IDs ``16s`` to ``16s + 15`` and can have all sixteen outstanding at once. Its ``px_flush`` drops every pixel, result,
 fill request and fill in the slice, frees the staging entries whose line has landed, and clears
 the tag valid bits. An entry that still waits for L2 stays allocated, its request is still sent
 on the miss channel, and it is freed without a bank write when its ``fill_landed_valid``

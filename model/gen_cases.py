@@ -1114,6 +1114,8 @@ def add_claimed_ways(builder, indices, rounds):
 
 # reset runs: mixed traffic with misses, then a stream that starts with descriptor writes
 RESET_INDICES = list(range(1, 64, 6))
+CORNER_INDEX = 0
+CORNER_QUADS = 12
 
 
 def reset_textures(seed):
@@ -1161,8 +1163,35 @@ def make_reset(folder):
     last = {index: before.textures[index] for index in RESET_INDICES}
     replay = [(mode, pixels) for mode, pixels, textures in before.quad_log
               if all(texture is last[p.desc] for p, texture in zip(pixels, textures))]
+    corner_texture = after.texture(FORMAT_D32F, 1024, 1024)
+    after.write(CORNER_INDEX, corner_texture, after.rng.randrange(1, 7), after.random_bias())
     reset_stream(after, pool, last, 200, replay)
+    after.event()
+    add_corner_burst(after, corner_texture)
     return before.case(), after.finish(folder)
+
+
+def add_corner_burst(builder, texture):
+    """Quads whose pixels each read four new lines, so every slice needs more lines at once than
+    it has staging entries. Each slice's lines fall in distinct sets."""
+    rng = builder.rng
+    descriptor = builder.table[CORNER_INDEX]
+    used_tiles = set()
+    used_sets = [set() for _ in range(4)]
+    for _ in range(CORNER_QUADS):
+        pixels = []
+        for slice_index in range(4):
+            while True:
+                column = 2 * rng.randrange(texture.width_m1 // 8)
+                row = 2 * rng.randrange(texture.height_m1 // 8)
+                pixel = builder.pixel(CORNER_INDEX, 4 * column + 3, 4 * row + 3)
+                sets = {set_index(address) for address in footprint_lines(MODE_PCF2, pixel, descriptor)}
+                if (column, row) not in used_tiles and len(sets) == 4 and not sets & used_sets[slice_index]:
+                    break
+            used_tiles.add((column, row))
+            used_sets[slice_index] |= sets
+            pixels.append(pixel)
+        builder.quad(rng.choice((MODE_PCF2, MODE_GATHER)), pixels)
 
 
 def make_reset_before(folder):

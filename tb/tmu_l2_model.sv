@@ -19,7 +19,9 @@ module tmu_l2_model
   input  int           epoch,
   input  logic         after_phase,
   input  logic         invalidate_seen,
+  input  logic         hold_late_fills,
   output int           outstanding_count,
+  output logic         burst_active,
   output int           requests_taken,
   output int           fills_given,
   output int           late_requests,
@@ -30,10 +32,20 @@ module tmu_l2_model
   localparam int FILL_READY_CYCLES = 8;
   // requests made before a shader reset may still be sent for this long after it
   localparam int LATE_REQUEST_CYCLES = 64;
+  // The last epoch of a reset run's second case is a burst that needs more lines in every slice than
+  // it has staging entries. Its fills come back this late, so every slice must reach all 16 of its IDs
+  // outstanding at once, which fails if a reset left an entry allocated for good.
+  localparam int BURST_LATENCY = 200;
+  localparam int SLICE_IDS = 16;
+  // with hold_late_fills, no fill is offered during a shader reset and for this long after it, so
+  // that every staging entry that the reset finds waiting gets its fill after the flush
+  localparam int LATE_FILL_CYCLES = 24;
 
   string test;
   settings_t settings;
   int fixed_latency;
+  int stall_every;
+  int stall_length;
   logic [31:0] random_state;
 
   // memories of the first and second case, keyed by {epoch, line address}
@@ -57,6 +69,8 @@ module tmu_l2_model
   int shd_quiet_cycles;
   int stall_left;
   int before_epoch;
+  int second_events;
+  int burst_peak [0:3];
 
   // request channel as seen at the previous edge
   logic last_req_valid;
@@ -97,6 +111,9 @@ module tmu_l2_model
     end
     $readmemh({folder, "/counts.hex"}, counts);
     line_count = int'(counts[2]);
+    if (second) begin
+      second_events = int'(counts[3]);
+    end
     if (line_count > MAX_LINES) begin
       fail_now({"too many lines in ", folder});
     end
@@ -153,6 +170,9 @@ module tmu_l2_model
     latency = int'(settings.latency_min);
     if (settings.latency_max > settings.latency_min) begin
       latency += int'(random_state % (32'(settings.latency_max) - 32'(settings.latency_min) + 32'd1));
+    end
+    if (in_burst()) begin
+      latency = BURST_LATENCY;
     end
     pending[id] = 1'b1;
     pending_data[id] = line;
@@ -232,7 +252,9 @@ module tmu_l2_model
   // random back-pressure, with a long stall now and then that backs the miss queues up
   task automatic draw_req_ready();
     random_state = next_random(random_state);
-    if (settings.l2_ready_pct >= 8'd100) begin
+    if (settings.stall_every != 16'd0 && cycle % longint'(settings.stall_every) < longint'(settings.stall_length)) begin
+      req_ready_q = 1'b0;
+    end else if (settings.l2_ready_pct >= 8'd100) begin
       req_ready_q = 1'b1;
     end else if (stall_left > 0) begin
       stall_left--;
@@ -244,6 +266,52 @@ module tmu_l2_model
     end else begin
       random_state = next_random(random_state);
       req_ready_q = percent_of(random_state) < int'(settings.l2_ready_pct);
+    end
+  endtask
+
+  function automatic bit reset_run();
+    return settings.reset_kind == 2'(RESET_SMP) || settings.reset_kind == 2'(RESET_SHD);
+  endfunction
+
+  function automatic bit in_burst();
+    return reset_run() && after_phase && second_events > 0 && epoch >= second_events;
+  endfunction
+
+  // peak of outstanding IDs of each slice in the burst after the last reset
+  task automatic track_burst();
+    int count;
+    if (!rst_smp_n || !rst_shd_n) begin
+      foreach (burst_peak[s]) begin
+        burst_peak[s] = 0;
+      end
+    end
+    if (!in_burst()) begin
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      count = 0;
+      for (int entry = 0; entry < SLICE_IDS; entry++) begin
+        count += int'(pending[SLICE_IDS * s + entry]);
+      end
+      if (count > burst_peak[s]) begin
+        burst_peak[s] = count;
+      end
+    end
+  endtask
+
+  task automatic check_burst();
+    if (!reset_run()) begin
+      return;
+    end
+    if (second_events == 0) begin
+      report_error("the second case has no burst after its last event");
+      return;
+    end
+    $display("burst: peak outstanding IDs by slice %0d %0d %0d %0d", burst_peak[0], burst_peak[1], burst_peak[2], burst_peak[3]);
+    for (int s = 0; s < 4; s++) begin
+      if (burst_peak[s] < SLICE_IDS) begin
+        report_error($sformatf("slice %0d had at most %0d of its %0d staging IDs outstanding in the burst", s, burst_peak[s], SLICE_IDS));
+      end
     end
   endtask
 
@@ -260,6 +328,7 @@ module tmu_l2_model
     errors = 0;
     fixed_latency = 0;
     outstanding_count = 0;
+    burst_active = 1'b0;
     cycle = 0;
     requests_taken = 0;
     fills_given = 0;
@@ -268,6 +337,10 @@ module tmu_l2_model
     shd_quiet_cycles = 0;
     stall_left = 0;
     before_epoch = 0;
+    second_events = 0;
+    foreach (burst_peak[s]) begin
+      burst_peak[s] = 0;
+    end
     forget_lines();
     last_req_valid = 1'b0;
     last_req_ready = 1'b0;
@@ -290,6 +363,12 @@ module tmu_l2_model
     if ($value$plusargs("latency=%d", fixed_latency)) begin
       settings.latency_min = 8'(fixed_latency);
       settings.latency_max = 8'(fixed_latency);
+    end
+    if ($value$plusargs("stall_every=%d", stall_every)) begin
+      settings.stall_every = 16'(stall_every);
+    end
+    if ($value$plusargs("stall_length=%d", stall_length)) begin
+      settings.stall_length = 8'(stall_length);
     end
     random_state = name_seed(test);
     void'($value$plusargs("seed=%d", random_state));
@@ -352,12 +431,13 @@ module tmu_l2_model
         fill_valid_q = 1'b0;
         fills_given++;
       end
-      if (!fill_valid_q) begin
+      if (!fill_valid_q && !(hold_late_fills && shd_quiet_cycles < LATE_FILL_CYCLES)) begin
         choose_fill();
       end
 
       draw_req_ready();
     end
+    track_burst();
 
     if (!rst_shd_n && !scan_mode) begin
       shd_quiet_cycles = 0;
@@ -366,6 +446,7 @@ module tmu_l2_model
       shd_quiet_cycles++;
     end
     outstanding_count <= count_outstanding();
+    burst_active <= in_burst();
   end
 
 endmodule

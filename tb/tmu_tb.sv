@@ -35,12 +35,14 @@ module tmu_tb;
   int epoch;
   logic after_phase;
   logic invalidate_seen;
+  logic hold_late_fills;
   int responses_taken;
   int response_count;
   logic shader_done;
   int shader_errors;
   int l2_errors;
   int outstanding_count;
+  logic burst_active;
   int l2_requests;
   int l2_fills;
   int l2_late_requests;
@@ -113,7 +115,9 @@ module tmu_tb;
     .epoch(epoch),
     .after_phase(after_phase),
     .invalidate_seen(invalidate_seen),
+    .hold_late_fills(hold_late_fills),
     .outstanding_count(outstanding_count),
+    .burst_active(burst_active),
     .requests_taken(l2_requests),
     .fills_given(l2_fills),
     .late_requests(l2_late_requests),
@@ -209,10 +213,13 @@ module tmu_tb;
     end
   endtask
 
-  // One domain is reset six times: in the first case once it has misses in flight, then five times in
-  // the after case, which starts over after each reset, at a few cycles after an L2 fill. Staging
-  // entries that a reset leaves waiting for L2 pile up over the resets if the block leaks them.
+  // One domain is reset six times: in the first case once it has misses in flight, then four times in
+  // the after case, which starts over after each reset, at a few cycles after an L2 fill, and last in
+  // its closing burst, when every slice has most of its staging entries waiting for L2. At odd-numbered
+  // shader resets the fabric also holds its fills until the flush is over. Entries that a reset leaves
+  // allocated for good show in the burst that the after case ends with once more, which needs them all.
   localparam int RESET_COUNT = 6;
+  localparam int BURST_OUTSTANDING = 48;
 
   task automatic reset_in_traffic(input int kind);
     real released_at;
@@ -225,11 +232,19 @@ module tmu_tb;
           @(posedge clk_smp);
           waited++;
         end
-      end else begin
+      end else if (number < RESET_COUNT - 1) begin
         wait (responses_taken * 100 >= response_count * (15 * number - 5));
         wait_after_fill(number - 1);
+      end else begin
+        wait (burst_active);
+        waited = 0;
+        while (outstanding_count < BURST_OUTSTANDING && waited < 400) begin
+          @(posedge clk_smp);
+          waited++;
+        end
       end
       wait_asynchronous_instant();
+      hold_late_fills = kind == RESET_SHD && number % 2 == 1;
       $display("reset %s asserted at %0.3f ns after %0d of %0d responses, %0d L2 requests outstanding",
                kind == RESET_SMP ? "rst_smp_n" : "rst_shd_n", $realtime, responses_taken, response_count, outstanding_count);
       if (kind == RESET_SMP) begin
@@ -271,6 +286,7 @@ module tmu_tb;
   initial begin
     real released_at;
     own_errors = 0;
+    hold_late_fills = 1'b0;
     scan_mode = 1'b0;
     start = 1'b0;
     rst_smp_n = 1'b1;

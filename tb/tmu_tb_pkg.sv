@@ -29,6 +29,9 @@ package tmu_tb_pkg;
     logic [7:0]  gap_pct;
     logic [7:0]  rsp_ready_pct;
     logic [7:0]  l2_ready_pct;
+    // l2_req_ready held low for stall_length of every stall_every sampler cycles
+    logic [15:0] stall_every;
+    logic [7:0]  stall_length;
     logic [7:0]  latency_min;
     logic [7:0]  latency_max;
     logic        random_order;
@@ -39,13 +42,21 @@ package tmu_tb_pkg;
   function automatic settings_t run_settings(input string test);
     settings_t settings;
     settings = '{known: 1'b1, gap_pct: 8'd0, rsp_ready_pct: 8'd100, l2_ready_pct: 8'd100,
+                 stall_every: 16'd0, stall_length: 8'd0,
                  latency_min: 8'd20, latency_max: 8'd20, random_order: 1'b0,
                  reset_kind: 2'(RESET_NONE), measure: 1'b0};
     case (test)
       "workload": begin
         settings.measure = 1'b1;
       end
-      "misses", "footprints", "mixed": begin
+      "misses": begin
+        settings.latency_min = 8'd10;
+        settings.latency_max = 8'd60;
+        settings.random_order = 1'b1;
+        settings.stall_every = 16'd300;
+        settings.stall_length = 8'd60;
+      end
+      "footprints", "mixed": begin
         settings.latency_min = 8'd10;
         settings.latency_max = 8'd60;
         settings.random_order = 1'b1;
