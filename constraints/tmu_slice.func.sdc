@@ -8,6 +8,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Functional operation: scan_en is low
+# scan_en moves only between shift and capture at the shift clock, so it is held here. Its tree
+# to every scan flop and clock gate is timed in scan_shift, where it is left free.
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -55,13 +60,16 @@ set fill_inputs [get_ports {fill_landed_valid fill_landed_entry[*] fill_valid fi
 set_input_delay {*}$sampler -max 540 $fill_inputs
 set_input_delay {*}$sampler -min 0 $fill_inputs
 
-# Reset, from the top's sampler synchronizer
+# Reset, from the south band's sampler synchronizer
+# The top's reset port is asynchronous and reaches only its synchronizers, so the slice's reset is
+# a register output on the sampler clock, and its delay is the top's share like the pixels'.
 set_input_delay {*}$sampler -max 420 [get_ports rst_smp_n]
 set_input_delay {*}$sampler -min 0 [get_ports rst_smp_n]
 
-# Scan, constant in this mode
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$sampler -max 222 $scan_inputs
-set_input_delay {*}$sampler -min 0 $scan_inputs
-set_output_delay {*}$sampler -max 222 [get_ports scan_out[*]]
+# Scan chains
+# A chain's ports lead straight to the top's scan ports, so their delays count the top's own
+# port budget (a quarter of the period) and its wire to the slice.
+set_input_delay {*}$sampler -max 444 [get_ports scan_in[*]]
+set_input_delay {*}$sampler -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$sampler -max 444 [get_ports scan_out[*]]
 set_output_delay {*}$sampler -min 0 [get_ports scan_out[*]]

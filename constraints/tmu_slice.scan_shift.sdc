@@ -8,9 +8,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift: scan_en selects the scan inputs and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -36,3 +33,13 @@ set_input_delay {*}$sampler -max 2500 [all_inputs -no_clocks]
 set_input_delay {*}$sampler -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$sampler -max 2500 [all_outputs]
 set_output_delay {*}$sampler -min 0 [all_outputs]
+
+# Scan ports
+# scan_en is left free, so that this mode times shift, capture and the enable's tree between
+# them. The scan ports lead straight to the top's, so half the period replaces the quarter above
+# for them: the top's own quarter at its ports and its wire to the slice.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sampler -max 5000 $scan_inputs
+set_input_delay {*}$sampler -min 0 $scan_inputs
+set_output_delay {*}$sampler -max 5000 [get_ports scan_out[*]]
+set_output_delay {*}$sampler -min 0 [get_ports scan_out[*]]

@@ -10,6 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Functional operation: scan_en and scan_mode are low
+# Both move only in test, between shift and capture at the shift clock, so they are held here.
+# scan_shift times scan_en's tree to every scan flop, clock gate and slice, where it is left free.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -52,20 +58,36 @@ set_output_delay {*}$sampler -max 490 $l2_outputs
 set_output_delay {*}$sampler -min 0 $l2_outputs
 
 # Resets
-# Both resets assert asynchronously and reach only the synchronizers' clears and, through them,
-# the ready and valid outputs that they gate. Their paths are bounded to one sampler period,
-# with no hold check.
+# Both resets assert asynchronously and reach only the clears of their synchronizers, three
+# each: the south band's, the east column's and the west column's. Their paths are bounded to
+# one sampler period, with no hold check.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_smp_n rst_shd_n}]
 set_false_path -hold -from [get_ports {rst_smp_n rst_shd_n}]
 
-# Scan and test
-# The test inputs are constant in this mode and reach flops of both clocks, so they are bounded
-# to one sampler period like the resets instead of taking a budget against one clock.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {scan_en scan_mode scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_en scan_mode scan_in[*]}]
-# A chain output moves only while shifting, which scan_shift times against its budget.
-set_max_delay 888 -ignore_clock_latency -to [get_ports scan_out[*]]
-set_false_path -hold -to [get_ports scan_out[*]]
+# Scan chains
+# Chains 0 to 49 run on the sampler clock (the slices' forty and ten of the top's) and chains 50
+# to 55 on the shader clock. Each port takes a quarter of its clock's period, as the others do.
+set sampler_scan_inputs {}
+set sampler_scan_outputs {}
+set shader_scan_inputs {}
+set shader_scan_outputs {}
+for {set chain 0} {$chain < 56} {incr chain} {
+  if {$chain < 50} {
+    lappend sampler_scan_inputs scan_in\[$chain\]
+    lappend sampler_scan_outputs scan_out\[$chain\]
+  } else {
+    lappend shader_scan_inputs scan_in\[$chain\]
+    lappend shader_scan_outputs scan_out\[$chain\]
+  }
+}
+set_input_delay {*}$sampler -max 222 [get_ports $sampler_scan_inputs]
+set_input_delay {*}$sampler -min 0 [get_ports $sampler_scan_inputs]
+set_output_delay {*}$sampler -max 222 [get_ports $sampler_scan_outputs]
+set_output_delay {*}$sampler -min 0 [get_ports $sampler_scan_outputs]
+set_input_delay {*}$shader -max 250 [get_ports $shader_scan_inputs]
+set_input_delay {*}$shader -min 0 [get_ports $shader_scan_inputs]
+set_output_delay {*}$shader -max 250 [get_ports $shader_scan_outputs]
+set_output_delay {*}$shader -min 0 [get_ports $shader_scan_outputs]
 
 # Crossings between the two clocks
 source [file join [file dirname [info script]] tmu_top.crossings.sdc]

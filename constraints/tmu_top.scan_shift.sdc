@@ -9,9 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift: scan_en selects the scan inputs and opens every clock gate, and scan_mode holds the
-# reset synchronizers out of reset.
-set_case_analysis 1 [get_ports scan_en]
+# Test: scan_mode holds the reset synchronizers out of reset. scan_en is left free, so that this
+# mode times shift and capture and the enable's tree to every scan flop, clock gate and slice.
 set_case_analysis 1 [get_ports scan_mode]
 
 # On-chip variation
@@ -47,9 +46,9 @@ set_input_delay {*}$shader -min 0 $shader_inputs
 set_output_delay {*}$shader -max 2500 $shader_outputs
 set_output_delay {*}$shader -min 0 $shader_outputs
 
-# L2 ports and scan chains. A top chain of either clock takes its budget against clk_smp, since
-# both clocks are the one shift clock here.
-set sampler_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_data[*] scan_in[*]}]
+# L2 ports and scan. The scan enable and a chain of either clock take their budgets against
+# clk_smp, since both clocks are the one shift clock here.
+set sampler_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_data[*] scan_en scan_in[*]}]
 set sampler_outputs [get_ports {l2_req_valid l2_req_addr[*] l2_req_id[*] l2_fill_ready scan_out[*]}]
 set_input_delay {*}$sampler -max 2500 $sampler_inputs
 set_input_delay {*}$sampler -min 0 $sampler_inputs

@@ -284,19 +284,34 @@ each keeps about 200 ps for detours, buffering and placement that the estimates 
    * - Reset (``rst_smp_n``)
      - 420
      - --
-     - From the top's sampler synchronizer in the south band, 295 ps as for the pixels. The
-       slice keeps 441 ps for a reset tree to some thousands of flops (about 250 ps and 30 ps
-       of setup). The margins, 125 ps at the top and 160 ps in the slice, are the smallest of
-       any slice port.
-   * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
-     - 222
-     - 222
-     - A quarter of the period, as the top's other ports. These hold still in functional mode,
-       and ``scan_en`` gets 639 ps for its tree to every scan flop and clock gate.
+     - From the south band's sampler synchronizer (``u_reset_sampler``), a register on the
+       sampler clock, 295 ps as for the pixels. The top's reset port is asynchronous and
+       reaches only the synchronizers, so nothing from the port adds to this. The slice keeps
+       441 ps for a reset tree to some thousands of flops (about 250 ps and 30 ps of setup).
+       The margins, 125 ps at the top and 160 ps in the slice, are the smallest of any slice
+       port.
+   * - Scan chains (``scan_in``, ``scan_out``)
+     - 444
+     - 444
+     - These run straight to the top's scan ports, which take a quarter of the period (222 ps)
+       for the tester's side. The slice's delay adds 222 ps for the top's wire, up to about
+       300 um from the south edge to a north slice. The slice keeps 417 ps between a pin and
+       the chain's first or last flop.
+   * - Scan enable (``scan_en``)
+     - --
+     - --
+     - Held low by case analysis at both levels. It changes only between shift and capture,
+       which run at the shift clock, so its tree to every scan flop and clock gate is timed in
+       ``scan_shift``. A budget at 888 ps could not be met: the slice's view asked 444 to 470 ps
+       of setup at its pin, and the top missed by 290 ps on the rest from its port.
 
 In ``scan_shift`` every slice port has a quarter of the 10 ns shift period, 2,500 ps, as at the
-top. Outputs drive 10 fF, a top repeater up to about 50 um from the pin, and inputs are driven by
-a ``BUFx2_ASAP7_75t_R``. The slice's configuration for sign-off holds the SDC to these figures.
+top, except the scan ports (``scan_en`` among them), which have half of it, 5,000 ps, for the
+same reason as in functional mode. ``scan_en`` is free in this mode at both levels, so that the
+mode times shift, capture and the enable's tree between them.
+
+Outputs drive 10 fF, a top repeater up to about 50 um from the pin, and inputs are driven by a
+``BUFx2_ASAP7_75t_R``. The slice's configuration for sign-off holds the SDC to these figures.
 The estimates leave out the real routes and the clock skew between the levels, so the flat timing
 across both levels is what confirms them. On the first placed slice, repaired after global
 placement and timed with estimated wires and ideal clocks, every port path met its budget. The

@@ -52,7 +52,7 @@ lib = { slow = "$slice_views/tmu_slice_SS.lib", typical = "$slice_views/tmu_slic
 scheme = "reset"
 from = ["rst_smp_n", "rst_shd_n"]
 modes = ["func"]
-reason = "asserted asynchronously; each reset reaches only the clears of its two-stage synchronizers, one in each clock domain"
+reason = "asserted asynchronously; each reset reaches only the clears of its three two-stage synchronizers, two in the sampler domain (south band, east column) and one in the shader domain (west column)"
 
 # Gray pointers of the request FIFO and the reorder buffer
 [[crossing]]
