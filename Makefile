@@ -73,10 +73,15 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.inputs
 
 # Global placement and scan chains
 $(BUILD)/%/place_global.inputs: $(BUILD)/%/pdn.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/fanout_tree.tcl flow/$*/config.tcl flow/place_global.tcl)
+	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/fanout_tree.tcl flow/$*/config.tcl \
+	  flow/place_global.tcl flow/layout_report.tcl)
 
 $(BUILD)/%/place_global.odb: $(BUILD)/%/place_global.inputs
 	$(call openroad_stage,$*,flow/place_global.tcl,place_global)
+
+# Layout report of the global placement, written by the same stage
+$(BUILD)/%/layout_global.json: $(BUILD)/%/place_global.odb
+	@test -s $@
 
 # Repair of the global placement
 $(BUILD)/%/place_repaired.inputs: $(BUILD)/%/place_global.odb FORCE
@@ -94,7 +99,8 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/placed.inputs
 
 # Timing and layout reports of the placed level
 $(BUILD)/%/report.inputs: $(BUILD)/%/placed.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/$*/config.tcl flow/report_placed.tcl)
+	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/$*/config.tcl flow/report_placed.tcl \
+	  flow/layout_report.tcl)
 
 $(BUILD)/%/layout.json: $(BUILD)/%/report.inputs
 	$(call openroad_stage,$*,flow/report_placed.tcl,report)
@@ -127,8 +133,8 @@ $(foreach level,tmu_slice tmu_top,$(foreach stage,$(STAGES),\
 
 # Continuous integration: the slice through global placement. The stages fail on a
 # constraint that reads with a warning, an unconstrained endpoint, an illegal macro
-# or an unconnected supply.
-ci-place: $(BUILD)/tmu_slice/place_global.odb
+# or an unconnected supply. The layout report feeds the floorplan check.
+ci-place: $(BUILD)/tmu_slice/place_global.odb $(BUILD)/tmu_slice/layout_global.json
 
 # Floorplan and scan targets of both levels
 check-floorplan: $(BUILD)/tmu_slice/layout.json $(BUILD)/tmu_top/layout.json
@@ -139,7 +145,7 @@ clean:
 	rm -rf $(BUILD)/tmu_slice $(BUILD)/tmu_top
 
 # Checks outside the physical flow
-.PHONY: ci model latency bench
+.PHONY: ci model latency bench unit
 
 # Landing checks, as .ci/run calls them
 ci:
@@ -157,3 +163,12 @@ latency:
 bench:
 	signoff run signoff/tmu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_top
 	signoff run signoff/tmu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_slice
+
+# Unit test of the slice's back half
+UNIT_RTL := rtl/tmu_pkg.sv rtl/slice/tmu_prefix_add.sv rtl/slice/tmu_unorm_to_fp32.sv \
+  rtl/slice/tmu_fp32_add.sv rtl/slice/tmu_fp32_compare.sv rtl/slice/tmu_weight.sv \
+  rtl/slice/tmu_lane.sv rtl/slice/tmu_back.sv
+unit:
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --Mdir $(BUILD)/unit \
+	  --top-module back_tb $(UNIT_RTL) tests/unit/back_tb.sv > $(BUILD)/unit.log 2>&1
+	$(BUILD)/unit/Vback_tb | tee -a $(BUILD)/unit.log | grep -q "back_tb PASS"

@@ -43,6 +43,9 @@ function_checks() {
   signoff_step function_top signoff/tmu_top.toml --only lock,design,bench,mutants
   signoff_step function_slice signoff/tmu_slice.toml --only lock,design,bench,mutants
   step latency python3 scripts/latency.py --jobs 4
+  step unit make unit
+  step reference_model python3 -m unittest -q model.test_model
+  step cases python3 -m model tests/cases/clamp tests/cases/descriptors tests/cases/footprints tests/cases/formats tests/cases/misses tests/cases/mixed tests/cases/reset_after tests/cases/reset_before tests/cases/same_set tests/cases/workload
 }
 
 physical &
