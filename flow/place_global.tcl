@@ -13,8 +13,16 @@ set placement_modes [list -timing_driven]
 if {$place_routability} {
   lappend placement_modes -routability_driven
 }
+
+# On a notched die, global_placement counts the sites of the notch against every region's
+# free area, so a region's target density turns negative (GPL-0304). It therefore runs on
+# the die's bounding box; the notch holds no rows, so no cell can go there.
+set block [ord::get_db_block]
+set die_polygon [$block getDieAreaPolygon]
+$block setDieArea [$block getDieArea]
 global_placement -density $place_density -pad_left $place_pad_sites -pad_right $place_pad_sites \
   {*}$placement_modes
+$block setDieArea $die_polygon
 
 # Chains by location, one clock domain each
 set chain_report [open $build_dir/scan_chains.txt w]
@@ -35,6 +43,9 @@ foreach port $tree_ports {
 
 estimate_parasitics -placement
 report_stage place_global
+set layout_file $build_dir/layout_global.json
+set layout_stage global
+source flow/layout_report.tcl
 
 # A failed check keeps its database for diagnosis under another name
 if {[catch {check_constraints} message]} {

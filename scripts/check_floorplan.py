@@ -114,8 +114,13 @@ def check(design, settings_path, layout_path):
     halo = float(setting(settings, "macro_halo"))
     if halo <= 0:
         failures.append(f"macro halo {halo} um in the settings")
-    if layout["halo_intrusions"]:
+    if layout["halo_rows"]:
+        failures.append(f"{layout['halo_rows']} rows reach into a macro keep-out")
+    # Global placement is not legal yet, so cells over a keep-out count only once placed
+    if layout["stage"] == "placed" and layout["halo_intrusions"]:
         failures.append(f"{layout['halo_intrusions']} cells inside a macro keep-out")
+    elif layout["stage"] not in ("placed", "global"):
+        failures.append(f"layout report of stage {layout['stage']}")
     orient_settings = ["bank_orient", "tag_orient"] if design == "tmu_slice" else ["slice_orient", "sram_orient"]
     for name in orient_settings:
         value = setting(settings, name)
@@ -124,7 +129,8 @@ def check(design, settings_path, layout_path):
     for macro in layout["macros"]:
         if macro["orient"] != spec["macro_orient"]:
             failures.append(f"macro {macro['name']} placed {macro['orient']}")
-    print(f"macros {len(layout['macros'])}, keep-out {halo:g} um, intrusions {layout['halo_intrusions']}")
+    print(f"macros {len(layout['macros'])}, keep-out {halo:g} um, rows in it {layout['halo_rows']}, "
+          f"cells over it {layout['halo_intrusions']} (at the {layout['stage']} stage)")
 
     # Slices in a 2x2 grid with narrow channels
     if design == "tmu_top":
@@ -139,6 +145,22 @@ def check(design, settings_path, layout_path):
                 print(f"channel {west} to {east}: {channel:.2f} um")
                 if not 0 < channel <= CHANNEL_LIMIT:
                     failures.append(f"channel {west} to {east} is {channel:.2f} um")
+
+    # Partitions inside their fences, and no logic but repeaters in the channels
+    if design == "tmu_top":
+        partitions_path = os.path.join(os.path.dirname(layout_path), "partitions.json")
+        with open(partitions_path) as handle:
+            partitions = json.load(handle)
+        if setting(settings, "place_fences") != "1":
+            failures.append("fences are off in the settings")
+        for module, figures in sorted(partitions["fences"].items()):
+            print(f"fence {module}: {figures['cells']} cells, {figures['outside']} outside")
+            if figures["outside"]:
+                failures.append(f"{figures['outside']} cells of {module} outside its fence")
+        logic = partitions["channel_logic"]
+        print(f"channels: {partitions['channel_repeaters']} repeaters, {len(logic)} other cells")
+        if logic:
+            failures.append(f"{len(logic)} cells other than repeaters in the channels, such as {logic[0]}")
 
     # Nothing in the notch
     if layout.get("notch_shapes", 0):
@@ -207,8 +229,8 @@ def main():
             return 2
     try:
         failures = check(arguments.design, settings, layout)
-    except (KeyError, ValueError, tkinter.TclError) as error:
-        print(f"FAIL {arguments.design}: {path} could not be read ({error})")
+    except (KeyError, ValueError, OSError, tkinter.TclError) as error:
+        print(f"FAIL {arguments.design}: a report or setting could not be read ({error})")
         return 2
     for failure in failures:
         print(f"violation: {failure}")

@@ -9,9 +9,10 @@ set synth_keep_modules {}
 set block_lefs {}
 set block_libraries {SS {} TT {} FF {}}
 
-# Die and rows; the outline is the one of the top's floorplan A
-set die_width 141.912
-set die_height 145.800
+# Die and rows: cells after the scan swap and macros fill 50% of the core at the start. The
+# width plus an 11.88 um channel falls on the top's 0.432 um grid, the height plus one on its 2.16 um grid.
+set die_width 165.240
+set die_height 169.560
 set core_margin 1.080
 set utilization_basis core
 set target_utilization_pct {40 60}
@@ -27,7 +28,7 @@ set pin_layer M5
 set bank_master fakeram_256x128
 set tag_master fakeram7_64x28
 set bank_orient R0
-set bank_pitch 34.992
+set bank_pitch 40.608
 set bank_y 10.800
 set tag_orient R0
 set tag_y 101.520

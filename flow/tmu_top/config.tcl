@@ -13,10 +13,10 @@ set block_libraries [dict create \
   SS $slice_dir/tmu_slice_SS.lib TT $slice_dir/tmu_slice_TT.lib FF $slice_dir/tmu_slice_FF.lib]
 
 # Notched die: the notch at the north-east corner holds no cells, wires, pins or supply
-set die_width 394.200
-set die_height 354.240
-set notch_x 332.208
-set notch_y 208.170
+set die_width 440.856
+set die_height 401.760
+set notch_x 378.864
+set notch_y 231.930
 set core_margin 1.080
 # Utilization of the top counts its own cells over the core that macros leave free
 set utilization_basis free
@@ -31,26 +31,28 @@ set pin_layer_vertical M5
 # Slices R0 in a 2x2 grid with 11.88 um channels, above the south band and east of the west column
 set slice_master tmu_slice
 set slice_orient R0
-set slice_places {u_slice0 {24.192 49.680} u_slice1 {177.984 49.680} u_slice2 {24.192 207.360} u_slice3 {177.984 207.360}}
+set slice_places {u_slice0 {24.192 49.680} u_slice1 {201.312 49.680} u_slice2 {24.192 231.120} u_slice3 {201.312 231.120}}
 
 # SRAMs: reorder buffer and descriptor table at the band's west end, staging in the back column
 set sram_orient R0
 set sram_places {
   u_front.u_collector.u_rob_ram.u_ram {3.456 8.640}
   u_front.u_descriptor_cache.u_descriptor_ram.u_ram {25.920 2.160}
-  u_l2_side.u_staging.u_staging_low.u_ram {351.216 58.320}
-  u_l2_side.u_staging.u_staging_high.u_ram {351.216 112.320}
+  u_l2_side.u_staging.u_staging_low.u_ram {397.872 58.320}
+  u_l2_side.u_staging.u_staging_high.u_ram {397.872 112.320}
 }
 set macro_halo 2.0
 set macro_orientations [dict create $slice_master $slice_orient fakeram7_64x256 $sram_orient fakeregfile_64x64 $sram_orient]
 
-# Fences by module instance: x0 y0 x1 y1. They are off: with them global_placement stops
-# at its first iteration (GPL-0304, a region's target density computed as -0.01).
-set place_fences 0
+# Fences by module instance: x0 y0 x1 y1. The west column and the band's west end hold the
+# shader and front partitions, the back column below the notch the L2 partition.
+set place_fences 1
+# The level's own logic, the reset synchronizers of the band and the slices, joins the band's fence
+set own_logic_fence u_front
 set fences {
-  u_shader_side {1.080 49.680 23.328 353.160}
-  u_front {1.080 1.080 170.000 49.140}
-  u_l2_side {320.544 1.080 393.120 207.090}
+  u_shader_side {1.080 49.680 23.328 400.680}
+  u_front {1.080 1.080 193.320 49.140}
+  u_l2_side {367.200 1.080 439.776 230.850}
 }
 
 # Pins: shader on the west edge, L2 on the east edge, all above 12% of the die height

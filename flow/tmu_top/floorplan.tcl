@@ -44,16 +44,9 @@ foreach {name place} $sram_places {
 }
 check_macros $macro_orientations
 
-# Keep-outs around every macro
-set halo [expr {round($macro_halo * $dbu)}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-}
+# Keep-outs around every macro: tapcell cuts the rows within the halo. A placement blockage
+# is left out on purpose, because global_placement counts every blockage against the free
+# area of each fence's region, whether it lies inside the region or not.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -77,6 +70,24 @@ foreach {module box} [expr {$place_fences ? $fences : {}}] {
     error "Floorplan: fence $module holds no cells"
   }
   puts "Fence $module: $members cells"
+}
+
+# The level's own cells other than buffers; its buffers sit where their nets run
+if {$place_fences} {
+  set group [$block findGroup $own_logic_fence]
+  set members 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] == "CORE_WELLTAP" || [$inst getGroup] != "NULL"} {
+      continue
+    }
+    if {[regexp {^(BUF|TIE)} [$master getName]]} {
+      continue
+    }
+    $group addInst $inst
+    incr members
+  }
+  puts "Fence $own_logic_fence: $members cells of the level's own logic"
 }
 
 # Pins by interface and edge, none on the notch and none below 12% of the die height.
