@@ -199,13 +199,23 @@ Floorplan A
    * - Item
      - Size
    * - Slice
-     - about 142 x 146 um, 50% starting utilization
+     - 165.240 x 169.560 um, 49.9% starting utilization
    * - Die bounding box
-     - 394 x 354 um, from 24 + 142 + 12 + 142 + 74 across and 50 + 146 + 12 + 146 up
+     - 440.856 x 401.760 um, 177,118 um2: 24.2 + 165.2 + 11.9 + 165.2 + 74.3 across and
+       49.7 + 169.6 + 11.9 + 169.6 + 1.1 up
+   * - Die area without the notch
+     - 166,590 um2
    * - Notch
-     - 62 x 146 um at the north-east corner
+     - 61.992 x 169.830 um at the north-east corner, from (378.864, 231.930)
    * - Channels between slices
-     - 12 um
+     - 11.88 um
+
+The plan started from a slice of about 142 x 146 um and a die of about 394 x 354 um, sized for
+the 24,000-cell estimate. The slice synthesizes to 54,134 cells with its pending queue of 16
+(12,784 um2 with its macros), so the outline was derived again for the specification's 50%
+starting utilization: 6,979 um2 of cells, 683 um2 more for the scan flops and 5,969 um2 of
+macros need a core of 27,261 um2, and the core is 163.08 x 167.40 um. The die grows with the
+slices; the band, the columns, the channels and the notch's width keep their sizes.
 
 The four slices stand R0 in a 2x2 grid: ``u_slice0`` south-west, ``u_slice1`` south-east,
 ``u_slice2`` north-west and ``u_slice3`` north-east. Each slice has its interface pins on its
@@ -215,14 +225,14 @@ buffer) and carries the dispatch, result and fill buses east and west. A 24 um c
 west edge, from the band up to the north-west slice's top, holds the shader pins and the shader
 side of both crossings, because the top cannot route across a slice on M1 to M6 and a pin beside
 a slice would have no way in (design review DR-4). The back logic (L2 port registers, miss
-arbiter, staging SRAMs, fill bus driver) is a 74 um column on the east edge, east of the
+arbiter, staging SRAMs, fill bus driver) is a 74.3 um column on the east edge, east of the
 south-east slice and below the notch. The north slices are reached over the south slices on M7,
 which runs north and south. The notch holds no cells, wires, pins or supply.
 
 The shader channel has 449 pins (``shd_*`` and ``clk_shd``). They sit on the west edge beside
-the west column, between 12% of the die height (42.5 um) and the top, 311 um of edge. The L2
-ports have 562 pins on the east edge beside the back column, between 42.5 um and the notch at
-208 um. Scan pins and the resets sit on the south edge. Keeping every east and west pin above the
+the west column, between 12% of the die height (48.2 um) and the top, 353 um of edge. The L2
+ports have 562 pins on the east edge beside the back column, between 48.2 um and the notch at
+231.9 um. Scan pins and the resets sit on the south edge. Keeping every east and west pin above the
 12% line lets floorplan B keep them where they are.
 
 Inside a slice the four texel banks (16.72 x 84 um each) stand in a row near the south edge, R0
@@ -253,6 +263,10 @@ the slice.
 
 Each budget then splits what these estimates leave about equally between the two sides, so that
 each keeps about 200 ps for detours, buffering and placement that the estimates do not cover.
+The distances above are those of the first outline. The resized floorplan A makes the longest
+top wires about 60 um longer, about 30 ps at the rate above, which these margins absorb; the
+budgets were not changed for it, and flat timing across both levels has not been run yet to
+confirm them.
 
 .. list-table::
    :header-rows: 1
