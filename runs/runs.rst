@@ -87,6 +87,31 @@ them. Records are beside this table.
      -
      -
      - 30,533
+   * - 4
+     - 12-20 01:40
+     - 7727d26
+     - slice
+     - placed
+     - -3.3
+     - -12.5
+     -
+     -
+     -
+     - 58,001, 51.8%
+   * - 4
+     - 12-20 02:15
+     - 7727d26
+     - top
+     - global placement
+     - -527.8
+     - -144,164
+     -
+     -
+     -
+     - 29,343
+
+Pictures: ``tmu_slice_placed.png`` (run 4, placed) and ``tmu_top_place_global.png`` (run 4,
+global placement, before repair), both drawn by ``flow/picture.py``.
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed
