@@ -90,3 +90,54 @@ clamping, lockstep dispatch with drifting slices, the two-clock reorder buffer, 
 areas at 50% and 56%, slice pin counts against the south edge, L2 pins against the east edge, the
 north slices' buses on M7 over the south slices, the band's track count, fill and dispatch wire
 delays, the 4-cycle fill path, and the 1% and 2% split of the static drop.
+
+Review of the resized floorplan
+-------------------------------
+
+Floorplan A was sized again after trial synthesis (doc/plan.rst, "Floorplan A"), and the change
+was reviewed the same way, by a reviewer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-9
+     - Descriptors 8 to 11 are written, then evicted from the 8-entry cache by eight more
+       writes; a 4x4 quad naming 8 to 11 whose four lines all hit waits four SRAM reads and
+       reaches the reorder buffer in 22 cycles, over the 18 of the requirement, which names no
+       exception for uncached descriptors. DR-5 had bounded only hits with cached descriptors.
+     - serious
+     - Proposed: read descriptors ahead for quads still in the request FIFO, stopping at a
+       descriptor write to keep channel order. Not done; the limit is met only with cached
+       descriptors.
+     - Open. The latency script measures cached hits only.
+   * - DR-10
+     - The Sizes section still described choosing the depth after the outline, and 112,000
+       cells in all.
+     - moderate
+     - The section now gives the measured occupancy, the depth of 16 chosen from it before the
+       outline was derived, and the cell counts.
+     - Run 1 record.
+   * - DR-11
+     - The slice's area figures disagreed by 164 um2 (Liberty against LEF macro area).
+     - minor
+     - The derivation names which macro area each figure uses.
+     - Run 4 record.
+   * - DR-12
+     - ``clk_smp`` had no stated edge; placed on the east edge below the 12% line it would move
+       in floorplan B.
+     - minor
+     - The plan places ``clk_smp`` on the east edge above the 12% line; the floorplan check
+       holds every east and west pin above it.
+     - Floorplan check in CI.
+
+The reviewer also recomputed the port budgets at the new wire lengths: the fill bus grew by about
+70 um rather than 60, and the reset into the slices keeps about 75 ps of margin on typical pin
+positions and about 19 ps at the farthest pins, so flat timing should check the reset first. The
+pin floor, the fit of floorplan B at up to 56%, pin densities, channels, the notch and the
+4-cycle fill path were found sound.

@@ -212,9 +212,10 @@ Floorplan A
 
 The plan started from a slice of about 142 x 146 um and a die of about 394 x 354 um, sized for
 the 24,000-cell estimate. The slice synthesizes to 54,134 cells with its pending queue of 16
-(12,784 um2 with its macros), so the outline was derived again for the specification's 50%
-starting utilization: 6,979 um2 of cells, 683 um2 more for the scan flops and 5,969 um2 of
-macros need a core of 27,261 um2, and the core is 163.08 x 167.40 um. The die grows with the
+(12,784 um2 with its macros' Liberty area of 5,805 um2), so the outline was derived again for the
+specification's 50% starting utilization: 6,979 um2 of cells, 683 um2 more for the scan flops
+and 5,969 um2 of macros as their LEF outlines place them need a core of 27,261 um2, and the core
+is 163.08 x 167.40 um. The die grows with the
 slices; the band, the columns, the channels and the notch's width keep their sizes.
 
 The four slices stand R0 in a 2x2 grid: ``u_slice0`` south-west, ``u_slice1`` south-east,
@@ -232,7 +233,8 @@ which runs north and south. The notch holds no cells, wires, pins or supply.
 The shader channel has 449 pins (``shd_*`` and ``clk_shd``). They sit on the west edge beside
 the west column, between 12% of the die height (48.2 um) and the top, 353 um of edge. The L2
 ports have 562 pins on the east edge beside the back column, between 48.2 um and the notch at
-231.9 um. Scan pins and the resets sit on the south edge. Keeping every east and west pin above the
+231.9 um, and ``clk_smp`` joins them there above the 12% line (563 pins). Scan pins and the
+resets sit on the south edge. Keeping every east and west pin above the
 12% line lets floorplan B keep them where they are.
 
 Inside a slice the four texel banks (16.72 x 84 um each) stand in a row near the south edge, R0
@@ -344,7 +346,11 @@ because the drops of the two levels add. SRAM power is taken as the specificatio
 Sizes
 -----
 
-The estimates are 24,000 cells per slice and 16,000 at the top, 112,000 in all. The slice's
-pending queue depth, ``PENDING_DEPTH``, is set after the first synthesis from the measured queue
-occupancy under a miss workload, then the depth nearest the 24,000-cell estimate within 4 to 16
-that still covers it with headroom (design review DR-8).
+The estimates were 24,000 cells per slice and 16,000 at the top, 112,000 in all. The slice's
+pending queue depth, ``PENDING_DEPTH``, is set from the measured queue occupancy under a miss
+workload first, then the depth nearest the 24,000-cell estimate within 4 to 16 that still covers
+it with headroom (design review DR-8). Under the 300-quad miss workload with an L2 latency of 40
+cycles the queue filled at depths 4 and 8 and peaked at 13 at depth 16 (run 1 in runs/), so the
+depth is 16, although no depth brings the slice near the estimate. With it the slice synthesizes
+to 54,134 cells and the top's own logic to 25,467, about 242,000 in all. The outline of floorplan
+A was derived after the depth was set.
