@@ -8,15 +8,60 @@ for gather, or the average of four passes for 3x3 and 4x4 footprints). Misses go
 lines come back in any order. It is built in ASAP7 at 1.125 GHz as four instances of one slice
 partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
-STATUS_PICTURE
+<img src="runs/tmu_slice_placed.png" width="300" alt="tmu_slice placed: four texel banks in a row near the south edge, tag SRAMs above them, logic around and north of them">
+
+`tmu_slice` placed on floorplan A (run 4 in runs/, RTL of 7727d26): 165.2 x 169.6 um, the four
+256x128 texel banks in a row near the south edge with their lanes to the west of each, the four
+tag SRAMs above them. The top's latest picture, at global placement, is
+runs/tmu_top_place_global.png.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
+100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates, on
+placed databases with estimated wires and ideal clocks; no level has a clock tree or routing
+yet, and SRAM figures rest on typical-only Liberty, so they are estimates.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Sampler clock, `tmu_slice` | 888 ps, WNS no worse than -44 ps at placement | WNS -3.3 ps, TNS -12.5 ps | run 4 |
+| Sampler clock, `tmu_top` | as above | not placed: global placement only, WNS -527.8 ps before repair | run 4 |
+| Shader clock | 1000 ps | +43.5 ps on the first floorplan's placed top | run 3 |
+| Hold at FF | met | not analysed yet | |
+| Quad throughput, one-line hits | at least 99 per 100 shader cycles | 100 | bench `workload`, CI |
+| Hit latency | at most 18 sampler cycles | 12 (one-line 2x2) to 18 (4x4 on four lines) | `make latency` |
+| Staging read to farthest bank write | at most 5 cycles | 3 | `make latency` |
+| Slice starting utilization | 50% | 49.9% (51.8% placed) | run 4 |
+| Channels between slices | at most 12 um | 11.88 um | run 4 |
+| SLVT share of cells | at most 35% | 0.6% in the slice | run 4 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | not analysed yet | |
+| Cells | 24,000 a slice, 16,000 at the top | 54,134 and 25,467 at synthesis | runs 1 and 4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19, slice 29 and 18 | CI |
+| Sign-off | SIGNOFF PASS at both levels | not run: no routed database or GDS yet | |
 
 ## Status
 
-STATUS_TEXT
+As of the commit that holds this README, on the RTL of 7727d26:
+
+Closed:
+- Specification (doc/interface.rst), plan with its floorplan and clocking (doc/plan.rst) and the
+  review table (doc/design_review.rst, DR-1 to DR-12).
+- Both protocol models pass (`make model`), and their broken variants find their errors.
+- Bit-exact reference model with its cases; full RTL of both levels at full size with all 36
+  SRAMs behind wrappers; the testbench passes every run on both levels, and the mutant bars are
+  met at both levels.
+- Constraints for both modes and levels; early sign-off checks pass at both levels.
+- `tmu_slice` placed on floorplan A at 50% starting utilization, within 5% of 888 ps at SS.
+
+Open:
+- `tmu_top` is not through detailed placement on the resized floorplan A: after global placement
+  about 6,100 cells lie on macros and detailed placement does not finish (run 4).
+- DR-9: a hit whose descriptors are not cached exceeds 18 cycles.
+- Mutants at the top sit exactly at the bar (26 of 30); four survivors change nothing at the
+  ports and one needs a rarer carry pattern than the cases make (doc/verification.rst).
+- Not yet done: clock trees, routing, GDS, hold at FF, static drop, flat timing across the levels,
+  RTL freeze and coverage in CI, floorplan B, and any whole `signoff` run. The design is not
+  signed off.
 
 ## Tools
 
