@@ -103,4 +103,6 @@ Other targets:
 - `doc/design_review.rst`: the review table, DR-1 to DR-8.
 - `doc/models.rst`: the protocol models, their results and what they leave out.
 - `doc/cases.rst`: the testbench's case files.
+- `doc/verification.rst`: what the bench, the unit test, the models and the mutants cover.
+- `doc/integration.rst`: what the block expects from its surroundings.
 - `runs/`: the table of runs and a record of each run that decided something.
