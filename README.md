@@ -100,7 +100,7 @@ Other targets:
 - `doc/plan.rst`: the specification's plan: data flow, cache, latency budget, clocks, resets,
   memories, floorplan, port budgets, power and sizes.
 - `doc/interface.rst`: everything seen at the ports, enough to verify from.
-- `doc/design_review.rst`: the review table, DR-1 to DR-8.
+- `doc/design_review.rst`: the review tables, DR-1 to DR-12.
 - `doc/models.rst`: the protocol models, their results and what they leave out.
 - `doc/cases.rst`: the testbench's case files.
 - `doc/verification.rst`: what the bench, the unit test, the models and the mutants cover.
