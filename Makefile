@@ -74,7 +74,7 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.inputs
 # Global placement and scan chains
 $(BUILD)/%/place_global.inputs: $(BUILD)/%/pdn.odb FORCE
 	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/fanout_tree.tcl flow/$*/config.tcl \
-	  flow/place_global.tcl flow/layout_report.tcl)
+	  flow/place_global.tcl flow/layout_report.tcl $(wildcard flow/$*/clear_macros.tcl))
 
 $(BUILD)/%/place_global.odb: $(BUILD)/%/place_global.inputs
 	$(call openroad_stage,$*,flow/place_global.tcl,place_global)
@@ -85,14 +85,14 @@ $(BUILD)/%/layout_global.json: $(BUILD)/%/place_global.odb
 
 # Repair of the global placement
 $(BUILD)/%/place_repaired.inputs: $(BUILD)/%/place_global.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_repair.tcl)
+	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_repair.tcl $(wildcard flow/$*/clear_macros.tcl))
 
 $(BUILD)/%/place_repaired.odb: $(BUILD)/%/place_repaired.inputs
 	$(call openroad_stage,$*,flow/place_repair.tcl,place_repaired)
 
 # Detailed placement
 $(BUILD)/%/placed.inputs: $(BUILD)/%/place_repaired.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_detail.tcl)
+	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_detail.tcl $(wildcard flow/$*/clear_macros.tcl))
 
 $(BUILD)/%/placed.odb: $(BUILD)/%/placed.inputs
 	$(call openroad_stage,$*,flow/place_detail.tcl,placed)

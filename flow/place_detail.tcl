@@ -4,6 +4,9 @@ open_stage $build_dir/place_repaired.odb
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+if {[info exists place_clear_macros]} {
+  source $place_clear_macros
+}
 detailed_placement
 improve_placement
 optimize_mirroring
@@ -12,6 +15,9 @@ report_stage place_legalized
 
 # Legalizing a dense placement loses part of what repair won: one more setup pass
 repair_timing -setup -repair_tns 100 -max_passes 3
+if {[info exists place_clear_macros]} {
+  source $place_clear_macros
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -10,6 +10,9 @@ foreach port $tree_ports {
   set_dont_touch [get_nets $port]
 }
 set placement_modes [list -timing_driven]
+if {[info exists place_keep_resize_below_overflow]} {
+  lappend placement_modes -keep_resize_below_overflow $place_keep_resize_below_overflow
+}
 if {$place_routability} {
   lappend placement_modes -routability_driven
 }
@@ -23,6 +26,11 @@ $block setDieArea [$block getDieArea]
 global_placement -density $place_density -pad_left $place_pad_sites -pad_right $place_pad_sites \
   {*}$placement_modes
 $block setDieArea $die_polygon
+
+# Cells off the macros, where the level's settings name a script for it
+if {[info exists place_clear_macros]} {
+  source $place_clear_macros
+}
 
 # Chains by location, one clock domain each
 set chain_report [open $build_dir/scan_chains.txt w]

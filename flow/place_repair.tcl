@@ -8,12 +8,18 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+if {[info exists place_clear_macros]} {
+  source $place_clear_macros
+}
 detailed_placement
 estimate_parasitics -placement
 report_stage place_resized
 
 # Setup at the slow corner; SLVT is open to the repair only
 repair_timing -setup -repair_tns 100 -verbose
+if {[info exists place_clear_macros]} {
+  source $place_clear_macros
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -68,6 +68,12 @@ set place_pad_sites 1
 # The top's own cells fill about a fifth of its free area, so routability mode
 # only costs time there (25 minutes of inflation rounds in the first run).
 set place_routability 0
+# A fence's density leaves its SRAMs out, and nothing keeps the timing-driven buffers off
+# the slices. The buffers are dropped (repair puts them back after global placement), and
+# every cell on a macro is mirrored off it, by at most 8 um, before each legalization.
+set place_keep_resize_below_overflow 0
+set place_clear_macros flow/tmu_top/clear_macros.tcl
+set place_clear_spread 8.0
 set tree_ports {scan_en}
 set tree_group_size 24
 set tree_buffer_cell BUFx4f_ASAP7_75t_L
