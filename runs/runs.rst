@@ -109,9 +109,21 @@ them. Records are beside this table.
      -
      -
      - 29,343
+   * - 5
+     - 12-20 03:10
+     - 7727d26
+     - top
+     - placed
+     - -0.7
+     - -1.2
+     -
+     -
+     -
+     - 29,025
 
-Pictures: ``tmu_slice_placed.png`` (run 4, placed) and ``tmu_top_place_global.png`` (run 4,
-global placement, before repair), both drawn by ``flow/picture.py``.
+Pictures, drawn by ``flow/picture.py``: ``tmu_slice_placed.png`` (run 4, placed),
+``tmu_top_place_global.png`` (run 4, global placement, before repair) and ``tmu_top_placed.png``
+(run 5, placed).
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed

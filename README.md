@@ -12,8 +12,8 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
 `tmu_slice` placed on floorplan A (run 4 in runs/, RTL of 7727d26): 165.2 x 169.6 um, the four
 256x128 texel banks in a row near the south edge with their lanes to the west of each, the four
-tag SRAMs above them. The top's latest picture, at global placement, is
-runs/tmu_top_place_global.png.
+tag SRAMs above them. The placed top, 440.9 x 401.8 um with its notch, is
+runs/tmu_top_placed.png (run 5).
 
 ## Targets and results
 
@@ -25,23 +25,24 @@ yet, and SRAM figures rest on typical-only Liberty, so they are estimates.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps, WNS no worse than -44 ps at placement | WNS -3.3 ps, TNS -12.5 ps | run 4 |
-| Sampler clock, `tmu_top` | as above | not placed: global placement only, WNS -527.8 ps before repair | run 4 |
-| Shader clock | 1000 ps | +43.5 ps on the first floorplan's placed top | run 3 |
+| Sampler clock, `tmu_top` | as above | WNS -0.7 ps, TNS -1.2 ps | run 5 |
+| Shader clock | 1000 ps | +10.7 ps | run 5 |
+| Slew, capacitance | Liberty limits | 292 pins over the slew limit at the placed top, on nets held constant in the functional mode | run 5 |
 | Hold at FF | met | not analysed yet | |
-| Quad throughput, one-line hits | at least 99 per 100 shader cycles | 100 | bench `workload`, CI |
-| Hit latency | at most 18 sampler cycles | 12 (one-line 2x2) to 18 (4x4 on four lines) | `make latency` |
-| Staging read to farthest bank write | at most 5 cycles | 3 | `make latency` |
+| Quad throughput, one-line hits | at least 99 per 100 shader cycles | 100 | bench `workload`, CI of ce02927 |
+| Hit latency | at most 18 sampler cycles | 12 (one-line 2x2) to 18 (4x4 on four lines), cached descriptors only (DR-9) | latency script, CI of ce02927 |
+| Staging read to farthest bank write | at most 5 cycles | 3 | latency script, CI of ce02927 |
 | Slice starting utilization | 50% | 49.9% (51.8% placed) | run 4 |
 | Channels between slices | at most 12 um | 11.88 um | run 4 |
-| SLVT share of cells | at most 35% | 0.6% in the slice | run 4 |
+| SLVT share of cells | at most 35% | 0.6% in the slice, 1.7% at the top | runs 4 and 5 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not analysed yet | |
 | Cells | 24,000 a slice, 16,000 at the top | 54,134 and 25,467 at synthesis | runs 1 and 4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19, slice 29 and 18 | CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19, slice 29 and 18 | CI of ce02927 |
 | Sign-off | SIGNOFF PASS at both levels | not run: no routed database or GDS yet | |
 
 ## Status
 
-As of the commit that holds this README, on the RTL of 7727d26:
+On the RTL of 7727d26 and the flow of c74575f; CI passed on ce02927 and again on c74575f:
 
 Closed:
 - Specification (doc/interface.rst), plan with its floorplan and clocking (doc/plan.rst) and the
@@ -51,11 +52,12 @@ Closed:
   SRAMs behind wrappers; the testbench passes every run on both levels, and the mutant bars are
   met at both levels.
 - Constraints for both modes and levels; early sign-off checks pass at both levels.
-- `tmu_slice` placed on floorplan A at 50% starting utilization, within 5% of 888 ps at SS.
+- Both levels placed on floorplan A at full size, within 5% of 888 ps at SS: the slice at 50%
+  starting utilization (WNS -3.3 ps), the top with its partitions in their fences (WNS -0.7 ps).
 
 Open:
-- `tmu_top` is not through detailed placement on the resized floorplan A: after global placement
-  about 6,100 cells lie on macros and detailed placement does not finish (run 4).
+- 292 slew violations at the placed top on nets that the functional mode holds constant (the
+  `scan_en` tree and a tie cell that holds the reset synchronizers' sets), run 5.
 - DR-9: a hit whose descriptors are not cached exceeds 18 cycles.
 - Mutants at the top sit exactly at the bar (26 of 30); four survivors change nothing at the
   ports and one needs a rarer carry pattern than the cases make (doc/verification.rst).
