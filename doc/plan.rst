@@ -76,7 +76,9 @@ Latency budget
 
 The budget is counted in sampler edges from the one at which a quad is loaded into the head
 register of the request FIFO. An SRAM captures its address at the edge that ends the cycle in
-which the address is formed.
+which the address is formed, so each bank has its own copy of the address register, loaded from
+the queue head's fields, as the same reference document does for its request memory (section
+"Ch439d fit feedback and Ch439e quadrant cut").
 
 .. list-table::
    :header-rows: 1
@@ -353,4 +355,6 @@ it with headroom (design review DR-8). Under the 300-quad miss workload with an 
 cycles the queue filled at depths 4 and 8 and peaked at 13 at depth 16 (run 1 in runs/), so the
 depth is 16, although no depth brings the slice near the estimate. With it the slice synthesizes
 to 54,134 cells and the top's own logic to 25,467, about 242,000 in all. The outline of floorplan
-A was derived after the depth was set.
+A was derived after the depth was set. Sizing a queue from its measured peak with headroom
+follows the reference document "Measured FIFO right-sizing and scanout write-port timing
+convergence", section "Request FIFO: 16K to 8K from measured occupancy".

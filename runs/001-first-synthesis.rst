@@ -4,7 +4,7 @@ Run 1: first synthesis of both levels, and the pending-queue depth
 The first synthesis of each level with the project's script (``flow/synth.tcl``: Yosys 0.69,
 Kogge-Stone adders and no full-adder map, an ABC delay script against the SS Liberty at 888 ps,
 LVT and RVT, ``DFFHQx4`` barred). The slice ran at 22:47 on 2026-12-19 on the RTL that was
-committed, with the slice engineer's last small edits, as 9b5f0ec; the top ran at 23:40 on the
+committed, with small later edits to the slice, as 9b5f0ec; the top ran at 23:40 on the
 RTL of 610ad89 with the slice as a black box.
 
 ::
