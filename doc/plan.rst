@@ -353,7 +353,9 @@ pending queue depth, ``PENDING_DEPTH``, is set from the measured queue occupancy
 workload first, then the depth nearest the 24,000-cell estimate within 4 to 16 that still covers
 it with headroom (design review DR-8). Under the 300-quad miss workload with an L2 latency of 40
 cycles the queue filled at depths 4 and 8 and peaked at 13 at depth 16 (run 1 in runs/), so the
-depth is 16, although no depth brings the slice near the estimate. With it the slice synthesizes
+depth is 16, although no depth brings the slice near the estimate. Measured again on the final
+RTL with a larger miss workload, the queue reaches 16 but is full in only about 2% of the cycles,
+and a depth of 4 takes 12% longer. With it the slice synthesizes
 to 54,134 cells and the top's own logic to 25,467, about 242,000 in all. The outline of floorplan
 A was derived after the depth was set. Sizing a queue from its measured peak with headroom
 follows the reference document "Measured FIFO right-sizing and scanout write-port timing

@@ -68,3 +68,13 @@ although no depth brings the slice near the 24,000-cell estimate. What the deepe
 small on this workload: 1.8% fewer cycles than at 8, and 6.0% fewer than at 4, because a queue
 head with several missed lines fetches them one after another and that, not the queue, limits a
 stream of misses.
+
+Measured again
+--------------
+
+The CI run of c74575f measured the same script on the RTL of 7727d26, whose miss workload had
+grown to 480 quads (the generator added quads with large pitches and strides). At depth 16 the
+queue now reaches 16 in every slice, but is full in only 104 to 180 of 7,734 cycles (about 2%);
+at depth 4 the workload takes 8,681 cycles, 12% longer. Depth 16 remains the only one that is
+rarely full, so the decision stands, although it no longer covers the peak with headroom. What
+would lower the occupancy is fetching a head's missed lines ahead, not a deeper queue.

@@ -29,20 +29,20 @@ yet, and SRAM figures rest on typical-only Liberty, so they are estimates.
 | Shader clock | 1000 ps | +10.7 ps | run 5 |
 | Slew, capacitance | Liberty limits | 292 pins over the slew limit at the placed top, on nets held constant in the functional mode | run 5 |
 | Hold at FF | met | not analysed yet | |
-| Quad throughput, one-line hits | at least 99 per 100 shader cycles | 100 | bench `workload`, CI of ce02927 |
-| Hit latency | at most 18 sampler cycles | 12 (one-line 2x2) to 18 (4x4 on four lines), cached descriptors only (DR-9) | latency script, CI of ce02927 |
-| Staging read to farthest bank write | at most 5 cycles | 3 | latency script, CI of ce02927 |
+| Quad throughput, one-line hits | at least 99 per 100 shader cycles | 100 | bench `workload`, CI of c74575f |
+| Hit latency | at most 18 sampler cycles | 12 (one-line 2x2) to 18 (4x4 on four lines), cached descriptors only (DR-9) | latency script, CI of c74575f |
+| Staging read to farthest bank write | at most 5 cycles | 3 | latency script, CI of c74575f |
 | Slice starting utilization | 50% | 49.9% (51.8% placed) | run 4 |
 | Channels between slices | at most 12 um | 11.88 um | run 4 |
 | SLVT share of cells | at most 35% | 0.6% in the slice, 1.7% at the top | runs 4 and 5 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not analysed yet | |
 | Cells | 24,000 a slice, 16,000 at the top | 54,134 and 25,467 at synthesis | runs 1 and 4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19, slice 29 and 18 | CI of ce02927 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19, slice 29 and 18 | CI of c74575f |
 | Sign-off | SIGNOFF PASS at both levels | not run: no routed database or GDS yet | |
 
 ## Status
 
-On the RTL of 7727d26 and the flow of c74575f; CI passed on ce02927 and again on c74575f:
+On the RTL of 7727d26 and the flow of c74575f; CI passed on a clean clone of c74575f in about 20 minutes:
 
 Closed:
 - Specification (doc/interface.rst), plan with its floorplan and clocking (doc/plan.rst) and the
