@@ -60,8 +60,8 @@ set fill_inputs [get_ports {fill_landed_valid fill_landed_entry[*] fill_valid fi
 set_input_delay {*}$sampler -max 540 $fill_inputs
 set_input_delay {*}$sampler -min 0 $fill_inputs
 
-# Reset, from the south band's sampler synchronizer
-# The top's reset port is asynchronous and reaches only its synchronizers, so the slice's reset is
+# Reset, from the reset sequence's register in the south band
+# The top's reset port is asynchronous and reaches only its pulse catchers, so the slice's reset is
 # a register output on the sampler clock, and its delay is the top's share like the pixels'.
 set_input_delay {*}$sampler -max 420 [get_ports rst_smp_n]
 set_input_delay {*}$sampler -min 0 [get_ports rst_smp_n]

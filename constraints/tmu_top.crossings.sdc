@@ -25,3 +25,9 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_cell
 set_false_path -hold -from [get_clocks clk_smp] -to [get_cells u_shader_side.u_response_read.u_write_pointer_sync.stage1*]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_shd] -to [get_cells u_front.u_dispatch.u_rob_read_pointer_sync.stage1*]
 set_false_path -hold -from [get_clocks clk_shd] -to [get_cells u_front.u_dispatch.u_rob_read_pointer_sync.stage1*]
+
+# Sampler running flag
+# The level from the reset sequence enters a two-flop synchronizer on the shader side. The reset
+# sequence's hold-off counts this bound in the time that the shader ports take to close.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_cells u_shader_side.u_running_sync.stage1*]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_cells u_shader_side.u_running_sync.stage1*]

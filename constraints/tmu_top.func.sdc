@@ -58,9 +58,9 @@ set_output_delay {*}$sampler -max 490 $l2_outputs
 set_output_delay {*}$sampler -min 0 $l2_outputs
 
 # Resets
-# Both resets assert asynchronously and reach only the clears of their synchronizers, three
-# each: the south band's, the east column's and the west column's. Their paths are bounded to
-# one sampler period, with no hold check.
+# Both resets are asynchronous and reach only the clears of pulse catchers: rst_smp_n the south
+# band's, rst_shd_n the south band's and the west column's. Everything after a catcher is timed
+# on its clock. The port paths are bounded to one sampler period, with no hold check.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_smp_n rst_shd_n}]
 set_false_path -hold -from [get_ports {rst_smp_n rst_shd_n}]
 

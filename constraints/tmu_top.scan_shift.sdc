@@ -9,7 +9,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Test: scan_mode holds the reset synchronizers out of reset. scan_en is left free, so that this
+# Test: scan_mode holds the pulse catchers' clears inactive. scan_en is left free, so that this
 # mode times shift and capture and the enable's tree to every scan flop, clock gate and slice.
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -54,6 +54,7 @@
       "rtl/top/tmu_miss_arbiter.sv",
       "rtl/top/tmu_request_read.sv",
       "rtl/top/tmu_request_write.sv",
+      "rtl/top/tmu_reset_sequence.sv",
       "rtl/top/tmu_response_read.sv",
       "rtl/top/tmu_shader_side.sv",
       "rtl/tmu_top.sv",

@@ -62,8 +62,10 @@ in doc/plan.rst, and what covers it. Coverage marked *planned* is not in place y
        Likewise ``shd_req_ready`` when ``rst_shd_n`` falls and ``l2_fill_ready`` when
        ``rst_smp_n`` falls.
      - serious
-     - Every ready and valid output is gated by the reset of each domain behind it, from a
-       synchronizer whose output asserts asynchronously.
+     - Every ready and valid output is an AND of flops of its own clock and closes before the
+       logic behind it is reset. A sampler reset closes the ports through the ``running`` flag 8
+       cycles ahead of the domain reset (DR-13). A shader reset lasts at least 4 shader cycles
+       and the sampler's flush at least 8 sampler cycles.
      - Bench runs ``reset_smp`` and ``reset_shd``: each reset alone in mid-traffic, no transfer
        from the asserting edge on, an access in the first cycle after release.
    * - DR-7
@@ -112,10 +114,12 @@ was reviewed the same way, by a reviewer who had only the requirements and the p
        reaches the reorder buffer in 22 cycles, over the 18 of the requirement, which names no
        exception for uncached descriptors. DR-5 had bounded only hits with cached descriptors.
      - serious
-     - Proposed: read descriptors ahead for quads still in the request FIFO, stopping at a
-       descriptor write to keep channel order. Not done; the limit is met only with cached
-       descriptors.
-     - Open. The latency script measures cached hits only.
+     - The descriptor lookup is made for the quad in the request FIFO's last entry, a slot
+       register, before it leaves. The quad leaves only when every descriptor it names is
+       cached; each missing one costs an SRAM read while it waits, and the entries it names are
+       never chosen as victims until it leaves. Descriptor writes execute from the slot in
+       channel order.
+     - Latency script class "4x4, four lines, four new descriptors": 18 cycles.
    * - DR-10
      - The Sizes section still described choosing the depth after the outline, and 112,000
        cells in all.
@@ -141,3 +145,82 @@ The reviewer also recomputed the port budgets at the new wire lengths: the fill 
 positions and about 19 ps at the farthest pins, so flat timing should check the reset first. The
 pin floor, the fit of floorplan B at up to 56%, pin densities, channels, the notch and the
 4-cycle fill path were found sound.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements found five more cases. Each was worked
+through the design as it then stood, and each held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - ``rst_smp_n`` alone falls 200 ps before a ``clk_shd`` edge while the shader core runs.
+       ``shd_req_ready`` and ``shd_rsp_valid`` were gated by a synchronizer output that asserts
+       asynchronously, so they fell in mid-cycle at a core that is not in reset. Some of its
+       flops could see 1 and others 0. Static timing does not time the assertion.
+     - serious
+     - Both outputs are now driven by ``clk_shd`` flops only. The shader side learns of a
+       sampler reset from the sampler's ``running`` flag through a two-flop synchronizer, and
+       the sampler holds off its internal reset for 8 cycles so that the outputs are low first.
+       Each reset input is caught by a pulse catcher, so a short pulse gives a whole reset.
+     - Bench assertion in every run: ``shd_req_ready`` and ``shd_rsp_valid`` change only at
+       ``clk_shd`` edges, ``l2_req_valid`` and ``l2_fill_ready`` only at ``clk_smp`` edges. Run
+       ``reset_smp``: a 300 ps pulse 200 ps before a ``clk_shd`` edge, a long reset, and a
+       pulse across a ``clk_smp`` edge.
+   * - DR-14
+     - ``rst_shd_n`` falls close to a ``clk_smp`` edge while a write to descriptor 37 is about to
+       reach the descriptor SRAM. The reset asserted asynchronously into synchronous-reset
+       flops, so the index could clear while the write enable stayed set, overwriting
+       descriptor 0. A miss request could likewise be lost with its staging entry still waiting
+       for L2.
+     - serious
+     - Both edges of every reset are synchronized into each domain. The sampler domain sees a
+       shader reset only as a registered flush, so every SRAM write and miss request completes
+       or is cancelled whole. No miss request was ever flushed; the arbiter now pops a request only
+       when it was valid at the pin, and the fill register takes a fill only when ready was high.
+     - Run ``reset_shd``: 20 resets, 14 of them 25 ps before a ``clk_smp`` edge, 0 to 13 edges
+       after a write of descriptor 37 is accepted, with misses held at the L2 port. Descriptor
+       0 is checked after each, and the last burst needs all 16 staging entries of every slice.
+       A zero-delay simulation cannot show a half-taken reset, so the structure is left to
+       sign-off's crossing check.
+   * - DR-15
+     - At ``u = v = 10.5`` the 4x4 passes started at columns 9 and 11 with weights 1 and 0, so
+       column 10 had no weight at its own centre, and the 3x3 passes were half a texel off.
+       A reference model written from the same plan repeated the error.
+     - serious
+     - The specification now gives per-axis weights. 3x3 places its passes at ``u - 1`` with
+       the fraction of ``u``, which gives (1-g, 1, g)/2. 4x4 weights its passes so that each
+       axis gets (1-f, 2-f, 1+f, f)/4. doc/interface.rst has worked examples.
+     - Reference model tests against the exact per-axis filters at every fraction, the
+       examples at ``u = v = 10.5``, mirror symmetry, and regenerated cases, unit vectors and
+       bench runs.
+   * - DR-16
+     - An L2 output has 888 - 490 - 27 = 371 ps after the clock port for clock latency,
+       clock-to-output and the output buffer. Balanced to the slices' insertion delay, the L2
+       port registers would see about 300 ps of latency and miss by about 29 ps, which ideal
+       clocks at placement do not show.
+     - serious
+     - The plan did not say what the port budgets count from. The specification's port limits
+       count from the mean clock arrival at the registers on port paths, and sign-off's clock
+       check holds those registers close to that mean, so the block's own insertion delay does not come
+       out of the 490 ps. doc/integration.rst now asks the chip's tree to deliver ``clk_smp``
+       early by the insertion delay that the block's timing view gives, as it must for any
+       hardened block. An early tap for the L2 registers was rejected, because it would move
+       them away from the mean.
+     - Sign-off's timing and clock checks with propagated clocks, and the clock report of each
+       level, which gives the insertion delay for integration.
+   * - DR-17
+     - The same fault as DR-9, found again: twelve descriptors in rotation, a quad naming four
+       uncached descriptors with 4x4 footprints on four lines reaches the reorder buffer in 22
+       cycles or more.
+     - serious
+     - See DR-9.
+     - See DR-9.

@@ -24,9 +24,14 @@ synchronous to it and must be timed with it; the block's budget is 490 ps of inp
 delay on those ports. ``clk_shd`` is the shader core's clock at 1.0 GHz, asynchronous to
 ``clk_smp``, with 450 ps on the shader channel. Both budgets count from the mean clock arrival at
 the block's registers, so the clock's insertion delay inside the block does not come out of them.
+The chip's clock tree must therefore deliver ``clk_smp`` to the block's pin early by the block's
+insertion delay, which the timing view gives, so that the L2 fabric's registers and the block's
+port registers are clocked together. The same holds for ``clk_shd`` and the shader core.
 
-Both resets may be asserted at any time without a clock and are released inside the block
-through its own synchronizers. The L2 fabric must be reset with ``rst_smp_n``. After a sampler
+Both resets may be asserted at any time, but both clocks must run, because each reset is caught
+and then synchronized on both edges inside the block. At power-up ``rst_smp_n`` must be held for
+at least 12 sampler cycles. The L2 fabric must be reset with ``rst_smp_n`` and must drop every
+request it holds on any pulse of it, however short. After a sampler
 reset the shader core must rewrite every descriptor it uses, because a descriptor write accepted
 before the reset may have been lost. A reset of the shader domain alone leaves the L2 fabric
 running: the block still takes the fills of requests it had sent.

@@ -10,9 +10,9 @@ software-visible registers besides the descriptor table.
 Top-level ports
 ---------------
 
-Every port is registered inside the block. Ready and valid outputs are also gated by the reset of
-each domain behind them (see `Resets`_), which is the only logic between their registers and the
-pins.
+Every port is registered inside the block. Each ready and valid output is the AND of its
+register with registers that close the port around a reset (see `Resets`_), which is the only
+logic between the registers and the pins.
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +33,12 @@ pins.
    * - ``rst_smp_n``
      - in
      - async
-     - Sampler-domain reset, active low, shared with the L2 fabric.
+     - Sampler-domain reset, active low, shared with the L2 fabric. Any length (see
+       `Resets`_).
    * - ``rst_shd_n``
      - in
      - async
-     - Shader-domain reset, active low.
+     - Shader-domain reset, active low. Any length (see `Resets`_).
    * - ``shd_req_valid``
      - in
      - ``clk_shd``
@@ -85,8 +86,8 @@ pins.
    * - ``l2_fill_ready``
      - out
      - ``clk_smp``
-     - Fill taken when both are high at a rising edge. Low only while the sampler domain is
-       in reset.
+     - Fill taken when both are high at a rising edge. Low only around a sampler reset (see
+       `Resets`_).
    * - ``l2_fill_id[5:0]``
      - in
      - ``clk_smp``
@@ -102,7 +103,8 @@ pins.
    * - ``scan_mode``
      - in
      - both
-     - Test mode. Holds the reset synchronizers' resets inactive.
+     - Test mode. Holds the clears of the reset pulse catchers inactive, so that neither reset
+       acts.
    * - ``scan_in[55:0]``
      - in
      - both
@@ -180,10 +182,12 @@ The footprint mode applies to all four pixels.
      - The four pass bits, unweighted.
    * - 2
      - 3x3 compare
-     - Average of four 2x2 compares at offsets 0 and +1 in each axis.
+     - Weighted sum of the pass bits of the 3x3 texels around the sample point, read as four
+       2x2 passes (see `Weights and the result`_).
    * - 3
      - 4x4 compare
-     - Average of four 2x2 compares at offsets -1 and +1 in each axis.
+     - Weighted sum of the pass bits of the 4x4 texels around the sample point, read as four
+       2x2 passes.
 
 Descriptors
 -----------
@@ -228,6 +232,15 @@ that names an unwritten descriptor still returns one response, whose value is un
 Bits ``[47:34]``, ``[79]``, ``[95]``, ``[127:124]``, ``[131:130]``, ``[159:135]`` and
 ``[255:192]`` are reserved.
 
+The top keeps eight decoded descriptors in a cache. Results never depend on what it holds, but
+timing does. A quad is looked up while it is the oldest packet in the request FIFO, and for each
+index that it names and the cache lacks, it stays there one sampler cycle longer while that
+descriptor is read from the table. The packets behind it wait with it. Every descriptor write
+and every read puts its descriptor into the cache, and a descriptor leaves the cache only when
+another one is put in while the cache is full, never while the oldest quad names it. Once a workload's descriptors, eight at most, are all in
+the cache, its quads do not wait for descriptors again until another descriptor is written or
+named.
+
 Texel addressing
 ----------------
 
@@ -253,14 +266,17 @@ Sampling
 Footprint
 ~~~~~~~~~
 
-Each coordinate is first moved by half a texel: ``u' = u - 0.5`` (the raw value minus 128),
-computed without overflow. The base texel is ``x0 = floor(u')`` and the fraction ``fx`` is the low
-8 bits of ``u'``. ``y0`` and ``fy`` come from ``v`` in the same way.
+Each coordinate is first moved by an offset that depends on the mode: half a texel (128 in
+s15.8) for 2x2, gather and 4x4, and a whole texel (256) for 3x3. The moved coordinate ``u' = u -
+offset`` is computed without overflow and is what reaches the slice. The base texel is ``x0 =
+floor(u')`` and the fraction ``fx`` is the low 8 bits of ``u'``. ``y0`` and ``fy`` come from ``v``
+in the same way.
 
 A footprint is read as one or four 2x2 passes. A pass with base ``(bx, by)`` reads the four texels
 at positions ``(i, j)``, with ``i`` and ``j`` each 0 or 1, at column ``clamp(bx + i, 0,
 width_m1)`` and row ``clamp(by + j, 0, height_m1)``. Clamping is done for each coordinate on its
-own (clamp to edge), so two positions can name the same texel.
+own (clamp to edge), so two positions can name the same texel. Weights are given to the
+positions before they are clamped, so a clamped position keeps its own weight.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +358,29 @@ operands.
 Weights and the result
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Position ``(i, j)`` of a pass has the weight ``wx(i) * wy(j)``, with ``wx(0) = 256 - fx``,
-``wx(1) = fx``, ``wy(0) = 256 - fy`` and ``wy(1) = fy``. The four weights of a pass add up to
-65536. The sum ``S`` of a pass is the sum of the weights of the positions whose pass bit is 1.
+Position ``(i, j)`` of a pass has the weight ``wx(i) * wy(j)``. The column weights depend on
+the mode and, for 4x4, on the pass's base column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Pass
+     - ``wx(0)``
+     - ``wx(1)``
+   * - 2x2, gather and 3x3
+     - ``256 - fx``
+     - ``fx``
+   * - 4x4, base column ``x0 - 1``
+     - ``256 - fx``
+     - ``512 - fx``
+   * - 4x4, base column ``x0 + 1``
+     - ``256 + fx``
+     - ``fx``
+
+The row weights ``wy(j)`` are formed in the same way from ``fy`` and the pass's base row. A weight
+is at most ``512 * 512``. The sum ``S`` of a pass is the sum of the weights of the positions whose
+pass bit is 1.
 
 .. list-table::
    :header-rows: 1
@@ -356,11 +392,25 @@ Position ``(i, j)`` of a pass has the weight ``wx(i) * wy(j)``, with ``wx(0) = 2
      - ``min(S, 65535)``, so that 1.0 is returned as ``0xFFFF``
    * - gather
      - bit 0 position (0, 0), bit 1 (1, 0), bit 2 (0, 1), bit 3 (1, 1); bits 15 to 4 zero
-   * - 3x3, 4x4
+   * - 3x3
      - ``min(floor((S0 + S1 + S2 + S3) / 4), 65535)`` over the four passes
+   * - 4x4
+     - ``min(floor((S0 + S1 + S2 + S3) / 16), 65535)`` over the four passes
+
+The weights of a footprint add up to 65536 for 2x2, ``4 * 65536`` for 3x3 and ``16 * 65536`` for
+4x4, so a footprint whose positions all pass returns ``0xFFFF``. Taken one axis at a time, with
+``fx`` and ``g`` read as fractions of a texel, the 3x3 footprint is the filter
+``(1 - g, 1, g) / 2`` over columns ``floor(u) - 1`` to ``floor(u) + 1``, where ``g`` is the
+fraction of ``u`` itself, and the 4x4 footprint is the filter ``(1 - fx, 2 - fx, 1 + fx, fx) / 4``
+over columns ``x0 - 1`` to ``x0 + 2``. Both are centred on the sample point, so mirroring ``u``
+about a texel centre mirrors the weights.
 
 As an example, a 2x2 compare with ``fx = 0x40`` and ``fy = 0`` whose positions (0, 0) and
-(0, 1) pass returns ``192 * 256 = 0xC000``.
+(0, 1) pass returns ``192 * 256 = 0xC000``. At ``u = v = 10.5`` the 4x4 footprint has ``x0 = 10``
+and ``fx = 0`` and weighs columns 9 to 12 as 1/4, 1/2, 1/4 and 0. The 3x3 footprint has ``x0 = 9``
+and ``fx = 128`` and weighs columns 9 to 11 as 1/4, 1/2 and 1/4. If only the texels of column 10
+fail, both return ``0x8000``, and if those of column 10 and of row 10 fail, both return ``0x4000``.
+At ``u = 10.75`` the 4x4 footprint weighs columns 9 to 12 as 192, 448, 320 and 64 of 1024.
 
 Responses
 ---------
@@ -427,13 +477,13 @@ outcome is as follows.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-stage synchronizer in each
-domain that they reach. No port accepts or offers a transfer while the logic behind it is in
-reset: ``shd_req_ready`` and ``shd_rsp_valid`` are low while either reset is asserted, and
-``l2_req_valid`` and ``l2_fill_ready`` are low while ``rst_smp_n`` is asserted. These outputs drop
-at the asserting edge of the reset, not a synchronizer delay later. After a release they rise
-again within four cycles of the slower clock, and a transfer offered in the first cycle after the
-release is taken once the port is ready.
+Both resets are asynchronous and may be asserted at any time and for any length, even for less
+than a clock period, while both clocks run. Each reset enters a clock domain through a pulse
+catcher and two synchronizer flops, so that a domain sees it only at its own clock edges, and
+every port output changes only at a rising edge of its own clock. No port accepts or offers a
+transfer while the logic behind it is in reset. At power-up ``rst_smp_n`` must be held for at
+least 12 sampler cycles, which brings the sampler's reset sequence to a known state from any
+start.
 
 .. list-table::
    :header-rows: 1
@@ -442,22 +492,69 @@ release is taken once the port is ready.
    * - Reset
      - Effect
    * - ``rst_smp_n`` alone
-     - The whole sampler domain is reset, with the L2 fabric. The shader side holds
-       ``shd_req_ready`` and ``shd_rsp_valid`` low and clears its crossing pointers until the
-       sampler domain leaves reset.
+     - The sampler domain is first stopped and then reset, with the L2 fabric. Stopping closes
+       the L2 ports one cycle later and the shader ports through a synchronizer. The sampler logic is
+       reset 8 sampler cycles after it stops, and stays in reset for at least two cycles and for
+       as long as ``rst_smp_n`` is asserted, so a pulse of any length gives a whole reset. The
+       shader side holds ``shd_req_ready`` and ``shd_rsp_valid`` low and clears its crossing
+       pointers from the time it sees the sampler stop until it sees it run again.
    * - ``rst_shd_n`` alone
-     - The shader side is reset. The sampler domain flushes every quad, pixel, result and staged
-       line, clears the tag valid bits and the descriptor cache, and keeps the descriptor table.
-       Staging entries that still wait for L2 stay allocated until their fills arrive and are
-       then dropped, so a late fill never lands in a reused entry. ``l2_req_valid`` and
-       ``l2_fill_ready`` keep working, and requests already made are still sent.
+     - The shader side is reset for at least 4 shader cycles. The sampler domain is flushed for
+       at least 8 sampler cycles: it drops every quad, pixel, result and staged line, clears the
+       tag valid bits and the descriptor cache, and keeps the descriptor table. Staging entries
+       that still wait for L2 stay allocated until their fills arrive and are then dropped, so a
+       late fill never lands in a reused entry. ``l2_req_valid`` and ``l2_fill_ready`` keep
+       working, and requests already made are still sent.
    * - Both
      - Both of the above.
 
+The port timing follows in clock edges, counted from the change of the reset input, whose first
+rising edge is edge 1. The figure in parentheses applies when the input changes within the setup
+time of an edge, so that the first synchronizer flop takes one edge longer to settle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Ports
+   * - ``rst_smp_n`` falls
+     - The sampler stops at ``clk_smp`` edge 3 (4). ``l2_req_valid`` and ``l2_fill_ready`` are
+       low from edge 4 (5). The sampler logic is reset at edge 11 (12).
+   * - The sampler stops
+     - ``shd_req_ready`` and ``shd_rsp_valid`` are low from the second (third) ``clk_shd`` edge
+       after the change reaches the shader side, which takes at most one sampler period.
+   * - ``rst_smp_n`` rises
+     - The sampler's reset ends at ``clk_smp`` edge 4 (5), or two cycles after it began if that
+       is later, and the sampler runs again one edge after that. ``l2_fill_ready`` rises, and
+       ``l2_req_valid`` may rise, one edge after the sampler runs again.
+   * - The sampler runs again
+     - ``shd_req_ready`` rises at the third (fourth) ``clk_shd`` edge after the change reaches
+       the shader side.
+   * - ``rst_shd_n`` falls
+     - ``shd_req_ready`` and ``shd_rsp_valid`` are low from ``clk_shd`` edge 2 (3).
+   * - ``rst_shd_n`` rises
+     - ``shd_req_ready`` rises at ``clk_shd`` edge 4 (5), and not before edge 7 (8) after the
+       fall.
+
+A sampler reset alone leaves the shader core running, and its ports keep transferring until
+they drop. A response taken there is a valid response, and a packet accepted there is lost like
+any packet accepted before a reset. While ``rst_shd_n`` is asserted the shader core must hold
+``shd_req_valid`` and ``shd_rsp_ready`` low, because the ports can still take a transfer at the
+first two (three) ``clk_shd`` edges after the fall. A packet accepted there is lost in the same
+way.
+
+The L2 fabric shares ``rst_smp_n``. It must forget every request it has taken when the reset is
+asserted, however short the pulse, and also any request taken at the few edges before the L2
+ports drop. It must return no fill for such a request after the L2 ports open again, since the
+sampler's staging entries are reset and may be given out again.
+
 Every packet accepted before a reset of either domain and not yet executed is lost, descriptor
 writes included, and no response is returned for a lost quad. A response already offered is
-withdrawn. The shader core must rewrite its descriptors after a sampler reset, since it cannot
-tell which writes landed.
+withdrawn. After a sampler reset the shader core must rewrite every descriptor that it uses,
+because it cannot tell which of its writes landed. While the sampler is stopped it fetches nothing
+more from the request FIFO, so an entry that the shader side has already cleared is never read
+again.
 
 Latency and throughput
 ----------------------
@@ -465,9 +562,10 @@ Latency and throughput
 Latency is counted in sampler cycles from the edge at which a quad leaves the request FIFO to the
 edge at which the reorder buffer captures its row. A 2x2 or gather hit on one line, with its
 descriptors cached and no queue ahead of it, takes 12 cycles. Each extra line adds one cycle and
-each extra pass one, so a 4x4 hit on four lines takes 18. A descriptor that the cache lacks adds
-one SRAM read for each index. A staged line is written into the banks of its slice within 5
-cycles of the staging SRAM read.
+each extra pass one, so a 4x4 hit on four lines takes 18. A descriptor that the cache lacks
+adds nothing to this latency, since the quad waits for it before it leaves the request FIFO (see
+`Descriptors`_). A staged line is written into the banks of its slice within 5 cycles of the
+staging SRAM read.
 
 A stream of one-line 2x2 or gather hits, with any mix of cached descriptor indices, returns one
 quad per shader cycle while ``shd_rsp_ready`` is high.
@@ -501,13 +599,16 @@ entry.
      - With ``px_valid``, an invalidate instead of a pixel.
    * - ``px_flush``
      - in
-     - Level, high while the shader domain is in reset. Flushes the slice as `Resets`_ says.
+     - Level from a register at the top, high while the sampler domain is flushed (at least 8
+       cycles for each shader reset) and while it is in reset. Flushes the slice as `Resets`_
+       says.
    * - ``px_mode[1:0]``
      - in
      - Footprint mode.
    * - ``px_u[24:0]``, ``px_v[24:0]``
      - in
-     - ``u'`` and ``v'`` after the half-texel subtract, s16.8.
+     - ``u'`` and ``v'`` after the mode's offset is subtracted (a whole texel for 3x3, half a
+       texel otherwise), s16.8.
    * - ``px_layer[7:0]``, ``px_ref[31:0]``
      - in
      - Layer and reference depth.

@@ -13,16 +13,32 @@ Data flow
 ---------
 
 A packet enters on the shader channel and crosses into the sampler domain through an asynchronous
-FIFO of eight packets. The decode stage executes packets in channel order. A descriptor write
-goes into the descriptor SRAM and into an 8-entry cache of decoded descriptors in flops. A quad
-looks up its four descriptor indices in that cache through four read ports, so a quad whose
-pixels name up to four cached descriptors decodes in one cycle; each index that the cache lacks
-costs one SRAM read. The half-texel subtract is done here as well. An invalidate is broadcast to
-the four slices in channel order.
+FIFO of eight packets. The FIFO's last entry is a register on the sampler side, the slot, which
+holds a copy of the packet at the read pointer, and packets leave it in channel order. A
+descriptor write is executed from the slot and leaves at once. It goes into the descriptor SRAM
+and into an 8-entry cache of decoded descriptors in flops.
 
-Quads are dispatched in lockstep, pixel *i* to slice *i*, once every slice has an input credit
-and a reorder-buffer row is free. The row number, the quad's sequence number modulo 64, travels
-with each pixel.
+A quad is looked up in that cache while it waits in the slot, through four read ports, one per
+pixel. For each index that it names and the cache lacks, one SRAM read fills a cache entry, one
+index per cycle, and the data of a read count as a hit in the cycle in which they are written.
+The entries that the quad in the slot names are never chosen as victims until it leaves, and
+since a quad names at most four of the eight, a victim always exists. Otherwise the victim is
+the next entry in round-robin order, for fills and writes alike.
+
+A quad leaves the slot only when all its descriptors are in the cache, every slice has an input
+credit and a reorder-buffer row is free. An invalidate needs only the credits. At that edge the
+read pointer moves past the packet and the head register takes it, together with the cache
+entries that each pixel found. In the next cycle those entries select the descriptor fields,
+the coordinates are moved by the mode's offset (half a texel, or a whole texel for 3x3), and the
+dispatch register sends pixel *i* to slice *i* in lockstep. Nothing stops a quad between the
+slot and the dispatch register. The row number, the quad's sequence number modulo 64, travels
+with each pixel. An invalidate is broadcast to the four slices in the same way.
+
+Channel order holds in the cache as well. A write ahead of a quad updates the cache at the edge
+at which it leaves the slot, no later than the edge at which the quad enters the slot, so the
+quad's lookup sees the new descriptor. A write behind a quad leaves the slot one edge after the
+quad at the earliest. It updates the cache at the edge at which the dispatch register takes the
+quad's fields, and those are taken from the entries as they were before that edge.
 
 A slice works on one pixel at a time and in order. It clamps the footprint, forms the address of
 every line that the footprint touches, and looks each line up in a 4-way tag held in four 64x28
@@ -38,7 +54,8 @@ The issue stage grants the four banks each cycle to one 2x2 pass or to one fill 
 are split by texel parity, so a 2x2 pass reads one texel from each bank, also across line edges.
 Each bank has its own lane (texel select, unorm to FP32 conversion, FP32 bias add and compare),
 and only four pass bits leave the lanes. The weight stage sums the bilinear weights of the
-passing positions, packs the pass bits for gather and averages four passes for 3x3 and 4x4.
+passing positions, packs the pass bits for gather and adds up four passes for 3x3 and 4x4, with the per-axis
+weights that doc/interface.rst gives for each.
 
 The top collects each slice's results in a small in-order FIFO and writes a reorder-buffer row
 once all four results of the oldest quad are in. The shader side reads the rows in order. Misses
@@ -74,11 +91,12 @@ later, with the lookup in flight seeing the update through the same forwarding.
 Latency budget
 --------------
 
-The budget is counted in sampler edges from the one at which a quad is loaded into the head
-register of the request FIFO. An SRAM captures its address at the edge that ends the cycle in
-which the address is formed, so each bank has its own copy of the address register, loaded from
-the queue head's fields, as the same reference document does for its request memory (section
-"Ch439d fit feedback and Ch439e quadrant cut").
+The budget is counted in sampler edges from the one at which a quad leaves the request FIFO,
+when the read pointer moves past it and the head register takes it from the slot. An SRAM
+captures its address at the edge that ends the cycle in which the address is formed, so each bank
+has its own copy of the address register, loaded from the queue head's fields, as the same
+reference document does for its request memory (section "Ch439d fit feedback and Ch439e quadrant
+cut").
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +105,8 @@ the queue head's fields, as the same reference document does for its request mem
    * - Edges
      - Step
    * - 0 to 1
-     - descriptor cache lookup, half-texel subtract, dispatch register
+     - descriptor fields selected by the registered cache entries, offset subtract, dispatch
+       register
    * - 1 to 2
      - flight to the slice's input register
    * - 2 to 3
@@ -113,9 +132,30 @@ the queue head's fields, as the same reference document does for its request mem
 A 2x2 hit on one line reaches the reorder buffer in 12 cycles. Each extra line costs one tag
 cycle and each extra pass one issue cycle, so the worst hit, a 4x4 footprint on four lines, takes
 12 + 3 + 3 = 18 cycles, which is the specification's limit. Nothing in this budget is spare, so a
-stage that must be split to close timing has to be paid for by shortening another. A staged line
-takes one cycle in the staging SRAM, one to the bus pipeline register, one to the slice's fill
-register and one to the bank write: 4 cycles against the limit of 5.
+stage that must be split to close timing has to be paid for by shortening another.
+
+The descriptor lookup is made before edge 0, while the quad waits in the slot, so a descriptor that
+the cache lacks delays the quad's departure and not its latency (design review DR-9). A quad whose
+descriptors are all cached enters the slot at edge -1, finds all four in the cycle after, and leaves
+at edge 0. A quad that names four descriptors that the cache lacks, for example descriptors 8 to 11
+after eight others have been written, enters the slot at edge -5. It reads the first missing
+descriptor from the SRAM in the cycle after, and one more in each of the three cycles that follow,
+while each read's data is written into a victim entry one cycle after its read. In the cycle before
+edge 0 the first three are found in the cache and the fourth in the data being written, and the quad
+leaves at edge 0. From there on both quads take the same 12 to 18 cycles.
+
+The slot is a register because the FIFO's entries sit in the west column behind an 8-to-1 read mux.
+A lookup straight from that mux would put the wire from the west column, the mux, the index compare,
+the take decision and the read pointer's update in one cycle. With the slot, the path from the west
+column ends at a register and the lookup starts from a flop in the south band. Its longest paths are
+the index compare through the take decision to the clock-gate enables of the slot and the head
+register, and the compare through the victim choice to the entries' clock-gate enables. The slot
+costs one cycle between the FIFO and edge 0 that the budget does not count, and it is one of the
+FIFO's eight entries. A stream of one-line hits still leaves the slot at every sampler edge that has
+a quad behind it, since the slot refills at the edge at which its quad leaves.
+
+A staged line takes one cycle in the staging SRAM, one to the bus pipeline register, one to the
+slice's fill register and one to the bank write: 4 cycles against the limit of 5.
 
 Clocks
 ------
@@ -133,25 +173,102 @@ sampler stage has about 720 ps for logic and wire. The SRAMs' 218 ps clock-to-ou
 240 ps with the 10% derate on a typical-only view, so a bank output gets only a texel select and
 a conversion before its register. The expected worst paths are the bank output through select
 and conversion, the FP32 add, the line-address multiply, the tag compare to victim and tag write
-loop, the issue check loop, compare with weight and accumulate, and the request FIFO read with
-the descriptor cache lookup.
+loop, the issue check loop, compare with weight and accumulate, and the descriptor lookup from
+the request FIFO's slot register through the decision to let the quad leave and the cache's
+victim choice.
 
 Resets
 ------
 
-``rst_smp_n`` and ``rst_shd_n`` are asserted asynchronously. Four synchronizers release them:
-each reset into its own domain, and each into the other domain. The synchronizer flops have an
-asynchronous reset, so their outputs assert at once and release after two edges, and
-``scan_mode`` holds them released so that both domains can shift. Every functional flop uses a
-synchronous reset from its domain's synchronizer, so that every one is a scan flop; ASAP7 has no
-scan flop with an asynchronous reset. Each ready and valid output is gated by the synchronizer
-outputs of every domain behind it (design review DR-6).
+``rst_smp_n`` and ``rst_shd_n`` are asynchronous and can be of any length. Each enters a clock
+domain through a ``tmu_reset_sync``: a pulse catcher, which is a flop with its input tied high
+and the reset on its asynchronous clear, followed by two plain flops. The catcher holds even a
+pulse shorter than a clock period until the first stage has sampled it, and the output asserts
+and releases only at clock edges, two or three edges after the input falls and three or four
+after it rises. The catcher is the only flop with an asynchronous clear and the only one that
+is not a scan flop, since ASAP7 has no scan flop with an asynchronous reset. ``scan_mode``
+holds its clear inactive so that both domains can shift. Every other flop uses a synchronous
+reset. There are three such synchronizers: ``rst_smp_n`` into the sampler domain,
+``rst_shd_n`` into the shader side as its own reset, and ``rst_shd_n`` into the sampler domain
+as a flush. Nothing else sees a reset port.
 
-The sampler side takes the shader reset, seen through its synchronizer, as a flush: every quad,
-pixel, result and fill request is dropped, and the tag valid bits and the descriptor cache are
-cleared. The miss queues, the L2 request port, the staging writes and the landed notices keep
-working, and a staging entry that waits for L2 stays allocated until its fill lands. Both ends of
-each crossing are held in reset while either domain is.
+A sampler reset cannot act at once, because the shader core keeps running and its ports must
+drop cleanly before the logic behind them is reset. The synchronized request therefore goes to
+a reset sequence in the south band (``tmu_reset_sequence``), which first drops ``running``. A
+register beside the L2 pins copies it and closes ``l2_req_valid`` and ``l2_fill_ready``, and a
+two-flop synchronizer carries it to the shader side, which then holds ``shd_req_ready`` and
+``shd_rsp_valid`` low and clears its crossing pointers. Eight sampler cycles (``HOLD_OFF``)
+after ``running`` falls, the sequence asserts the domain reset, a single register that resets
+the front, the L2 side and the slices. The reset lasts at least two cycles and as long as the
+request, so a short pulse still gives a whole reset, and ``running`` rises one cycle after it
+ends. Counted in ``clk_smp`` edges from the change of ``rst_smp_n``, with the figure for a late
+first stage in parentheses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Step
+   * - 2 (3)
+     - The synchronizer's output asserts.
+   * - 3 (4)
+     - ``running`` falls.
+   * - 4 (5)
+     - The L2 ports are closed.
+   * - 11 (12)
+     - The domain reset asserts.
+   * - 3 (4) after the rise
+     - The synchronizer's output releases.
+   * - 4 (5) after the rise
+     - The domain reset releases, or two cycles after it asserted if that is later.
+   * - one later
+     - ``running`` rises.
+   * - two later
+     - The L2 ports are open.
+
+The hold-off must cover the time from ``running`` falling to the shader ports being low. The
+flag reaches the shader side's synchronizer within one sampler period (888 ps, bounded in the
+crossing constraints). Its first stage takes it at the next ``clk_shd`` edge, or one edge later
+if the change falls in its setup window, and the second stage one edge after that. Both ports
+are the AND of their registers with that second stage, so they are low from then on: at most
+0.9 + 3 x 1.0 = 3.9 ns after ``running`` fell. Eight sampler cycles are 7.1 ns, so the ports are
+low at least 3.2 ns before the sampler logic is reset. A fourth shader edge would still leave
+2.2 ns, and the hold-off covers a shader clock as slow as (7.1 - 0.9) / 3 = 2.07 ns. A packet
+accepted at the edge at which the ports drop is written while the shader side is still running,
+and is lost with the reset.
+
+The shader side clears its pointers one edge after its ports close, while the sampler still
+runs for up to five nanoseconds. The request FIFO's read side then sees a write pointer that
+went back to zero and can fetch old entries, so the sampler can execute again a few packets that
+it had executed before. All that it does then is undone by the reset, except descriptor
+writes, which can put older data back into the table. This is why the shader core must rewrite
+its descriptors after a sampler reset.
+
+The sampler domain takes the shader reset, seen through its own synchronizer, as a flush, a
+level that changes only at sampler edges. It holds the front (request FIFO read side, descriptor
+cache, dispatch and collector) in reset, reaches the slices as ``px_flush`` through the dispatch
+register, and makes the fill staging drop its fill requests and the fill bus. The miss queues,
+the L2 request port, the staging writes and the landed notices keep working, so a miss request
+made before the flush still goes to L2, and its staging entry stays allocated until the fill
+lands and then frees. Because the flush is a clean level, every SRAM write is made whole or not
+at all: the enable, address and data of the descriptor SRAM and of the texel banks come from
+registers that the flush clears at one edge, and staging writes and miss requests are not
+flushed at all. A sampler reset resets all of these from the one register, staging entries
+included, which is why the L2 fabric must drop the requests it holds.
+
+Both ends of each crossing are cleared by a reset of either domain, and each end must find the
+other's pointers already clear when it samples them again. A sampler reset holds the shader side
+cleared from the hold-off until the sampler runs again, so that is always the case there. A
+short shader reset, though, could flush the sampler for a single cycle before the shader side
+has cleared its pointers, and the request FIFO would then fetch old entries, rewriting kept
+descriptors and requesting lines that no quad needs. The shader side's own reset therefore lasts
+at least four shader cycles and the flush at least eight sampler cycles. The shader side's
+pointers are clear at the latest at the fourth shader edge after the fall, and across within
+4.0 + 0.9 = 4.9 ns, while the flush, which begins after 0.9 ns at the earliest, lets the sampler
+sample them again no earlier than (8 + 2) x 0.888 = 8.9 ns. The sampler's pointers are clear and
+across within 4 x 0.888 + 0.9 = 4.4 ns, and the shader side samples again no earlier than
+1.0 + 4 + 1.0 = 6.0 ns.
 
 Memories
 --------
@@ -302,7 +419,7 @@ confirm them.
    * - Reset (``rst_smp_n``)
      - 420
      - --
-     - From the south band's sampler synchronizer (``u_reset_sampler``), a register on the
+     - From the reset sequence in the south band (``u_reset_sequence``), a register on the
        sampler clock, 295 ps as for the pixels. The top's reset port is asynchronous and
        reaches only the synchronizers, so nothing from the port adds to this. The slice keeps
        441 ps for a reset tree to some thousands of flops (about 250 ps and 30 ps of setup).

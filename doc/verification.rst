@@ -17,6 +17,15 @@ the model to numpy's binary32 addition around the flush rules, to exact fraction
 conversion, to the worked examples of doc/interface.rst and to hand-worked footprints; each of
 eight deliberately broken copies of the model failed it.
 
+The 3x3 and 4x4 weights are checked in three independent ways. At every fraction, with a random
+pattern of failing texels, the result must equal the per-axis filters of the interface
+specification, ``(1 - g, 1, g) / 2`` and ``(1 - f, 2 - f, 1 + f, f) / 4``, computed in exact
+fractions over the texels themselves rather than over passes. The worked examples at
+``u = v = 10.5`` and ``u = 10.75`` are checked with failing texels on one column, one row and
+both, and a footprint whose texels all pass must give ``0xFFFF`` at every fraction. Every mode
+except gather must give the same result when ``u`` or ``v`` is mirrored about a texel centre
+together with the texture.
+
 Testbench
 ---------
 
@@ -25,7 +34,13 @@ order, and answers the L2 ports from the case's memory image with a set or rando
 order and with back-pressure. The L2 model flags a request for a line outside the image, an ID
 outstanding twice and a slice asking again for the line it asked for last in a set with no other
 miss of that set in between. Every run checks the valid/ready rules on every port and has a
-watchdog.
+watchdog. In every run, ``shd_req_ready`` and ``shd_rsp_valid`` may change only in the time step
+of a rising ``clk_shd`` edge, and ``l2_req_valid`` and ``l2_fill_ready`` only in that of a rising
+``clk_smp`` edge, since the RTL has no delays. Around every reset the bench holds each port to the
+edges of the Resets section of the interface specification: when it must be low, when it must
+rise again, and that a short ``rst_smp_n`` pulse still closes the ports for the whole sequence.
+The L2 model forgets its requests when ``rst_smp_n`` falls and takes nothing until the block's L2
+ports have dropped.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +66,15 @@ watchdog.
    * - ``backpressure``
      - Random ``shd_rsp_ready`` and ``l2_req_ready``, and stretches with ``l2_req_ready`` low.
    * - ``reset_smp``, ``reset_shd``
-     - Each reset alone in mid-traffic, six times: no transfer from the asserting edge on, an
-       access in the first cycle after release, no response for a lost quad, rewritten
-       descriptors, and a burst that needs all 16 staging entries of every slice.
+     - Each reset alone in mid-traffic: ports low from the specified edge, an access in the
+       first cycle after release, no response for a lost quad, rewritten descriptors, and a
+       burst that needs all 16 staging entries of every slice. ``rst_smp_n`` is asserted six
+       times: the first two fall 200 ps before a ``clk_shd`` edge, and the first and third are
+       300 ps pulses, shorter than a sampler cycle. The first is the one that shows a line or a
+       quad kept across the reset. ``rst_shd_n`` is asserted 20 times. Fourteen of them fall
+       25 ps before a ``clk_smp`` edge, 0 to 13 sampler edges after a write of descriptor 37 is
+       accepted, while ``l2_req_ready`` is held low and misses wait in the slices and the
+       arbiter. Descriptor 0 is written once before the first reset and used after all of them.
    * - ``same_set``
      - Same-set lookups one, two and three cycles after a miss (design review DR-3), and
        footprints whose victim must skip a way that the same footprint holds.
@@ -62,7 +83,7 @@ watchdog.
    * - ``scan_mode``
      - Both resets pulsed under ``scan_mode``, which holds the synchronizers released.
 
-Both levels pass every run (``signoff run --only design,bench``), in about 6 s of simulation.
+Both levels pass every run (``signoff run --only design,bench``), in about 8 s of simulation.
 The slice's configuration takes the same bench, with the slice tested as ``dut.u_slice0`` to
 ``dut.u_slice3``.
 
@@ -108,7 +129,9 @@ Back-half unit test
 
 ``tests/unit/back_tb.sv`` drives ``tmu_back`` cycle by cycle from vectors that
 ``tests/unit/gen_back_vectors.py`` builds with an independent reference (numpy binary32 with
-the flush rules, exact fractions for the conversion), and converts every D16 code itself. It
+the flush rules, exact fractions for the conversion), and converts every D16 code itself. Each
+pass carries its own four position weights of 19 bits, since the two halves of a 4x4 footprint
+weigh their positions differently, and a 4x4 result is the four-pass sum divided by 16. It
 checks every result and every lane's converted and biased values, and failed on each of the
 deliberately wrong vectors and planted RTL errors that were tried. ``make unit`` runs it, and
 CI runs it too.
@@ -118,7 +141,10 @@ Latency
 
 ``scripts/latency.py`` builds its own harness around the RTL, probes the request FIFO's head
 register, the reorder buffer's write, the staging SRAMs and the banks, and fails when a target is
-missed or a probe is not found (seen with a target of 11 and with a renamed probe).
+missed or a probe is not found (seen with a target of 11 and with a renamed probe). One more class
+puts twelve descriptors in rotation on one texture, with every line resident, and measures a 4x4
+quad on four lines whose four pixels name four descriptors that the 8-entry descriptor cache
+lacks. It is held to the same 18 cycles as every other hit.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +158,57 @@ missed or a probe is not found (seen with a target of 11 and with a renamed prob
    * - 3x3 and 4x4
      - 15
      - 18
+   * - 4x4, four descriptors not cached
+     -
+     - 18
 
 A staged line reaches the banks 3 edges after the staging SRAM captures its read address, in
-every slice (limit 5). Figures from commit 7727d26.
+every slice (limit 5). Figures from commit 7727d26, except the last row, which was measured with
+the descriptor lookup made at the head of the request FIFO. With the lookup after the FIFO, as in
+commit fc5b499, that quad took 22 cycles.
+
+Failure of the new checks
+-------------------------
+
+Each check added for the filter weights, the resets and the descriptor lookup was seen to fail
+once on a bad input. Broken RTL was built only in a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Bad input and what it reported
+   * - Filter weights in ``model.test_model``
+     - Three broken copies of the model: 3x3 moved by half a texel, 4x4 with bilinear weights,
+       4x4 divided by 4. Each failed the per-axis and worked-example tests; the first also failed
+       the mirror test.
+   * - Back-half vectors
+     - Vectors with 4x4 divided by 4: 86 errors. The old ``tmu_back``, with one 17-bit weight set
+       for every pass: 289 errors.
+   * - Workload descriptor rotation
+     - A workload whose quads name one descriptor each failed the case-content test.
+   * - Outputs change only at their clock's edge
+     - The RTL of commit fc5b499, whose ready and valid outputs are gated by the reset
+       synchronizer's asynchronous output: every reset in ``reset_smp`` and ``reset_shd`` gave a
+       change 0.1 to 0.96 ns after an edge.
+   * - Port timing and short pulses
+     - The same RTL: after a 300 ps ``rst_smp_n`` pulse ``l2_fill_ready`` was high again at the
+       fifth ``clk_smp`` edge and ``shd_req_ready`` 7.2 ns after the fall, and quads accepted
+       after the short internal reset returned responses that the shader core had taken as lost.
+   * - Descriptor 0 after a shader reset
+     - A copy of the descriptor cache whose SRAM address is cleared while the front is in reset,
+       the write kept: the reset that met the write of descriptor 37 put it into descriptor 0,
+       and the later quads on descriptor 0 returned wrong results.
+   * - Staging entries after a shader reset
+     - A copy whose miss arbiter is also reset by the shader reset, so queued requests are lost
+       while their staging entries wait for fills: the run stopped with no progress, which the
+       bench reports as a failure.
+   * - Misses waiting at the aimed resets
+     - Resets aimed fewer than three sampler edges after the write, in a first version of the
+       run, found no request at the L2 port and failed as untested.
+   * - Latency with four descriptors not cached
+     - The RTL of commit fc5b499: 22 cycles against 18.
 
 Protocol models
 ---------------

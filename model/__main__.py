@@ -19,7 +19,7 @@ def main(arguments=None):
     for folder in options.folders:
         try:
             case = Case.read(folder)
-            sampler = Sampler(case.memory)
+            sampler = Sampler(case.memory, case.kept)
             responses = sampler.run(case.requests, case.events)
         except (ModelError, OSError) as error:
             print("%s: ERROR %s" % (folder, error))

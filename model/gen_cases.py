@@ -14,7 +14,7 @@ from model.tmu_model import (
     Descriptor, Memory, ModelError, Pixel, Sampler, FORMAT_D16, FORMAT_D24, FORMAT_D32F,
     MODE_GATHER, MODE_PCF2, MODE_PCF3, MODE_PCF4, encode_descriptor_write,
     encode_invalidate, encode_quad, encode_reserved, footprint, footprint_lines, line_address,
-    set_index, texel_offset, texel_value, weights)
+    offset, set_index, texel_offset, texel_value, weights)
 
 MODES = (MODE_PCF2, MODE_GATHER, MODE_PCF3, MODE_PCF4)
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
@@ -143,6 +143,7 @@ class Builder:
         self.owner = {}
         self.history = []
         self.quad_log = []
+        self.kept = {}
 
     # textures and descriptors
     def texture(self, format, width, height, layers=1, values=None, base=None, pitch_pad=0,
@@ -183,6 +184,12 @@ class Builder:
         self.packets.append(encode_descriptor_write(index, descriptor.encode(reserved), filler))
         self.table[index] = descriptor
         self.textures[index] = texture
+
+    def keep(self, index, earlier):
+        """Use a descriptor that an earlier case wrote, without writing it again."""
+        self.table[index] = earlier.table[index]
+        self.textures[index] = earlier.textures[index]
+        self.kept[index] = earlier.table[index].encode()
 
     # other packets
     def invalidate(self):
@@ -227,9 +234,8 @@ class Builder:
         """(weight, bank, texel, biased) of every footprint position, pass after pass."""
         self.lines_of(mode, pixel)
         descriptor = self.table[pixel.desc]
-        weight = weights(pixel)
         found = []
-        for places in footprint(mode, pixel, descriptor):
+        for places, weight in zip(footprint(mode, pixel, descriptor), weights(mode, pixel)):
             for number, (x, y) in enumerate(places):
                 line = self.memory.read(line_address(descriptor, x, y, pixel.layer), self.epoch)
                 texel = texel_value(descriptor, line, x, y)
@@ -255,13 +261,14 @@ class Builder:
         return binary32(rng.uniform(low, high))
 
     # pixels and quads
-    def pixel(self, index, x0, y0, layer=0, fx=None, fy=None):
-        """A pixel whose half-texel-moved base texel is (x0, y0)."""
+    def pixel(self, index, x0, y0, layer=0, fx=None, fy=None, mode=MODE_PCF2):
+        """A pixel whose base texel in the given mode is (x0, y0)."""
         if fx is None:
             fx = self.fraction()
         if fy is None:
             fy = self.fraction()
-        return Pixel((x0 << 8) + fx + 128, (y0 << 8) + fy + 128, layer, 0, index)
+        moved = offset(mode)
+        return Pixel((x0 << 8) + fx + moved, (y0 << 8) + fy + moved, layer, 0, index)
 
     def fraction(self):
         pick = self.rng.random()
@@ -312,9 +319,9 @@ class Builder:
 
     # output
     def case(self):
-        sampler = Sampler(self.memory)
+        sampler = Sampler(self.memory, self.kept)
         responses = sampler.run(self.packets, self.events)
-        return Case(self.packets, responses, self.memory, self.events, self.warmup)
+        return Case(self.packets, responses, self.memory, self.events, self.warmup, self.kept)
 
     def finish(self, folder):
         case = self.case()
@@ -840,7 +847,7 @@ def make_footprints(folder):
                     for row in range(4):
                         x0 = tile_width * rng.randrange(1, 3) + column
                         y0 = 4 * rng.randrange(1, 3) + row
-                        pixels.append(builder.pixel(index, x0, y0, rng.randrange(2)))
+                        pixels.append(builder.pixel(index, x0, y0, rng.randrange(2), mode=mode))
         rng.shuffle(pixels)
         for start in range(0, len(pixels) - 3, 4):
             builder.quad(mode, pixels[start:start + 4])
@@ -899,7 +906,7 @@ def add_saturation(builder, indices):
             x0 = column - rng.choice(places)
             y0 = row - rng.choice(places)
             pixels.append(builder.pixel(rng.choice(indices), x0, y0, fx=rng.choice(small),
-                                        fy=rng.choice(small)))
+                                        fy=rng.choice(small), mode=mode))
         builder.quad(mode, pixels, chooser=chooser)
 
 
@@ -1112,9 +1119,17 @@ def add_claimed_ways(builder, indices, rounds):
                          chooser=lambda mode, pixel: reference)
 
 
-# reset runs: mixed traffic with misses, then a stream that starts with descriptor writes
+# Reset runs: mixed traffic with misses, then a stream that starts with descriptor writes.
+# Descriptor 0 is written once, ahead of the first stream's quads, and both streams use it, so a
+# reset that lets a write land on index 0 shows. The second stream's first event drains the
+# sampler ahead of a few quads that miss and a write of descriptor 37, at which the testbench
+# aims shader resets while it holds the misses back.
 RESET_INDICES = list(range(1, 64, 6))
-CORNER_INDEX = 0
+KEPT_INDEX = 0
+WATCHED_INDEX = 37
+WATCHED_AFTER = 40
+WATCHED_QUADS = 8
+CORNER_INDEX = 62
 CORNER_QUADS = 12
 
 
@@ -1127,10 +1142,12 @@ def reset_textures(seed):
 
 
 def reset_stream(builder, pool, first, packets, replay=()):
-    """Mixed traffic over the pool's textures; replay gives earlier quads to repeat."""
+    """Mixed traffic over the pool's textures; replay gives earlier quads to repeat. first gives
+    the textures to write ahead of the traffic, if any."""
     rng = builder.rng
-    for index in RESET_INDICES:
+    for index in first:
         builder.write(index, first[index], rng.randrange(1, 7), builder.random_bias())
+    in_use = RESET_INDICES + [KEPT_INDEX]
     while len(builder.packets) < packets:
         pick = rng.random()
         if replay and pick < 0.5:
@@ -1142,7 +1159,7 @@ def reset_stream(builder, pool, first, packets, replay=()):
         elif pick < 0.07:
             builder.invalidate()
         else:
-            builder.quad(rng.choice(MODES), [builder.random_pixel(rng.choice(RESET_INDICES))
+            builder.quad(rng.choice(MODES), [builder.random_pixel(rng.choice(in_use))
                                              for _ in range(4)])
 
 
@@ -1150,6 +1167,8 @@ def make_reset(folder):
     pool = reset_textures(9009)
     before = Builder("reset_before", 9010)
     first = {index: before.rng.choice(pool) for index in RESET_INDICES}
+    before.write(KEPT_INDEX, before.rng.choice(pool), before.rng.randrange(1, 7),
+                 before.random_bias())
     reset_stream(before, pool, first, 240)
     before.finish(folder)
 
@@ -1160,12 +1179,21 @@ def make_reset(folder):
         texture = before.owner[address]
         after.memory.write(address, texture.make_line(after.rng), 0)
         after.owner[address] = texture
-    last = {index: before.textures[index] for index in RESET_INDICES}
+    after.keep(KEPT_INDEX, before)
+    last = {index: before.textures[index] for index in RESET_INDICES + [KEPT_INDEX]}
     replay = [(mode, pixels) for mode, pixels, textures in before.quad_log
               if all(texture is last[p.desc] for p, texture in zip(pixels, textures))]
     corner_texture = after.texture(FORMAT_D32F, 1024, 1024)
     after.write(CORNER_INDEX, corner_texture, after.rng.randrange(1, 7), after.random_bias())
-    reset_stream(after, pool, last, 200, replay)
+    first = {index: last[index] for index in RESET_INDICES}
+    reset_stream(after, pool, first, WATCHED_AFTER, replay)
+    after.event()
+    for _ in range(WATCHED_QUADS):
+        after.quad(after.rng.choice(MODES), [after.random_pixel(after.rng.choice(RESET_INDICES))
+                                             for _ in range(4)])
+    after.write(WATCHED_INDEX, after.rng.choice(pool), after.rng.randrange(1, 7),
+                after.random_bias())
+    reset_stream(after, pool, {}, 200, replay)
     after.event()
     add_corner_burst(after, corner_texture)
     return before.case(), after.finish(folder)

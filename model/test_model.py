@@ -17,7 +17,7 @@ from model.tmu_model import (
     Descriptor, Memory, ModelError, Pixel, Sampler, FORMAT_D16, FORMAT_D24, FORMAT_D32F,
     KIND_DESCRIPTOR, KIND_QUAD, MODE_GATHER, MODE_PCF2, MODE_PCF3, MODE_PCF4, decode_packet,
     encode_descriptor_write, encode_invalidate, encode_quad, footprint, footprint_lines,
-    half_texel, line_address, sample, set_index, texel_offset, texel_value, weights)
+    line_address, sample, set_index, split, texel_offset, texel_value, weights)
 
 
 def f32(value):
@@ -201,12 +201,17 @@ class AddressingTest(unittest.TestCase):
         self.assertEqual(set_index(2047), set_index(2048))
         self.assertEqual(set_index(0x123456000), set_index(0x123457000))
 
-    def test_half_texel(self):
-        self.assertEqual(half_texel(0), (-1, 128))
-        self.assertEqual(half_texel(128), (0, 0))
-        self.assertEqual(half_texel(0x140), (0, 0xC0))
-        self.assertEqual(half_texel(-(1 << 23)), (-32769, 128))
-        self.assertEqual(half_texel((1 << 23) - 1), (32767, 127))
+    def test_split(self):
+        for mode in (MODE_PCF2, MODE_GATHER, MODE_PCF4):
+            self.assertEqual(split(mode, 0), (-1, 128))
+            self.assertEqual(split(mode, 128), (0, 0))
+            self.assertEqual(split(mode, 0x140), (0, 0xC0))
+            self.assertEqual(split(mode, -(1 << 23)), (-32769, 128))
+            self.assertEqual(split(mode, (1 << 23) - 1), (32767, 127))
+        self.assertEqual(split(MODE_PCF3, 0), (-1, 0))
+        self.assertEqual(split(MODE_PCF3, 0xA80), (9, 0x80))
+        self.assertEqual(split(MODE_PCF3, -(1 << 23)), (-32769, 0))
+        self.assertEqual(split(MODE_PCF3, (1 << 23) - 1), (32766, 255))
 
 
 class PacketTest(unittest.TestCase):
@@ -256,27 +261,44 @@ class SamplingTest(unittest.TestCase):
         self.assertEqual(sample(MODE_GATHER, pixel, descriptor, read), 0xF)
 
     def test_4x4_clamped_row(self):
-        # width 4, height 1, x0 = 0, fx = 0x40: passes read columns (0, 0), (1, 2), (0, 0), (1, 2)
+        # width 4, height 1, x0 = 0, fx = 0x40: columns -1 to 2 weigh 192, 448, 320 and 64 and
+        # clamp to 0, 0, 1, 2; columns 0 and 1 pass, so 960 of 1024
         descriptor, read = self.one_line(FORMAT_D16, fp32.LESS_EQUAL, {
             (0, 0): 0x8000, (1, 0): 0x9000, (2, 0): 0x1000, (3, 0): 0x0000}, width=4, height=1)
         pixel = Pixel(0x40 + 128, 0x500 + 128, 0, fp32.unorm_to_fp32(0x8000, 16), 0)
         self.assertEqual(footprint(MODE_PCF4, pixel, descriptor)[1],
                          [(1, 0), (2, 0), (1, 0), (2, 0)])
-        self.assertEqual(sample(MODE_PCF4, pixel, descriptor, read), 0xE000)
+        self.assertEqual(sample(MODE_PCF4, pixel, descriptor, read), 0xF000)
 
     def test_3x3_weights(self):
-        # fx = 0x40, fy = 0x80; only texel (1, 1) passes: it is position (1, 1) of pass 0,
-        # (0, 1) of pass 1, (1, 0) of pass 2 and (0, 0) of pass 3
+        # u = 1.25, v = 1.5: bases (0, 0); only texel (1, 1) passes, as position (1, 1) of
+        # pass 0, (0, 1) of pass 1, (1, 0) of pass 2 and (0, 0) of pass 3
         descriptor, read = self.one_line(FORMAT_D32F, fp32.EQUAL, {(1, 1): f32(0.5)}, width=4)
-        pixel = Pixel(0x40 + 128, 0x80 + 128, 0, f32(0.5), 0)
+        pixel = Pixel(0x140, 0x180, 0, f32(0.5), 0)
+        self.assertEqual(weights(MODE_PCF3, pixel)[0], [192 * 128, 64 * 128, 192 * 128, 64 * 128])
         expected = (64 * 128 + 192 * 128 + 64 * 128 + 192 * 128) // 4
+        self.assertEqual(expected, 0x4000)
         self.assertEqual(sample(MODE_PCF3, pixel, descriptor, read), expected)
 
+    def test_4x4_pass_weights(self):
+        pixel = Pixel(0x100 + 0x30 + 128, 0x100 + 0xC0 + 128, 0, 0, 0)
+        left = (256 - 0x30, 512 - 0x30)
+        right = (256 + 0x30, 0x30)
+        low = (256 - 0xC0, 512 - 0xC0)
+        high = (256 + 0xC0, 0xC0)
+        expected = [[wx[i] * wy[j] for j in range(2) for i in range(2)]
+                    for wx, wy in ((left, low), (right, low), (left, high), (right, high))]
+        self.assertEqual(weights(MODE_PCF4, pixel), expected)
+
     def test_average_rounds_down(self):
-        # texel (3, 3) is only position (1, 1) of the last pass, weight 3 * 2
+        # texel (3, 3) is only position (1, 1) of the last pass: 4x4 weight 7 * 4 = 28, and
+        # 3x3 weight 3 * 2 = 6, so 28 / 16 and 6 / 4 both round down to 1
         descriptor, read = self.one_line(FORMAT_D32F, fp32.EQUAL, {(3, 3): f32(0.5)}, width=4)
-        pixel = Pixel(0x100 + 3 + 128, 0x100 + 2 + 128, 0, f32(0.5), 0)
+        pixel = Pixel(0x100 + 7 + 128, 0x100 + 4 + 128, 0, f32(0.5), 0)
         self.assertEqual(sample(MODE_PCF4, pixel, descriptor, read), 1)
+        pixel = Pixel(0x100 + 3 + 256, 0x100 + 2 + 256, 0, f32(0.5), 0)
+        self.assertEqual(footprint(MODE_PCF3, pixel, descriptor)[3][3], (3, 3))
+        self.assertEqual(sample(MODE_PCF3, pixel, descriptor, read), 1)
 
     def test_one_texel_texture(self):
         descriptor, read = self.one_line(FORMAT_D32F, fp32.LESS, {(0, 0): f32(0.5)},
@@ -303,6 +325,121 @@ class SamplingTest(unittest.TestCase):
         pixel = Pixel(0x300 + 128, 0x300 + 128, 0, 0, 0)
         self.assertEqual(footprint_lines(MODE_PCF2, pixel, descriptor), [100, 101, 107, 108])
         self.assertEqual(len(footprint_lines(MODE_PCF4, pixel, descriptor)), 4)
+
+
+def pattern_texture(passing, width=64, height=64):
+    """A D16 texture whose texel (x, y) passes a less compare against 0.5 when passing(x, y)."""
+    descriptor = Descriptor(0, width // 8, width - 1, height - 1, 0, FORMAT_D16, fp32.LESS, 0)
+
+    def read(address):
+        tile_x = address % descriptor.pitch
+        tile_y = address // descriptor.pitch
+        data = bytearray(64)
+        for y in range(4 * tile_y, 4 * tile_y + 4):
+            for x in range(8 * tile_x, 8 * tile_x + 8):
+                if passing(x, y):
+                    offset = texel_offset(descriptor, x, y)
+                    data[offset:offset + 2] = b"\xff\xff"
+        return bytes(data)
+    return descriptor, read
+
+
+def texel_centre(texel, distance=0):
+    """s15.8 coordinate of a texel's centre, moved by distance / 256."""
+    return (texel << 8) + 128 + distance
+
+
+def filtered(mode, pixel, passing):
+    descriptor, read = pattern_texture(passing)
+    return sample(mode, Pixel(pixel.u, pixel.v, 0, f32(0.5), 0), descriptor, read)
+
+
+def axis_filter(mode, coordinate):
+    """Texel weights on one axis, as fractions, from the per-axis form of the specification."""
+    if mode == MODE_PCF3:
+        first, fraction = coordinate >> 8, Fraction(coordinate & 0xFF, 256)
+        return {first - 1: (1 - fraction) / 2, first: Fraction(1, 2), first + 1: fraction / 2}
+    base, fraction = (coordinate - 128) >> 8, Fraction((coordinate - 128) & 0xFF, 256)
+    if mode == MODE_PCF4:
+        return {base - 1: (1 - fraction) / 4, base: (2 - fraction) / 4,
+                base + 1: (1 + fraction) / 4, base + 2: fraction / 4}
+    return {base: 1 - fraction, base + 1: fraction}
+
+
+class FilterTest(unittest.TestCase):
+    """3x3 and 4x4 weights against the per-axis filters, worked examples and mirroring."""
+
+    def test_centre_of_texel_10(self):
+        # u = v = 10.5: 4x4 weighs columns 9 to 12 as 1/4, 1/2, 1/4, 0 and 3x3 weighs 9 to 11
+        # as 1/4, 1/2, 1/4, so an occluder on column 10 takes half and one on column 10 and
+        # row 10 takes three quarters
+        pixel = Pixel(texel_centre(10), texel_centre(10), 0, 0, 0)
+        column = lambda x, y: x != 10
+        cross = lambda x, y: x != 10 and y != 10
+        for mode in (MODE_PCF3, MODE_PCF4):
+            self.assertEqual(filtered(mode, pixel, column), 0x8000)
+            self.assertEqual(filtered(mode, pixel, lambda x, y: y != 10), 0x8000)
+            self.assertEqual(filtered(mode, pixel, cross), 0x4000)
+            self.assertEqual(filtered(mode, pixel, lambda x, y: x != 9), 0xC000)
+            self.assertEqual(filtered(mode, pixel, lambda x, y: x != 8 and x != 13), 0xFFFF)
+        self.assertEqual(filtered(MODE_PCF4, pixel, lambda x, y: x != 12), 0xFFFF)
+        self.assertEqual(filtered(MODE_PCF3, pixel, lambda x, y: x != 11), 0xC000)
+        self.assertEqual(filtered(MODE_PCF2, pixel, column), 0)
+        self.assertEqual(filtered(MODE_PCF2, pixel, lambda x, y: x != 11), 0xFFFF)
+
+    def test_quarter_past_texel_10(self):
+        # u = 10.75, v = 10.5: 4x4 weighs columns 9 to 12 as 192, 448, 320 and 64 of 1024;
+        # 3x3 weighs columns 9 to 11 as 64, 256 and 192 of 512
+        pixel = Pixel(texel_centre(10, 64), texel_centre(10), 0, 0, 0)
+        self.assertEqual(filtered(MODE_PCF4, pixel, lambda x, y: x != 10), 576 * 64)
+        self.assertEqual(filtered(MODE_PCF4, pixel, lambda x, y: x != 12), 960 * 64)
+        self.assertEqual(filtered(MODE_PCF3, pixel, lambda x, y: x != 9), 448 * 128)
+        self.assertEqual(filtered(MODE_PCF3, pixel, lambda x, y: x != 11), 320 * 128)
+
+    def test_every_fraction_against_axis_filters(self):
+        rng = random.Random(21)
+        for mode in (MODE_PCF2, MODE_PCF3, MODE_PCF4):
+            for fraction in range(256):
+                u = texel_centre(rng.randrange(4, 40), fraction)
+                v = texel_centre(rng.randrange(4, 40), rng.randrange(256))
+                occluded = {(rng.randrange(64), rng.randrange(64)) for _ in range(1500)}
+                passing = lambda x, y: (x, y) not in occluded
+                share = sum(wx * wy for x, wx in axis_filter(mode, u).items()
+                            for y, wy in axis_filter(mode, v).items() if passing(x, y))
+                expected = min(int(share * 65536), 65535)
+                self.assertEqual(filtered(mode, Pixel(u, v, 0, 0, 0), passing), expected,
+                                 "mode %d u %x v %x" % (mode, u, v))
+
+    def test_weights_add_up(self):
+        for mode in (MODE_PCF2, MODE_PCF3, MODE_PCF4):
+            total = 65536 * {MODE_PCF2: 1, MODE_PCF3: 4, MODE_PCF4: 16}[mode]
+            for fx in range(256):
+                for fy in (0, 1, 0x55, 0x80, 0xFE, 0xFF, fx):
+                    pixel = Pixel(texel_centre(3, fx), texel_centre(3, fy), 0, 0, 0)
+                    found = weights(mode, pixel)
+                    self.assertEqual(sum(map(sum, found)), total)
+                    self.assertLessEqual(max(map(max, found)), 512 * 512)
+                if fx % 17 == 0:
+                    self.assertEqual(filtered(mode, pixel, lambda x, y: True), 0xFFFF)
+
+    def test_mirrored_about_a_texel_centre(self):
+        # u = 20.5 + d and u = 20.5 - d on a texture mirrored about column 20 give one result
+        rng = random.Random(22)
+        occluded = {(rng.randrange(64), rng.randrange(64)) for _ in range(1200)}
+        passing = lambda x, y: (x, y) not in occluded
+        across = lambda x, y: (40 - x, y) not in occluded
+        down = lambda x, y: (x, 40 - y) not in occluded
+        for mode in (MODE_PCF2, MODE_PCF3, MODE_PCF4):
+            for distance in range(0, 256, 5):
+                v = texel_centre(20, rng.randrange(-255, 256))
+                here = Pixel(texel_centre(20, distance), v, 0, 0, 0)
+                there = Pixel(texel_centre(20, -distance), v, 0, 0, 0)
+                self.assertEqual(filtered(mode, here, passing), filtered(mode, there, across),
+                                 "mode %d, u 20.5 + %d / 256" % (mode, distance))
+                here = Pixel(v, texel_centre(20, distance), 0, 0, 0)
+                there = Pixel(v, texel_centre(20, -distance), 0, 0, 0)
+                self.assertEqual(filtered(mode, here, passing), filtered(mode, there, down),
+                                 "mode %d, v 20.5 + %d / 256" % (mode, distance))
 
 
 class StreamTest(unittest.TestCase):
@@ -355,7 +492,7 @@ class CaseFolderTest(unittest.TestCase):
         for name in CASES:
             folder = os.path.join(CASES_FOLDER, name)
             case = Case.read(folder)
-            responses = Sampler(case.memory).run(case.requests, case.events)
+            responses = Sampler(case.memory, case.kept).run(case.requests, case.events)
             self.assertEqual(responses, case.responses, name)
 
     def test_generator_reproduces_cases(self):
@@ -376,6 +513,8 @@ def case_positions(name):
     """(mode, slice, pixel, descriptor, weight, bank, texel, biased) of every quad's positions."""
     case = Case.read(os.path.join(CASES_FOLDER, name))
     table = [None] * 64
+    for index, value in case.kept.items():
+        table[index] = Descriptor.decode(value)
     epoch = 0
     events = list(case.events)
     for number, word in enumerate(case.requests):
@@ -389,8 +528,8 @@ def case_positions(name):
             continue
         for slice_index, pixel in enumerate(packet.pixels):
             descriptor = table[pixel.desc]
-            weight = weights(pixel)
-            for positions in footprint(packet.mode, pixel, descriptor):
+            for positions, weight in zip(footprint(packet.mode, pixel, descriptor),
+                                         weights(packet.mode, pixel)):
                 for position, (x, y) in enumerate(positions):
                     address = line_address(descriptor, x, y, pixel.layer)
                     texel = texel_value(descriptor, case.memory.read(address, epoch), x, y)
@@ -482,12 +621,22 @@ class CaseContentTest(unittest.TestCase):
                     paired += 1
         self.assertGreaterEqual(paired, 4 * 30)
 
+    def test_workload_rotates_descriptors(self):
+        # the throughput run must see several cached descriptors in most quads
+        case = Case.read(os.path.join(CASES_FOLDER, "workload"))
+        quads = [packet for packet in map(decode_packet, case.requests) if packet.kind == KIND_QUAD]
+        measured = quads[case.warmup:]
+        named = [{pixel.desc for pixel in packet.pixels} for packet in measured]
+        self.assertGreaterEqual(len(measured), 2000)
+        self.assertEqual(len(set().union(*named)), 8)
+        self.assertGreaterEqual(sum(len(indices) >= 3 for indices in named), 0.8 * len(measured))
+
     def test_distinct_fractions(self):
         rng = random.Random(3)
         for _ in range(50):
             fx, fy = gen_cases.distinct_fractions(rng)
             pixel = Pixel(fx + 128, fy + 128, 0, 0, 0)
-            weight = weights(pixel)
+            weight = weights(MODE_PCF2, pixel)[0]
             sums = {sum(w for k, w in enumerate(weight) if mask >> k & 1) for mask in range(16)}
             self.assertEqual(len(sums), 16)
 

@@ -197,9 +197,14 @@ def texel_value(descriptor, line, x, y):
 
 
 # footprint
-def half_texel(coordinate):
-    """Base texel and fraction of an s15.8 coordinate after the half-texel subtract."""
-    moved = coordinate - 128
+def offset(mode):
+    """Subtracted from u and v before the split: a whole texel for 3x3, half a texel otherwise."""
+    return 256 if mode == MODE_PCF3 else 128
+
+
+def split(mode, coordinate):
+    """Base texel and 8-bit fraction of an s15.8 coordinate after the mode's offset."""
+    moved = coordinate - offset(mode)
     return moved >> 8, moved & 0xFF
 
 
@@ -217,8 +222,8 @@ def pass_bases(mode, x0, y0):
 
 def footprint(mode, pixel, descriptor):
     """Passes of clamped texel positions, each in position order (0,0), (1,0), (0,1), (1,1)."""
-    x0, _ = half_texel(pixel.u)
-    y0, _ = half_texel(pixel.v)
+    x0, _ = split(mode, pixel.u)
+    y0, _ = split(mode, pixel.v)
     passes = []
     for base_x, base_y in pass_bases(mode, x0, y0):
         positions = []
@@ -230,12 +235,31 @@ def footprint(mode, pixel, descriptor):
     return passes
 
 
-def weights(pixel):
-    _, fx = half_texel(pixel.u)
-    _, fy = half_texel(pixel.v)
-    wx = (256 - fx, fx)
-    wy = (256 - fy, fy)
-    return [wx[i] * wy[j] for j in range(2) for i in range(2)]
+def axis_weights(mode, side, fraction):
+    """Weights of positions 0 and 1 on one axis. A 4x4 pass of side 0 is based at b - 1 and
+    one of side 1 at b + 1."""
+    if mode != MODE_PCF4:
+        return 256 - fraction, fraction
+    if side == 0:
+        return 256 - fraction, 512 - fraction
+    return 256 + fraction, fraction
+
+
+def weights(mode, pixel):
+    """Position weights of every pass, in pass order and position order."""
+    _, fx = split(mode, pixel.u)
+    _, fy = split(mode, pixel.v)
+    found = []
+    for number in range(len(pass_bases(mode, 0, 0))):
+        wx = axis_weights(mode, number & 1, fx)
+        wy = axis_weights(mode, number >> 1, fy)
+        found.append([wx[i] * wy[j] for j in range(2) for i in range(2)])
+    return found
+
+
+def divisor(mode):
+    """The four passes of 3x3 weigh 4 * 65536 in all and those of 4x4 16 * 65536."""
+    return {MODE_PCF3: 4, MODE_PCF4: 16}.get(mode, 1)
 
 
 def footprint_lines(mode, pixel, descriptor):
@@ -252,10 +276,9 @@ def footprint_lines(mode, pixel, descriptor):
 # one pixel
 def sample(mode, pixel, descriptor, read_line):
     """16-bit result of a pixel; read_line(address) gives the 64 bytes of a line."""
-    weight = weights(pixel)
     sums = []
     bits = []
-    for positions in footprint(mode, pixel, descriptor):
+    for positions, weight in zip(footprint(mode, pixel, descriptor), weights(mode, pixel)):
         total = 0
         bits = []
         for position, (x, y) in enumerate(positions):
@@ -269,9 +292,7 @@ def sample(mode, pixel, descriptor, read_line):
 
     if mode == MODE_GATHER:
         return sum(1 << position for position, passed in enumerate(bits) if passed)
-    if mode == MODE_PCF2:
-        return min(sums[0], 65535)
-    return min(sum(sums) // 4, 65535)
+    return min(sum(sums) // divisor(mode), 65535)
 
 
 # memory with epochs
@@ -309,9 +330,12 @@ class Sampler:
     depend on eviction, which is reported as an error of the case.
     """
 
-    def __init__(self, memory):
+    def __init__(self, memory, kept=None):
+        """kept gives descriptor values by index that an earlier case left in the table."""
         self.memory = memory
         self.descriptors = [None] * DESCRIPTORS
+        for index, value in (kept or {}).items():
+            self.write_descriptor(index, value)
         self.epoch = 0
         self.held = [dict() for _ in range(4)]
         self.lines_read = set()

@@ -1,6 +1,7 @@
 // Oropesa-TMU top level: four slices, the shader-side crossings, the sampler front and the L2 side.
-// Pixel i of every quad goes to slice i. Four reset synchronizers carry each reset into each
-// clock domain, and every ready or valid port is gated by those of the domains behind it.
+// Pixel i of every quad goes to slice i. rst_smp_n reaches the sampler domain through a reset
+// sequence that stops the ports before the domain's reset asserts, and rst_shd_n is synchronized
+// once into each domain: as the shader side's own reset and as the sampler domain's flush.
 module tmu_top (
   input  logic                             clk_smp,
   input  logic                             clk_shd,
@@ -32,7 +33,9 @@ module tmu_top (
   output logic [tmu_pkg::SCAN_CHAINS-1:0]  scan_out
 );
 
+  logic         sampler_request_n;
   logic         sampler_rst_n;
+  logic         sampler_running;
   logic         sampler_shader_rst_n;
 
   logic [3:0]   request_write_pointer_gray;
@@ -72,15 +75,29 @@ module tmu_top (
   logic [3:0]   fill_entry;
   logic [511:0] fill_data;
 
-  // reset synchronizers of the south band and the slices; the west and east columns have their own
+  // Sampler-domain resets, in the south band. Nothing else in the sampler domain sees either reset
+  // port: sampler_rst_n resets it and sampler_shader_rst_n flushes it.
   tmu_reset_sync u_reset_sampler (
     .clk(clk_smp),
     .async_rst_n(rst_smp_n),
     .scan_mode(scan_mode),
-    .sync_rst_n(sampler_rst_n)
+    .sync_rst_n(sampler_request_n)
   );
 
-  tmu_reset_sync u_reset_shader_in_sampler (
+  tmu_reset_sequence #(
+    .HOLD_OFF(8)
+  ) u_reset_sequence (
+    .clk(clk_smp),
+    .request_n(sampler_request_n),
+    .running(sampler_running),
+    .rst_n(sampler_rst_n)
+  );
+
+  // The flush lasts at least eight cycles, so that the shader side's pointers are already clear
+  // when the pointer synchronizers of this domain sample them again.
+  tmu_reset_sync #(
+    .MIN_CYCLES(8)
+  ) u_reset_shader_in_sampler (
     .clk(clk_smp),
     .async_rst_n(rst_shd_n),
     .scan_mode(scan_mode),
@@ -91,7 +108,7 @@ module tmu_top (
   tmu_shader_side u_shader_side (
     .clk_shd(clk_shd),
     .rst_shd_n(rst_shd_n),
-    .rst_smp_n(rst_smp_n),
+    .running(sampler_running),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .shd_req_valid(shd_req_valid),
@@ -116,6 +133,7 @@ module tmu_top (
     .clk_smp(clk_smp),
     .sampler_rst_n(sampler_rst_n),
     .shader_rst_n(sampler_shader_rst_n),
+    .running(sampler_running),
     .scan_en(scan_en),
     .request_write_pointer_gray(request_write_pointer_gray),
     .request_read_pointer_gray(request_read_pointer_gray),
@@ -147,9 +165,9 @@ module tmu_top (
   // east column
   tmu_l2_side u_l2_side (
     .clk_smp(clk_smp),
-    .rst_smp_n(rst_smp_n),
-    .rst_shd_n(rst_shd_n),
-    .scan_mode(scan_mode),
+    .sampler_rst_n(sampler_rst_n),
+    .shader_rst_n(sampler_shader_rst_n),
+    .running(sampler_running),
     .scan_en(scan_en),
     .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),

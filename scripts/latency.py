@@ -19,33 +19,47 @@ from model.tmu_model import FORMAT_D32F, MODE_GATHER, MODE_PCF2, MODE_PCF3, MODE
 HARNESS = ["tb/tmu_tb_pkg.sv", "tb/tmu_shader_agent.sv", "tb/tmu_l2_model.sv",
            "tb/latency/icg_cell.sv", "tb/latency/tmu_latency_tb.sv"]
 
-# footprint classes: name, mode, base texel, lines touched, passes
+# footprint classes: name, mode, base texel, lines touched, passes, descriptors the cache lacks
 CLASSES = [
-    ("2x2_one_line", MODE_PCF2, (5, 5), 1, 1),
-    ("gather_one_line", MODE_GATHER, (5, 5), 1, 1),
-    ("2x2_four_lines", MODE_PCF2, (7, 7), 4, 1),
-    ("gather_four_lines", MODE_GATHER, (7, 7), 4, 1),
-    ("3x3_one_line", MODE_PCF3, (4, 4), 1, 4),
-    ("3x3_four_lines", MODE_PCF3, (7, 7), 4, 4),
-    ("4x4_one_line", MODE_PCF4, (5, 5), 1, 4),
-    ("4x4_four_lines", MODE_PCF4, (7, 7), 4, 4),
+    ("2x2_one_line", MODE_PCF2, (5, 5), 1, 1, 0),
+    ("gather_one_line", MODE_GATHER, (5, 5), 1, 1, 0),
+    ("2x2_four_lines", MODE_PCF2, (7, 7), 4, 1, 0),
+    ("gather_four_lines", MODE_GATHER, (7, 7), 4, 1, 0),
+    ("3x3_one_line", MODE_PCF3, (4, 4), 1, 4, 0),
+    ("3x3_four_lines", MODE_PCF3, (7, 7), 4, 4, 0),
+    ("4x4_one_line", MODE_PCF4, (5, 5), 1, 4, 0),
+    ("4x4_four_lines", MODE_PCF4, (7, 7), 4, 4, 0),
+    ("4x4_four_lines_four_new_descriptors", MODE_PCF4, (7, 7), 4, 4, 4),
 ]
+
+# twelve descriptors in rotation on one texture, against the eight entries of the descriptor cache
+ROTATION = list(range(8, 20))
 
 
 def hit_case(folder):
     """Each class as a warm-up quad that brings its lines in, then the same quad alone as a hit.
 
     An event before a quad makes the bench wait for every earlier response, so the measured quad
-    finds every queue empty.
+    finds every queue empty. For the class with new descriptors, quads on the last eight of the
+    rotation come between the two, so that the measured quad names four descriptors that the
+    cache lacks, whatever entries it replaces, while its lines stay resident.
     """
     builder = Builder("latency_hits", 1201)
     texture = builder.texture(FORMAT_D32F, 64, 64)
     builder.write(5, texture, fp32.LESS_EQUAL, 0)
+    for index in ROTATION:
+        builder.write(index, texture, fp32.LESS_EQUAL, 0)
     measured = []
-    for _, mode, (x0, y0), _, _ in CLASSES:
-        pixels = [builder.pixel(5, x0, y0, 0) for _ in range(4)]
+    for _, mode, (x0, y0), _, _, new in CLASSES:
+        indices = ROTATION[:4] if new else [5] * 4
+        pixels = [builder.pixel(index, x0, y0, 0, mode=mode) for index in indices]
         builder.event()
         builder.quad(mode, pixels)
+        if new:
+            for start in (4, 8, 4, 8):
+                others = [builder.pixel(index, x0, y0, 0, mode=mode)
+                          for index in ROTATION[start:start + 4]]
+                builder.quad(mode, others)
         builder.event()
         measured.append(len(builder.packets))
         builder.quad(mode, pixels)
@@ -162,7 +176,7 @@ def main():
 
     # hit latency
     probes = simulate(program, folder, "hits", ["+test=latency", "+cases=" + cases, "+case=latency_hits"])
-    pops = [cycle for cycle, _ in probes.get("pop", [])]
+    pops = [entry[0] for entry in probes.get("pop", [])]
     rows = [cycle for cycle, _ in probes.get("rob", [])]
     quads = [number for number, packet in enumerate(packets) if packet >> 378 == 0]
     if len(pops) != len(packets) or len(rows) != len(quads):
@@ -170,7 +184,7 @@ def main():
               % (len(pops), len(rows), len(packets), len(quads)))
         sys.exit(1)
     print("Hit latency, from the request FIFO's head register to the reorder buffer's row, in sampler cycles")
-    for (name, _, _, lines, passes), number in zip(CLASSES, measured):
+    for (name, _, _, lines, passes, _), number in zip(CLASSES, measured):
         latency = rows[quads.index(number)] - pops[number]
         specified = 12 + (lines - 1) + (passes - 1)
         target = min(options.all_target, options.one_line_target if lines == 1 and passes == 1 else specified)

@@ -52,13 +52,19 @@ lib = { slow = "$slice_views/tmu_slice_SS.lib", typical = "$slice_views/tmu_slic
 scheme = "reset"
 from = ["rst_smp_n", "rst_shd_n"]
 modes = ["func"]
-reason = "asserted asynchronously; each reset reaches only the clears of its three two-stage synchronizers, two in the sampler domain (south band, east column) and one in the shader domain (west column)"
+reason = "asserted asynchronously; each reset reaches only the clear of a pulse catcher followed by two plain flops: rst_smp_n one in the south band, rst_shd_n one in the south band and one in the west column"
 
 # Gray pointers of the request FIFO and the reorder buffer
 [[crossing]]
 scheme = "synchroniser"
 from = ["*request_write_pointer_gray*", "*request_read_pointer_gray*", "*rob_write_pointer_gray*", "*rob_read_pointer_gray*"]
 reason = "Gray-coded pointers, one bit changing per step, each into a two-flop synchronizer"
+
+# Sampler running flag, from the reset sequence to the shader side
+[[crossing]]
+scheme = "synchroniser"
+from = ["sampler_running"]
+reason = "a level from the sampler's reset sequence into a two-flop synchronizer; the sequence holds off the sampler's reset for 8 cycles, longer than the flag takes to close the shader ports"
 
 # Request FIFO words. The reorder buffer's rows cross inside its two-clock register file, which
 # the crossing search does not enter.

@@ -20,6 +20,7 @@ module tmu_l2_model
   input  logic         after_phase,
   input  logic         invalidate_seen,
   input  logic         hold_late_fills,
+  input  logic         hold_requests,
   output int           outstanding_count,
   output logic         burst_active,
   output int           requests_taken,
@@ -28,8 +29,6 @@ module tmu_l2_model
   output int           errors
 );
 
-  // l2_fill_ready may be low for this many cycles after the sampler reset ends
-  localparam int FILL_READY_CYCLES = 8;
   // requests made before a shader reset may still be sent for this long after it
   localparam int LATE_REQUEST_CYCLES = 64;
   // The last epoch of a reset run's second case is a burst that needs more lines in every slice than
@@ -65,7 +64,6 @@ module tmu_l2_model
   longint pending_order [0:63];
 
   longint cycle;
-  int smp_quiet_cycles;
   int shd_quiet_cycles;
   int stall_left;
   int before_epoch;
@@ -84,11 +82,34 @@ module tmu_l2_model
   logic fill_valid_q;
   logic [5:0] fill_id_q;
   logic [511:0] fill_data_q;
+  logic req_ready_skewed;
+  logic fill_valid_skewed;
 
-  assign #(DRIVE_SKEW_NS) l2_req_ready = req_ready_q;
-  assign #(DRIVE_SKEW_NS) l2_fill_valid = fill_valid_q;
+  assign #(DRIVE_SKEW_NS) req_ready_skewed = req_ready_q;
+  assign #(DRIVE_SKEW_NS) fill_valid_skewed = fill_valid_q;
   assign #(DRIVE_SKEW_NS) l2_fill_id = fill_id_q;
   assign #(DRIVE_SKEW_NS) l2_fill_data = fill_data_q;
+
+  // The fabric shares rst_smp_n and stops at once. It stays stopped until the block's L2 ports
+  // have dropped, because after a short pulse the block may still offer transfers for a few edges
+  // and then forget them in its own reset.
+  logic fabric_reset;
+  int fall_edges;
+  int rise_edges;
+
+  assign l2_req_ready = req_ready_skewed & !fabric_reset;
+  assign l2_fill_valid = fill_valid_skewed & !fabric_reset;
+
+  always @(negedge rst_smp_n) begin
+    if (!scan_mode) begin
+      fabric_reset = 1'b1;
+      fall_edges = 0;
+    end
+  end
+
+  always @(posedge rst_smp_n) begin
+    rise_edges = 0;
+  end
 
   task automatic report_error(input string message);
     errors = errors + 1;
@@ -252,7 +273,8 @@ module tmu_l2_model
   // random back-pressure, with a long stall now and then that backs the miss queues up
   task automatic draw_req_ready();
     random_state = next_random(random_state);
-    if (settings.stall_every != 16'd0 && cycle % longint'(settings.stall_every) < longint'(settings.stall_length)) begin
+    if (hold_requests || (settings.stall_every != 16'd0
+                          && cycle % longint'(settings.stall_every) < longint'(settings.stall_length))) begin
       req_ready_q = 1'b0;
     end else if (settings.l2_ready_pct >= 8'd100) begin
       req_ready_q = 1'b1;
@@ -326,6 +348,9 @@ module tmu_l2_model
 
   initial begin
     errors = 0;
+    fabric_reset = 1'b0;
+    fall_edges = RUN_AFTER_FALL_EDGE + 2;
+    rise_edges = RUN_AFTER_RISE_EDGE + 2;
     fixed_latency = 0;
     outstanding_count = 0;
     burst_active = 1'b0;
@@ -333,7 +358,6 @@ module tmu_l2_model
     requests_taken = 0;
     fills_given = 0;
     late_requests = 0;
-    smp_quiet_cycles = 0;
     shd_quiet_cycles = 0;
     stall_left = 0;
     before_epoch = 0;
@@ -382,31 +406,42 @@ module tmu_l2_model
   end
 
   always @(posedge clk_smp) begin
-    logic in_reset;
-    // The fabric shares the sampler reset. Under scan_mode the block ignores its resets, and so
-    // does the fabric.
-    in_reset = !rst_smp_n && !scan_mode;
+    logic request_ready;
+    logic fill_valid;
+    request_ready = l2_req_ready;
+    fill_valid = l2_fill_valid;
     cycle++;
     if (!after_phase) begin
       before_epoch = epoch;
     end
 
-    if (in_reset) begin
+    // The block's ports are low from the specification's edge after rst_smp_n falls and while it
+    // stays asserted. l2_fill_ready is high again one edge after the sampler runs again.
+    if (fall_edges <= RUN_AFTER_FALL_EDGE + 1) begin
+      fall_edges++;
+    end
+    if (rise_edges <= RUN_AFTER_RISE_EDGE + 1) begin
+      rise_edges++;
+    end
+    if (!scan_mode && (fall_edges == L2_DROP_EDGE + 1 || (!rst_smp_n && fall_edges > L2_DROP_EDGE))) begin
       if (l2_req_valid) begin
-        report_error("l2_req_valid high while rst_smp_n is asserted");
+        report_error($sformatf("l2_req_valid high at clk_smp edge %0d after rst_smp_n fell", fall_edges));
       end
       if (l2_fill_ready) begin
-        report_error("l2_fill_ready high while rst_smp_n is asserted");
+        report_error($sformatf("l2_fill_ready high at clk_smp edge %0d after rst_smp_n fell", fall_edges));
       end
+    end
+    if (fabric_reset && rst_smp_n && !l2_req_valid && !l2_fill_ready) begin
+      fabric_reset = 1'b0;
+    end
+
+    if (fabric_reset) begin
       drop_outstanding();
       forget_lines();
-      smp_quiet_cycles = 0;
       last_in_reset = 1'b1;
     end else begin
-      smp_quiet_cycles++;
-
       // request channel
-      if (l2_req_valid && req_ready_q) begin
+      if (l2_req_valid && request_ready) begin
         take_request(l2_req_addr, l2_req_id);
       end
       if (!last_in_reset && last_req_valid && !last_req_ready) begin
@@ -417,16 +452,17 @@ module tmu_l2_model
         end
       end
       last_req_valid = l2_req_valid;
-      last_req_ready = req_ready_q;
+      last_req_ready = request_ready;
       last_req_addr = l2_req_addr;
       last_req_id = l2_req_id;
       last_in_reset = 1'b0;
 
       // fill channel
-      if (!l2_fill_ready && smp_quiet_cycles > FILL_READY_CYCLES) begin
+      if (!l2_fill_ready && !scan_mode && rise_edges > RUN_AFTER_RISE_EDGE + 1
+          && fall_edges > RUN_AFTER_FALL_EDGE + 1) begin
         report_error("l2_fill_ready low outside a sampler reset");
       end
-      if (fill_valid_q && l2_fill_ready) begin
+      if (fill_valid && l2_fill_ready) begin
         pending[fill_id_q] = 1'b0;
         fill_valid_q = 1'b0;
         fills_given++;

@@ -8,6 +8,8 @@ module tmu_shader_agent
   input  logic         scan_mode,
   input  logic         start,
   input  logic         hold_finish,
+  input  logic         hold_write,
+  input  logic [5:0]   held_index,
 
   output logic         shd_req_valid,
   input  logic         shd_req_ready,
@@ -21,6 +23,8 @@ module tmu_shader_agent
   output logic         invalidate_seen,
   output int           responses_taken,
   output int           response_count,
+  output int           writes_accepted,
+  output logic [5:0]   last_write_index,
   output logic         done,
   output int           errors
 );
@@ -74,10 +78,41 @@ module tmu_shader_agent
   logic req_valid_q;
   logic [379:0] req_data_q;
   logic rsp_ready_q;
+  logic req_valid_skewed;
+  logic rsp_ready_skewed;
+  logic core_running;
 
-  assign #(DRIVE_SKEW_NS) shd_req_valid = req_valid_q;
+  assign #(DRIVE_SKEW_NS) req_valid_skewed = req_valid_q;
   assign #(DRIVE_SKEW_NS) shd_req_data = req_data_q;
-  assign #(DRIVE_SKEW_NS) shd_rsp_ready = rsp_ready_q;
+  assign #(DRIVE_SKEW_NS) rsp_ready_skewed = rsp_ready_q;
+
+  // the shader core holds both low from the instant its own reset asserts
+  assign core_running = rst_shd_n | scan_mode;
+  assign shd_req_valid = req_valid_skewed & core_running;
+  assign shd_rsp_ready = rsp_ready_skewed & core_running;
+
+  // A sampler reset alone leaves the shader core running, and the ports may still transfer until
+  // they drop. The core keeps its stream going until the edge by which the specification has them
+  // low, and only then takes the packets it sent as lost. A pulse may end between two edges, so
+  // the assertion is caught when it happens.
+  logic smp_reset_caught;
+  logic shd_reset_caught;
+  real smp_reset_at;
+  logic sampler_window;
+  int core_reset_edges;
+
+  always @(negedge rst_smp_n) begin
+    if (!scan_mode) begin
+      smp_reset_caught = 1'b1;
+      smp_reset_at = $realtime;
+    end
+  end
+
+  always @(negedge rst_shd_n) begin
+    if (!scan_mode) begin
+      shd_reset_caught = 1'b1;
+    end
+  end
 
   function automatic string case_name();
     return after_phase ? "after" : "first";
@@ -171,6 +206,9 @@ module tmu_shader_agent
       state = DRAIN;
     end else if (gap_left > 0) begin
       gap_left--;
+    end else if (hold_write && requests[packet_index][379:378] == 2'b01
+                 && requests[packet_index][261:256] == held_index) begin
+      // the testbench holds this write back until misses wait for L2
     end else begin
       req_valid_q = 1'b1;
       req_data_q = requests[packet_index];
@@ -178,9 +216,59 @@ module tmu_shader_agent
     end
   endtask
 
+  // Descriptors that the first case writes only ahead of its first quad. The second case uses them
+  // without writing them, and after a sampler reset they are sent again ahead of it, since the
+  // shader core must then rewrite every descriptor it uses.
+  logic [379:0] kept_writes [$];
+
+  function automatic bit written_elsewhere(input int number);
+    for (int i = 0; i < request_count; i++) begin
+      if (i != number && requests[i][379:378] == 2'b01 && requests[i][261:256] == requests[number][261:256]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic find_kept_writes();
+    bit quad_seen;
+    quad_seen = 1'b0;
+    kept_writes.delete();
+    for (int i = 0; i < request_count; i++) begin
+      if (requests[i][379:378] == 2'b00) begin
+        quad_seen = 1'b1;
+      end
+      if (!quad_seen && requests[i][379:378] == 2'b01 && !written_elsewhere(i)) begin
+        kept_writes.push_back(requests[i]);
+      end
+    end
+  endtask
+
+  task automatic prepend_kept_writes();
+    int count;
+    count = kept_writes.size();
+    if (request_count + count > MAX_PACKETS) begin
+      fail_now("no room for the descriptor rewrites after a sampler reset");
+    end
+    for (int i = request_count - 1; i >= 0; i--) begin
+      requests[i + count] = requests[i];
+    end
+    for (int i = 0; i < count; i++) begin
+      requests[i] = kept_writes[i];
+    end
+    request_count += count;
+    for (int i = 0; i < event_count; i++) begin
+      events[i] += 32'(count);
+    end
+    $display("%0d descriptor writes of the first case sent again ahead of the second", count);
+  endtask
+
   // the before case is abandoned and the after case is offered at once
-  task automatic enter_reset();
+  task automatic enter_reset(input bit sampler);
     load_case(second_case());
+    if (sampler) begin
+      prepend_kept_writes();
+    end
     after_phase = 1'b1;
     invalidate_seen = 1'b0;
     epoch = 0;
@@ -202,6 +290,10 @@ module tmu_shader_agent
     if (accepted) begin
       if (req_data_q[379:378] == 2'b00) begin
         quads_sent++;
+      end
+      if (req_data_q[379:378] == 2'b01) begin
+        writes_accepted++;
+        last_write_index = req_data_q[261:256];
       end
       if (req_data_q[379:378] == 2'b10) begin
         invalidate_seen = 1'b1;
@@ -279,6 +371,13 @@ module tmu_shader_agent
     last_rsp_ready = 1'b0;
     last_rsp_data = '0;
     last_in_reset = 1'b1;
+    smp_reset_caught = 1'b0;
+    shd_reset_caught = 1'b0;
+    smp_reset_at = 0.0;
+    sampler_window = 1'b0;
+    core_reset_edges = 0;
+    writes_accepted = 0;
+    last_write_index = '0;
     req_valid_q = 1'b0;
     req_data_q = '0;
     rsp_ready_q = 1'b0;
@@ -290,22 +389,36 @@ module tmu_shader_agent
     random_state = next_random(random_state ^ 32'h5bd1_e995);
     if (settings.known) begin
       load_case(first_case(test));
+      find_kept_writes();
     end
   end
 
   always @(posedge clk_shd) begin
+    logic core_reset;
+    logic sampler_reset;
     logic in_reset;
+    logic quiet;
     logic accepted;
+    logic taken;
+    logic window_ends;
 
     // under scan_mode the synchronizers hold both resets off
-    in_reset = (!rst_smp_n || !rst_shd_n) && !scan_mode;
+    core_reset = (!rst_shd_n && !scan_mode) || shd_reset_caught;
+    shd_reset_caught = 1'b0;
+    sampler_reset = !rst_smp_n && !scan_mode;
+    if (smp_reset_caught) begin
+      smp_reset_caught = 1'b0;
+      sampler_window = state != WAIT_START;
+    end
+    window_ends = sampler_window && $realtime >= smp_reset_at + SHD_DROP_AFTER_SMP_NS;
+    in_reset = core_reset || sampler_reset || sampler_window;
+    quiet = in_reset || state == IN_RESET;
     cycle++;
     stall_cycles++;
 
     // response channel
-    if (in_reset && shd_rsp_valid) begin
-      report_error("shd_rsp_valid high while a reset is asserted");
-    end else if (shd_rsp_valid && rsp_ready_q) begin
+    taken = shd_rsp_valid && shd_rsp_ready;
+    if (taken) begin
       stall_cycles = 0;
       if (state == WAIT_START) begin
         report_error("response before any request");
@@ -325,7 +438,7 @@ module tmu_shader_agent
     end
 
     // a response offered and not taken stays, unless a reset withdrew it
-    if (!in_reset && !last_in_reset && last_rsp_valid && !last_rsp_ready) begin
+    if (!quiet && !last_in_reset && last_rsp_valid && !last_rsp_ready) begin
       if (!shd_rsp_valid) begin
         report_error("shd_rsp_valid fell before the response was taken");
       end else if (shd_rsp_data != last_rsp_data) begin
@@ -333,24 +446,38 @@ module tmu_shader_agent
       end
     end
     last_rsp_valid = shd_rsp_valid;
-    last_rsp_ready = rsp_ready_q;
+    last_rsp_ready = shd_rsp_ready;
     last_rsp_data = shd_rsp_data;
-    last_in_reset = in_reset;
+    last_in_reset = quiet;
 
     // request channel
-    accepted = req_valid_q && shd_req_ready;
-    if (in_reset && shd_req_ready) begin
-      report_error("shd_req_ready high while a reset is asserted");
-    end
+    accepted = shd_req_valid && shd_req_ready;
     if (accepted) begin
       stall_cycles = 0;
     end
 
-    if (in_reset && state != WAIT_START && state != IN_RESET) begin
+    // both ports low from the specification's edge after each reset, while it lasts
+    core_reset_edges = core_reset ? core_reset_edges + 1 : 0;
+    if (core_reset_edges > SHD_DROP_EDGE && (shd_req_ready || shd_rsp_valid)) begin
+      report_error($sformatf("shd_req_ready %b and shd_rsp_valid %b at the clk_shd edge %0d after rst_shd_n fell",
+                             shd_req_ready, shd_rsp_valid, core_reset_edges));
+    end
+    if (sampler_reset && $realtime >= smp_reset_at + SHD_DROP_AFTER_SMP_NS && (shd_req_ready || shd_rsp_valid)) begin
+      report_error($sformatf("shd_req_ready %b and shd_rsp_valid %b while rst_smp_n is asserted",
+                             shd_req_ready, shd_rsp_valid));
+    end
+
+    // the shader core's own reset ends its stream at once; a sampler reset ends it at the drop
+    if (state != WAIT_START && ((core_reset && state != IN_RESET) || window_ends)) begin
       if (settings.reset_kind == 2'(RESET_NONE)) begin
         report_error("reset during a run that has none planned");
       end
-      enter_reset();
+      if (window_ends && (shd_req_ready || shd_rsp_valid)) begin
+        report_error($sformatf("shd_req_ready %b and shd_rsp_valid %b %0.3f ns after rst_smp_n fell",
+                               shd_req_ready, shd_rsp_valid, $realtime - smp_reset_at));
+      end
+      enter_reset(window_ends);
+      sampler_window = 1'b0;
       stall_cycles = 0;
     end else begin
       case (state)

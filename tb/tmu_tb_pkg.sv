@@ -15,6 +15,33 @@ package tmu_tb_pkg;
   // inputs change this long after their clock edge
   localparam real DRIVE_SKEW_NS = 0.150;
 
+  // Port timing around a reset, in clock edges counted from the change of the reset input, from
+  // the interface specification (section Resets). The zero-delay RTL takes the shorter of its two
+  // figures. A port that is low from edge N changes at edge N, so the edge after it is the first
+  // that must see it low. The sampler stops at edge STOP_EDGE and the shader side sees the change
+  // within one sampler period.
+  localparam real SMP_PERIOD_NS = 0.888;
+  localparam int STOP_EDGE = 3;
+  localparam int L2_DROP_EDGE = 4;
+  localparam int SHD_DROP_AFTER_STOP = 2;
+  localparam int SHD_DROP_EDGE = 2;
+  localparam int RUN_AFTER_RISE_EDGE = 5;
+  localparam int RUN_AFTER_FALL_EDGE = 14;
+  localparam int SHD_RISE_AFTER_RUN = 3;
+  localparam int SHD_RISE_EDGE = 4;
+
+  // the same as times: the shader ports after a sampler reset falls, and both rises
+  localparam real SHD_DROP_AFTER_SMP_NS = real'(STOP_EDGE + 1) * SMP_PERIOD_NS
+                                          + real'(SHD_DROP_AFTER_STOP + 1) * SHD_PERIOD_NS;
+  localparam real SMP_RISE_AFTER_RELEASE_NS = real'(RUN_AFTER_RISE_EDGE + 1) * SMP_PERIOD_NS
+                                              + real'(SHD_RISE_AFTER_RUN) * SHD_PERIOD_NS;
+  localparam real SMP_RISE_AFTER_FALL_NS = real'(RUN_AFTER_FALL_EDGE + 1) * SMP_PERIOD_NS
+                                           + real'(SHD_RISE_AFTER_RUN) * SHD_PERIOD_NS;
+  localparam real SHD_RISE_AFTER_RELEASE_NS = real'(SHD_RISE_EDGE) * SHD_PERIOD_NS;
+
+  // the descriptor whose write the shader resets aim at, in the reset runs' second case
+  localparam logic [5:0] WATCHED_INDEX = 6'd37;
+
   // resets in mid-traffic: none, either domain alone, or pulses under scan_mode that must do nothing
   localparam int RESET_NONE = 0;
   localparam int RESET_SMP = 1;

@@ -21,7 +21,7 @@ module tmu_back (
   input  logic [31:0]  issue_ref,
   input  logic [11:0]  issue_slot,
   input  logic [7:0]   issue_bank_of,
-  input  logic [67:0]  issue_weight,
+  input  logic [75:0]  issue_weight,
   input  logic [511:0] bank_data,
   output logic         res_valid,
   output logic [15:0]  res_data,
@@ -52,8 +52,6 @@ module tmu_back (
   logic [5:0]  stage7_row;
   logic [2:0]  stage7_compare;
   logic [31:0] stage7_ref;
-  logic [7:0]  stage7_bank_of;
-  logic [67:0] stage7_weight;
 
   logic        stage8_first;
   logic        stage8_last;
@@ -71,8 +69,6 @@ module tmu_back (
     stage7_row <= issue_row;
     stage7_compare <= issue_compare;
     stage7_ref <= issue_ref;
-    stage7_bank_of <= issue_bank_of;
-    stage7_weight <= issue_weight;
 
     stage8_first <= stage7_first;
     stage8_last <= stage7_last;
@@ -140,8 +136,9 @@ module tmu_back (
     .clk(clk),
     .rst_n(rst_n),
     .flush(flush),
-    .stage7_weight(stage7_weight),
-    .stage7_bank_of(stage7_bank_of),
+    .issue_mode(issue_mode),
+    .issue_weight(issue_weight),
+    .issue_bank_of(issue_bank_of),
     .stage8_valid(stage8_valid),
     .stage8_first(stage8_first),
     .stage8_mode(stage8_mode),

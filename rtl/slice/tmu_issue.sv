@@ -43,7 +43,7 @@ module tmu_issue
   output logic [31:0]     issue_ref,
   output logic [11:0]     issue_slot,
   output logic [7:0]      issue_bank_of,
-  output logic [67:0]     issue_weight
+  output logic [75:0]     issue_weight
 );
 
   localparam int CREDIT_BITS = $clog2(RES_CREDITS + 1);
@@ -242,6 +242,48 @@ module tmu_issue
     assign bank_address[b] = fill_write ? fill_row : bank_row[b];
   end
 
+  // Weights of the head's pass. A 4x4 pass weighs an inner column (one of the footprint's middle
+  // two) with its own 2x2 weight plus twice the other column's, 512 - fx or 256 + fx, and an outer
+  // column with its own, and rows the same way. Position k then weighs w[k], plus 2 w[k^1] for an
+  // inner column, 2 w[k^2] for an inner row and 4 w[k^3] for both, up to 512 * 512 in 19 bits.
+  // The low pass (bit 0 of the pass clear) has its inner column at position column 1. Every other
+  // mode keeps the 2x2 weights.
+  logic             head_four_by_four;
+  logic [1:0]       inner_column;
+  logic [1:0]       inner_row;
+  logic [3:0][18:0] pass_weight;
+
+  assign head_four_by_four = head.sample.mode == MODE_PCF4;
+  assign inner_column[0] = head_four_by_four && head_pass[0];
+  assign inner_column[1] = head_four_by_four && !head_pass[0];
+  assign inner_row[0] = head_four_by_four && head_pass[1];
+  assign inner_row[1] = head_four_by_four && !head_pass[1];
+
+  for (genvar k = 0; k < 4; k++) begin : g_pass_weight
+    localparam int COLUMN = k % 2;
+    localparam int ROW = k / 2;
+
+    logic [3:0][18:0] rows;
+    logic [2:0][18:0] level1;
+    logic [1:0][18:0] level2;
+
+    assign rows[0] = 19'(head.sample.weight[17*k +: 17]);
+    assign rows[1] = {19{inner_column[COLUMN]}} & 19'({head.sample.weight[17*(k^1) +: 17], 1'b0});
+    assign rows[2] = {19{inner_row[ROW]}} & 19'({head.sample.weight[17*(k^2) +: 17], 1'b0});
+    assign rows[3] = {19{inner_column[COLUMN] && inner_row[ROW]}}
+                     & {head.sample.weight[17*(k^3) +: 17], 2'b00};
+
+    tmu_csa_level #(.ROWS(4), .WIDTH(19)) u_level1 (.in_rows(rows), .out_rows(level1));
+    tmu_csa_level #(.ROWS(3), .WIDTH(19)) u_level2 (.in_rows(level1), .out_rows(level2));
+
+    tmu_prefix_add #(.WIDTH(19)) u_add (
+      .a(level2[0]),
+      .b(level2[1]),
+      .carry_in(1'b0),
+      .sum(pass_weight[k])
+    );
+  end
+
   // back half
   logic issue_clk;
 
@@ -271,7 +313,7 @@ module tmu_issue
     issue_ref <= head.sample.reference_depth;
     issue_slot <= head.sample.passes[head_pass].slot;
     issue_bank_of <= head.sample.passes[head_pass].bank_of;
-    issue_weight <= head.sample.weight;
+    issue_weight <= pass_weight;
   end
 
 endmodule

@@ -96,7 +96,7 @@ module tmu_slice
   logic [31:0]     issue_ref;
   logic [11:0]     issue_slot;
   logic [7:0]      issue_bank_of;
-  logic [67:0]     issue_weight;
+  logic [75:0]     issue_weight;
 
   // flush register
   always_ff @(posedge clk_smp) begin

@@ -1,8 +1,9 @@
 // Descriptor table and its cache of decoded descriptors.
-// Eight entries in flops serve the four pixels of a quad in one cycle. A descriptor write goes to
-// the SRAM and to the cache, in place when its index is cached and otherwise into the round-robin
-// victim. For each index the head quad names and the cache lacks, one SRAM read is made, and its
-// data is forwarded to the lookup in the next cycle while it is written into the victim entry.
+// Eight entries in flops serve the four pixels of the quad in the request FIFO's slot, which is
+// looked up before it leaves. Each index that it names and the cache lacks costs one SRAM read,
+// whose data go into a victim entry in the next cycle and count as a hit there. The entries found
+// are registered as the quad leaves and select its fields in the next cycle. A descriptor write
+// goes to the SRAM and to the cache, in place when its index is cached.
 module tmu_descriptor_cache (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,7 +12,7 @@ module tmu_descriptor_cache (
   input  logic         lookup_enable,
   input  logic [23:0]  lookup_index,
   output logic [3:0]   lookup_hit,
-  output logic [579:0] lookup_descriptor,
+  output logic [579:0] head_descriptor,
 
   input  logic         write,
   input  logic [5:0]   write_index,
@@ -29,6 +30,9 @@ module tmu_descriptor_cache (
   logic [7:0]        entry_valid;
   logic [5:0]        entry_index [8];
   logic [FIELDS-1:0] entry_fields [8];
+  logic [3:0][7:0]   match;
+  logic [7:0]        named;
+  logic [2:0]        victim_pointer;
   logic [2:0]        victim;
   logic [7:0]        victim_select;
   logic              fill_pending;
@@ -47,27 +51,63 @@ module tmu_descriptor_cache (
   assign fill_fields = decode(ram_read_data);
   assign write_fields = decode(write_data);
 
-  // four lookup ports, with the SRAM data of last cycle's read forwarded
+  // four lookup ports, each also hit by the fill of last cycle's read
   for (genvar p = 0; p < 4; p++) begin : g_lookup
     logic [5:0]        index;
-    logic [7:0]        match;
     logic              bypass;
-    logic [FIELDS-1:0] cached_fields;
+    logic [7:0]        select;
+    logic [7:0]        head_select;
+    logic [FIELDS-1:0] head_fields;
 
     assign index = lookup_index[6*p +: 6];
     assign bypass = fill_pending && fill_index == index;
 
+    for (genvar e = 0; e < 8; e++) begin : g_match
+      assign match[p][e] = entry_valid[e] && entry_index[e] == index;
+    end
+
+    assign lookup_hit[p] = (|match[p]) | bypass;
+    assign missing[p] = lookup_enable & !lookup_hit[p];
+
+    // A bypassed pixel selects the victim, which its fill writes at the end of this cycle. The
+    // register loads every cycle and is read only in the cycle after a departure.
+    assign select = bypass ? victim_select : match[p];
+
+    always_ff @(posedge clk) begin
+      head_select <= select;
+    end
+
+    // fields of the quad that left at the last edge
     always_comb begin
-      cached_fields = '0;
+      head_fields = '0;
       for (int e = 0; e < 8; e++) begin
-        match[e] = entry_valid[e] && entry_index[e] == index;
-        cached_fields = cached_fields | ({FIELDS{match[e]}} & entry_fields[e]);
+        head_fields = head_fields | ({FIELDS{head_select[e]}} & entry_fields[e]);
       end
     end
 
-    assign lookup_hit[p] = (|match) | bypass;
-    assign lookup_descriptor[FIELDS*p +: FIELDS] = bypass ? fill_fields : cached_fields;
-    assign missing[p] = lookup_enable & !lookup_hit[p];
+    assign head_descriptor[FIELDS*p +: FIELDS] = head_fields;
+  end
+
+  // entries that the slot's quad names are kept
+  always_comb begin
+    named = '0;
+    for (int p = 0; p < 4; p++) begin
+      named = named | ({8{lookup_enable}} & match[p]);
+    end
+  end
+
+  // The victim is the first entry from the round-robin pointer on that the slot's quad does not
+  // name. A quad names at most four of the eight, so there always is one.
+  always_comb begin
+    victim = victim_pointer;
+    for (int k = 7; k >= 0; k--) begin
+      if (!named[victim_pointer + 3'(k)]) begin
+        victim = victim_pointer + 3'(k);
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      victim_select[e] = victim == 3'(e);
+    end
   end
 
   // one SRAM read for the first missing index
@@ -91,12 +131,11 @@ module tmu_descriptor_cache (
     .read_data(ram_read_data)
   );
 
-  // A write and a fill never meet: a fill follows a read made for the head quad, which is
-  // still the head in the fill cycle.
+  // A write and a fill never meet: a fill follows a read made for the slot's quad, which cannot
+  // leave in the cycle of that read and so still holds the slot in the fill cycle.
   always_comb begin
     for (int e = 0; e < 8; e++) begin
       write_match[e] = entry_valid[e] && entry_index[e] == write_index;
-      victim_select[e] = victim == 3'(e);
     end
   end
 
@@ -135,15 +174,15 @@ module tmu_descriptor_cache (
     assign entry_fields[e] = fields;
   end
 
-  // valid bits, victim and the read in flight
+  // valid bits, victim pointer and the read in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      victim <= '0;
+      victim_pointer <= '0;
       fill_pending <= 1'b0;
     end else begin
       entry_valid <= entry_valid | entry_load;
-      victim <= victim + 3'(allocate);
+      victim_pointer <= allocate ? victim + 3'd1 : victim_pointer;
       fill_pending <= read;
     end
   end

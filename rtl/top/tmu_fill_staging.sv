@@ -9,6 +9,7 @@ module tmu_fill_staging (
   input  logic         sampler_rst_n,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         port_open,
 
   input  logic         l2_fill_valid,
   output logic         l2_fill_ready,
@@ -43,14 +44,14 @@ module tmu_fill_staging (
   logic [511:0] ram_read_data;
   logic         bus_clk;
 
-  // L2 fill input register, ready whenever the sampler domain is out of reset
-  assign l2_fill_ready = sampler_rst_n;
+  // L2 fill input register, ready whenever the port is open
+  assign l2_fill_ready = port_open;
 
   always_ff @(posedge clk) begin
     if (!sampler_rst_n) begin
       fill_in_valid <= 1'b0;
     end else begin
-      fill_in_valid <= l2_fill_valid;
+      fill_in_valid <= l2_fill_valid & l2_fill_ready;
     end
   end
 

@@ -4,6 +4,7 @@ module tmu_front (
   input  logic         clk_smp,
   input  logic         sampler_rst_n,
   input  logic         shader_rst_n,
+  input  logic         running,
   input  logic         scan_en,
 
   // request FIFO crossing
@@ -41,13 +42,15 @@ module tmu_front (
 );
 
   logic         rst_n;
+  logic         slot_valid;
+  logic [379:0] slot_data;
+  logic         slot_taken;
   logic         head_valid;
   logic [379:0] head_data;
-  logic         head_taken;
   logic         lookup_enable;
   logic [23:0]  lookup_index;
   logic [3:0]   lookup_hit;
-  logic [579:0] lookup_descriptor;
+  logic [579:0] head_descriptor;
   logic         descriptor_write;
   logic [5:0]   descriptor_write_index;
   logic [255:0] descriptor_write_data;
@@ -58,14 +61,17 @@ module tmu_front (
   tmu_request_read u_request_read (
     .clk(clk_smp),
     .rst_n(rst_n),
+    .running(running),
     .scan_en(scan_en),
     .write_pointer_gray(request_write_pointer_gray),
     .read_pointer_gray(request_read_pointer_gray),
     .read_address(request_read_address),
     .read_data(request_read_data),
+    .slot_valid(slot_valid),
+    .slot_data(slot_data),
+    .slot_taken(slot_taken),
     .head_valid(head_valid),
-    .head_data(head_data),
-    .head_taken(head_taken)
+    .head_data(head_data)
   );
 
   tmu_descriptor_cache u_descriptor_cache (
@@ -75,7 +81,7 @@ module tmu_front (
     .lookup_enable(lookup_enable),
     .lookup_index(lookup_index),
     .lookup_hit(lookup_hit),
-    .lookup_descriptor(lookup_descriptor),
+    .head_descriptor(head_descriptor),
     .write(descriptor_write),
     .write_index(descriptor_write_index),
     .write_data(descriptor_write_data)
@@ -87,13 +93,15 @@ module tmu_front (
     .sampler_rst_n(sampler_rst_n),
     .shader_rst_n(shader_rst_n),
     .scan_en(scan_en),
+    .slot_valid(slot_valid),
+    .slot_data(slot_data),
+    .slot_taken(slot_taken),
     .head_valid(head_valid),
     .head_data(head_data),
-    .head_taken(head_taken),
     .lookup_enable(lookup_enable),
     .lookup_index(lookup_index),
     .lookup_hit(lookup_hit),
-    .lookup_descriptor(lookup_descriptor),
+    .head_descriptor(head_descriptor),
     .descriptor_write(descriptor_write),
     .descriptor_write_index(descriptor_write_index),
     .descriptor_write_data(descriptor_write_data),

@@ -1,11 +1,12 @@
 // Back logic on the east column: miss arbiter, L2 ports, staging SRAMs and the fill bus driver.
 // The miss queues, L2 request port, staging writes and landed notices reset with the sampler
-// domain only; fill requests and lines in flight are flushed by a shader-domain reset too.
+// domain only; fill requests and lines in flight are flushed by a shader-domain reset too. The L2
+// ports close one cycle after running falls, well ahead of the sampler domain's reset.
 module tmu_l2_side (
   input  logic         clk_smp,
-  input  logic         rst_smp_n,
-  input  logic         rst_shd_n,
-  input  logic         scan_mode,
+  input  logic         sampler_rst_n,
+  input  logic         shader_rst_n,
+  input  logic         running,
   input  logic         scan_en,
 
   // L2 request and fill ports
@@ -34,28 +35,22 @@ module tmu_l2_side (
   output logic [511:0] fill_data
 );
 
-  logic sampler_rst_n;
-  logic shader_rst_n;
+  logic ports_open;
 
-  // Synchronizers beside the L2 pins, so that the gated ready and valid outputs stay short
-  tmu_reset_sync u_reset_sampler (
-    .clk(clk_smp),
-    .async_rst_n(rst_smp_n),
-    .scan_mode(scan_mode),
-    .sync_rst_n(sampler_rst_n)
-  );
-
-  tmu_reset_sync u_reset_shader_in_sampler (
-    .clk(clk_smp),
-    .async_rst_n(rst_shd_n),
-    .scan_mode(scan_mode),
-    .sync_rst_n(shader_rst_n)
-  );
+  // L2 port enable, a register beside the pins
+  always_ff @(posedge clk_smp) begin
+    if (!sampler_rst_n) begin
+      ports_open <= 1'b0;
+    end else begin
+      ports_open <= running;
+    end
+  end
 
   tmu_miss_arbiter u_miss_arbiter (
     .clk(clk_smp),
     .rst_n(sampler_rst_n),
     .scan_en(scan_en),
+    .port_open(ports_open),
     .miss_valid(miss_valid),
     .miss_addr(miss_addr),
     .miss_entry(miss_entry),
@@ -71,6 +66,7 @@ module tmu_l2_side (
     .sampler_rst_n(sampler_rst_n),
     .rst_n(sampler_rst_n & shader_rst_n),
     .scan_en(scan_en),
+    .port_open(ports_open),
     .l2_fill_valid(l2_fill_valid),
     .l2_fill_ready(l2_fill_ready),
     .l2_fill_id(l2_fill_id),

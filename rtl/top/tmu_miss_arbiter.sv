@@ -1,11 +1,13 @@
 // Miss queues and the L2 request port.
 // Each slice's misses are written straight from its port into a queue of MISS_CREDITS entries.
 // The queues are served round-robin into the L2 request register, which holds its request until
-// l2_req_ready takes it; a credit goes back to a slice as its entry leaves.
+// l2_req_ready takes it; a credit goes back to a slice as its entry leaves. While the port is closed
+// the register keeps its request, since the ready that the fabric shows then takes nothing.
 module tmu_miss_arbiter (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         port_open,
 
   input  logic [3:0]   miss_valid,
   input  logic [135:0] miss_addr,
@@ -84,7 +86,7 @@ module tmu_miss_arbiter (
     end
   end
 
-  assign advance = !request_valid | l2_req_ready;
+  assign advance = !request_valid | (port_open & l2_req_ready);
   assign issue = advance & (|waiting);
   assign pop = issue ? 4'(1) << grant : 4'd0;
 
@@ -113,7 +115,7 @@ module tmu_miss_arbiter (
     l2_req_id <= {grant, head[grant][3:0]};
   end
 
-  // valid gated by the sampler synchronizer
-  assign l2_req_valid = request_valid & rst_n;
+  // valid, an AND of two clk_smp flops
+  assign l2_req_valid = request_valid & port_open;
 
 endmodule

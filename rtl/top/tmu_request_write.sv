@@ -7,7 +7,7 @@
 module tmu_request_write (
   input  logic         clk,
   input  logic         shader_rst_n,
-  input  logic         sampler_rst_n,
+  input  logic         sampler_running,
   input  logic         scan_en,
 
   input  logic         req_valid,
@@ -30,11 +30,12 @@ module tmu_request_write (
   logic [3:0]   occupancy_next;
   logic [379:0] entry [8];
 
-  // either domain in reset clears this end
-  assign rst_n = shader_rst_n & sampler_rst_n;
+  // Either domain in reset clears this end. The same level gates ready, so that the port is low
+  // from the edge at which the reset is first seen.
+  assign rst_n = shader_rst_n & sampler_running;
 
-  // ready gated by both domains' synchronizers
-  assign req_ready = ready_q & shader_rst_n & sampler_rst_n;
+  // ready, an AND of clk_shd flops
+  assign req_ready = ready_q & rst_n;
   assign write = req_valid & req_ready;
 
   // entries

@@ -6,7 +6,7 @@
 module tmu_response_read (
   input  logic        clk,
   input  logic        shader_rst_n,
-  input  logic        sampler_rst_n,
+  input  logic        sampler_running,
   input  logic        scan_en,
 
   input  logic [6:0]  rob_write_pointer_gray,
@@ -37,7 +37,7 @@ module tmu_response_read (
   logic [63:0] skid_data;
 
   // either domain in reset clears this end
-  assign rst_n = shader_rst_n & sampler_rst_n;
+  assign rst_n = shader_rst_n & sampler_running;
 
   // write pointer from the sampler side
   tmu_sync #(
@@ -69,8 +69,8 @@ module tmu_response_read (
     end
   end
 
-  // response port, gated by both domains' synchronizers
-  assign rsp_valid = out_valid & shader_rst_n & sampler_rst_n;
+  // response port, an AND of clk_shd flops, low from the edge at which either reset is seen
+  assign rsp_valid = out_valid & rst_n;
   assign take = rsp_valid & rsp_ready;
 
   // output and skid registers

@@ -1,8 +1,10 @@
-// Shader side of the request FIFO and of the reorder buffer, placed in the west column
+// Shader side of the request FIFO and of the reorder buffer, placed in the west column.
+// The sampler domain is seen only through its running flag. While that or this side's own reset
+// is low, both ports are held low and the crossing pointers are cleared.
 module tmu_shader_side (
   input  logic         clk_shd,
   input  logic         rst_shd_n,
-  input  logic         rst_smp_n,
+  input  logic         running,
   input  logic         scan_mode,
   input  logic         scan_en,
 
@@ -31,27 +33,34 @@ module tmu_shader_side (
 );
 
   logic shader_rst_n;
-  logic sampler_rst_n;
+  logic sampler_running;
 
-  // Synchronizers beside the shader pins, so that the gated ready and valid outputs stay short
-  tmu_reset_sync u_reset_shader (
+  // Own reset, at least four cycles long, so that the sampler side's pointers are already clear
+  // when the synchronizers here sample them again.
+  tmu_reset_sync #(
+    .MIN_CYCLES(4)
+  ) u_reset_shader (
     .clk(clk_shd),
     .async_rst_n(rst_shd_n),
     .scan_mode(scan_mode),
     .sync_rst_n(shader_rst_n)
   );
 
-  tmu_reset_sync u_reset_sampler_in_shader (
+  // The running flag is a level, so its synchronizer needs no reset: it follows the flag two
+  // edges after power-up.
+  tmu_sync #(
+    .WIDTH(1)
+  ) u_running_sync (
     .clk(clk_shd),
-    .async_rst_n(rst_smp_n),
-    .scan_mode(scan_mode),
-    .sync_rst_n(sampler_rst_n)
+    .rst_n(1'b1),
+    .async_in(running),
+    .sync_out(sampler_running)
   );
 
   tmu_request_write u_request_write (
     .clk(clk_shd),
     .shader_rst_n(shader_rst_n),
-    .sampler_rst_n(sampler_rst_n),
+    .sampler_running(sampler_running),
     .scan_en(scan_en),
     .req_valid(shd_req_valid),
     .req_ready(shd_req_ready),
@@ -65,7 +74,7 @@ module tmu_shader_side (
   tmu_response_read u_response_read (
     .clk(clk_shd),
     .shader_rst_n(shader_rst_n),
-    .sampler_rst_n(sampler_rst_n),
+    .sampler_running(sampler_running),
     .scan_en(scan_en),
     .rob_write_pointer_gray(rob_write_pointer_gray),
     .rob_read_pointer_gray(rob_read_pointer_gray),

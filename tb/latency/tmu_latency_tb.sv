@@ -69,6 +69,8 @@ module tmu_latency_tb;
     .scan_mode(1'b0),
     .start(start),
     .hold_finish(1'b0),
+    .hold_write(1'b0),
+    .held_index(6'd0),
     .shd_req_valid(shd_req_valid),
     .shd_req_ready(shd_req_ready),
     .shd_req_data(shd_req_data),
@@ -80,6 +82,8 @@ module tmu_latency_tb;
     .invalidate_seen(invalidate_seen),
     .responses_taken(responses_taken),
     .response_count(response_count),
+    .writes_accepted(),
+    .last_write_index(),
     .done(shader_done),
     .errors(shader_errors)
   );
@@ -100,6 +104,8 @@ module tmu_latency_tb;
     .epoch(epoch),
     .after_phase(after_phase),
     .invalidate_seen(invalidate_seen),
+    .hold_late_fills(1'b0),
+    .hold_requests(1'b0),
     .outstanding_count(outstanding_count),
     .requests_taken(l2_requests),
     .fills_given(l2_fills),
@@ -146,7 +152,7 @@ module tmu_latency_tb;
   always @(posedge clk_smp) begin
     cycle++;
     if (dut.u_front.u_request_read.load) begin
-      $display("PROBE pop %0d %0d", cycle, dut.u_front.u_request_read.read_data[379:378]);
+      $display("PROBE pop %0d", cycle);
     end
     if (dut.u_front.u_collector.u_rob_ram.write) begin
       $display("PROBE rob %0d %0d", cycle, dut.u_front.u_collector.u_rob_ram.write_address);

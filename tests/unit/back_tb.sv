@@ -28,7 +28,7 @@ module back_tb;
   logic [31:0]  issue_ref;
   logic [11:0]  issue_slot;
   logic [7:0]   issue_bank_of;
-  logic [67:0]  issue_weight;
+  logic [75:0]  issue_weight;
   logic [511:0] bank_data;
   logic         res_valid;
   logic [15:0]  res_data;
@@ -77,14 +77,14 @@ module back_tb;
     if (index < 0 || index >= record_count) begin
       return 1'b0;
     end
-    return vectors[index][295];
+    return vectors[index][303];
   endfunction
 
   function automatic logic expect_result_of(int index);
     if (index < 0 || index >= record_count) begin
       return 1'b0;
     end
-    return vectors[index][297];
+    return vectors[index][305];
   endfunction
 
   function automatic logic is_nan(logic [31:0] value);
@@ -112,21 +112,21 @@ module back_tb;
     issue_ref = record[191:160];
     issue_slot = record[203:192];
     issue_bank_of = record[211:204];
-    issue_weight = record[279:212];
-    issue_row = record[285:280];
-    issue_mode = record[287:286];
-    issue_format = record[289:288];
-    issue_compare = record[292:290];
-    issue_first = record[293];
-    issue_last = record[294];
-    issue_valid = record[295];
-    flush = record[296];
+    issue_weight = record[287:212];
+    issue_row = record[293:288];
+    issue_mode = record[295:294];
+    issue_format = record[297:296];
+    issue_compare = record[300:298];
+    issue_first = record[301];
+    issue_last = record[302];
+    issue_valid = record[303];
+    flush = record[304];
 
     // each bank word holds the texel in its slot and noise elsewhere
     for (int b = 0; b < 4; b++) begin
       word = {$urandom, $urandom, $urandom, $urandom};
       slot = record[192 + 3*b +: 3];
-      if (record[289:288] == 2'd0) begin
+      if (record[297:296] == 2'd0) begin
         word[16*slot +: 16] = record[32*b +: 16];
       end else begin
         word[32*slot[1:0] +: 32] = record[32*b +: 32];
@@ -156,10 +156,10 @@ module back_tb;
       record = vectors[index];
       for (int b = 0; b < 4; b++) begin
         values_checked++;
-        if (texel_seen[b] !== record[320 + 32*b +: 32]) begin
+        if (texel_seen[b] !== record[384 + 32*b +: 32]) begin
           report_error($sformatf("record %0d lane %0d texel %08h, expected %08h (raw %08h format %0d)",
-                                 index, b, texel_seen[b], record[320 + 32*b +: 32], record[32*b +: 32],
-                                 record[289:288]));
+                                 index, b, texel_seen[b], record[384 + 32*b +: 32], record[32*b +: 32],
+                                 record[297:296]));
         end
       end
     end
@@ -169,10 +169,10 @@ module back_tb;
       record = vectors[index];
       for (int b = 0; b < 4; b++) begin
         values_checked++;
-        if (!same_value(biased_seen[b], record[448 + 32*b +: 32]) || $isunknown(biased_seen[b])) begin
+        if (!same_value(biased_seen[b], record[512 + 32*b +: 32]) || $isunknown(biased_seen[b])) begin
           report_error($sformatf("record %0d lane %0d biased %08h, expected %08h (texel %08h bias %08h)",
-                                 index, b, biased_seen[b], record[448 + 32*b +: 32],
-                                 record[320 + 32*b +: 32], record[159:128]));
+                                 index, b, biased_seen[b], record[512 + 32*b +: 32],
+                                 record[384 + 32*b +: 32], record[159:128]));
         end
       end
     end
@@ -184,9 +184,9 @@ module back_tb;
     end else if (res_valid) begin
       record = vectors[index];
       results_checked++;
-      if (res_data !== record[313:298] || res_row !== record[285:280]) begin
+      if (res_data !== record[321:306] || res_row !== record[293:288]) begin
         report_error($sformatf("record %0d result %04h row %0d, expected %04h row %0d", index, res_data,
-                               res_row, record[313:298], record[285:280]));
+                               res_row, record[321:306], record[293:288]));
       end
     end
   endtask

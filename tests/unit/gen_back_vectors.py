@@ -100,9 +100,20 @@ def compare(function_code, reference, biased):
     ][function_code]
 
 
-def weights_of(fraction_x, fraction_y):
-    wx = [256 - fraction_x, fraction_x]
-    wy = [256 - fraction_y, fraction_y]
+def axis_weights(mode, side, fraction):
+    """4x4 passes based one texel before the base (side 0) or after it (side 1) weigh
+    (256 - f, 512 - f) and (256 + f, f); every other pass weighs (256 - f, f)."""
+    if mode != PCF4:
+        return [256 - fraction, fraction]
+    if side == 0:
+        return [256 - fraction, 512 - fraction]
+    return [256 + fraction, fraction]
+
+
+def weights_of(mode, number, fraction_x, fraction_y):
+    """Position weights of pass number of a pixel, positions (0, 0), (1, 0), (0, 1), (1, 1)."""
+    wx = axis_weights(mode, number & 1, fraction_x)
+    wy = axis_weights(mode, number >> 1, fraction_y)
     return [wx[0] * wy[0], wx[1] * wy[0], wx[0] * wy[1], wx[1] * wy[1]]
 
 
@@ -191,7 +202,7 @@ class Record:
         self.reference = random_source.getrandbits(32)
         self.slot = [random_source.randrange(8) for _ in range(4)]
         self.bank_of = [random_source.randrange(4) for _ in range(4)]
-        self.weight = [random_source.getrandbits(17) for _ in range(4)]
+        self.weight = [random_source.getrandbits(19) for _ in range(4)]
         self.row = random_source.randrange(64)
         self.mode = random_source.randrange(4)
         self.texture_format = random_source.randrange(4)
@@ -213,7 +224,7 @@ class Record:
             (self.reference, 32),
             (sum(self.slot[b] << (3 * b) for b in range(4)), 12),
             (sum(self.bank_of[p] << (2 * p) for p in range(4)), 8),
-            (sum(self.weight[p] << (17 * p) for p in range(4)), 68),
+            (sum(self.weight[p] << (19 * p) for p in range(4)), 76),
             (self.row, 6),
             (self.mode, 2),
             (self.texture_format, 2),
@@ -224,10 +235,9 @@ class Record:
             (self.flush, 1),
             (self.expect_result, 1),
             (self.expected_data, 16),
-            (0, 6),
+            (0, 62),
             (sum(self.expected_texel[b] << (32 * b) for b in range(4)), 128),
             (sum(self.expected_biased[b] << (32 * b) for b in range(4)), 128),
-            (0, 64),
         ]
         word = 0
         position = 0
@@ -297,18 +307,18 @@ def random_bank_of():
     return [random_source.randrange(4) for _ in range(4)]
 
 
-def random_weights():
+def random_fractions():
     choice = random_source.randrange(5)
     if choice == 0:
-        return weights_of(0, 0)
+        return 0, 0
     if choice == 1:
-        return weights_of(random_source.choice([0, 128, 255, 1]), random_source.choice([0, 128, 255, 1]))
-    return weights_of(random_source.randrange(256), random_source.randrange(256))
+        return random_source.choice([0, 128, 255, 1]), random_source.choice([0, 128, 255, 1])
+    return random_source.randrange(256), random_source.randrange(256)
 
 
 def pixel(texture_format, texel_sets, bias, reference, compare_code, mode, gaps=None):
     """One pixel: one pass for 2x2 and gather, four for 3x3 and 4x4."""
-    weight = random_weights()
+    fraction_x, fraction_y = random_fractions()
     row = random_source.randrange(64)
     count = len(texel_sets)
     passes = []
@@ -316,6 +326,7 @@ def pixel(texture_format, texel_sets, bias, reference, compare_code, mode, gaps=
         if gaps and index > 0:
             for _ in range(gaps[index - 1]):
                 idle()
+        weight = weights_of(mode, index, fraction_x, fraction_y)
         record = make_pass(texture_format, raw, bias, reference, compare_code, random_bank_of(), weight,
                            mode, row, int(index == 0), int(index == count - 1))
         records.append(record)
@@ -326,8 +337,10 @@ def pixel(texture_format, texel_sets, bias, reference, compare_code, mode, gaps=
         last.expected_data = min(sums[0][0], 65535)
     elif mode == GATHER:
         last.expected_data = sums[0][1]
-    else:
+    elif mode == PCF3:
         last.expected_data = min(sum(total for total, _ in sums) // 4, 65535)
+    else:
+        last.expected_data = min(sum(total for total, _ in sums) // 16, 65535)
     return passes
 
 
