@@ -215,3 +215,113 @@ Protocol models
 
 ``make model`` runs the two Murphi models of doc/models.rst with rumur; both pass, and each of
 three deliberately broken variants finds its error.
+
+Scan shift, four-state, flat timing and figures
+-----------------------------------------------
+
+Sign-off traces no scan chain, runs no four-state simulation, does not time the two levels flat
+and does not measure every target. Four scripts of our own cover these. Each ends with a line
+``NAME PASS`` or ``NAME FAIL``, and a missing input, a tool error or a time-out is a failure.
+
+``scripts/scan_shift.py`` simulates each level's netlist in Icarus with ``scan_mode`` and
+``scan_en`` high and both clock ports on the 100 MHz shift clock. It takes ``final.v`` once it
+exists, and until then writes out the level's latest database. The cells are modelled from the
+platform's Liberty by yosys, and the clock gate by ``tb/scan/clock_gate_cell.v``, since the
+Liberty gives it no function. The top is simulated with the slice's netlist in its four
+instances, whose chains come out on chains ``10s`` to ``10s + 9``. Each chain's input changes in
+about one cycle in eight, and from the cycle given by the chain's length in
+``build/NAME/scan_chains.txt`` on, its output must follow the input for 96 cycles. The ASAP7 scan
+flop has only ``QN``, and the flow joins each ``QN`` to the next ``SI`` with the function left
+unchanged, so the output is the input inverted once for each flop. The script also holds every
+level's count of scan flops to the sum of its chain lengths. OpenROAD writes a fanout-tree buffer
+under the name of the net that it drives, which Verilog does not allow, so the simulated copy
+renames those buffers.
+
+``scripts/four_state.py`` runs the top's RTL in Icarus with no initial values. Icarus 13 cannot
+elaborate the indexed members of packed structs that the RTL uses, so yosys-slang elaborates the
+RTL first (read, hierarchy and processes, with no optimization) and Icarus simulates the result
+with the SRAM models and the clock-gate model. An ``if`` then becomes a multiplexer, which gives
+an unknown output for an unknown select where the RTL's ``if`` would take the ``else`` branch, so
+this run is more pessimistic than the RTL. ``tb/four_state/four_state_tb.sv`` asserts both
+resets between clock edges, holds them for 20 shader cycles (the specification asks for 12 sampler
+cycles at power-up) and releases them 3.3 ns apart. It then waits 60 idle cycles, sends two
+descriptor writes, fourteen quads of every footprint mode and an invalidate, with L2 fills after
+12 sampler cycles, and waits 60 idle cycles more. From the edge at which the Resets section of the
+interface specification has each port low (the fifth ``clk_smp`` edge for the L2 ports, the third
+``clk_shd`` edge for the shader ports), every ready, valid and ``scan_out`` bit must be known at
+every edge of its clock. A ready or valid must also be low while a reset behind it is asserted,
+and an address, ID or response must be known while its valid is high. Every quad must return its
+response. The bench drives only the ports, so it serves any reset logic behind them.
+
+``scripts/flat_timing.tcl`` runs in ``sta``, one session for each mode and corner. It reads the
+cells' Liberty of the corner and the SRAMs' typical view, both levels' ``final.v``, the top's
+``final_CORNER.spef`` and the slice's under each of ``u_slice0`` to ``u_slice3``, and the mode's
+constraints with the clocks propagated. It gives the slices' SRAMs the derate that the slice's
+constraints give them. It reports setup at SS and hold at SS and FF (worst slack and total
+negative slack), and the ten worst paths through the slice instances' pins. It fails on negative
+slack, on a line of the parasitics that does not read and on a net without parasitics. With ``IDEAL=1`` it reads no parasitics and keeps the clocks
+ideal, so that it can be tried before routing. Such a run is labelled as an estimate on every line
+and always ends with ``FLAT_TIMING ESTIMATE`` and exit code 2.
+
+``scripts/figures.py`` reads the latest database of each level and the slice's floorplan, runs
+``scripts/latency.py``, and prints the SLVT share of cells (taps, fill and decap left out) in the
+slice, among the top's own cells and in the whole design, the slice's utilization (cells and
+macros over the core, the plan's basis, and with taps as the floorplan check counts them), the
+four channels between the slices and the latency figures, headed by the commit. It fails on an
+SLVT share over 35%, a channel over 12 um, a starting utilization over 50% (``--slice-start 56``
+for floorplan B) or a latency failure.
+
+The results before routing follow. The scan shift ran on the slice's databases after clock-tree
+synthesis and after global routing and on the top's after detailed placement, the four-state run
+on the RTL of commit 4c6970d, and the figures on the slice after global routing. The flat timing
+ran on the placed netlists of both levels with ideal wires and clocks, and with the constraints
+of commit fc5b499, which the placed netlists match. Its figures are estimates and judge nothing;
+the routed databases have not been timed flat yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - Result
+   * - Scan shift
+     - Slice: 10 chains of 936 and 937 flops pass in 80 s. Top: 56 chains (the slices' 40 and
+       the top's 16 of 493 to 536 flops) pass in 7.4 min, most of it in Icarus.
+   * - Four-state
+     - Pass: 2,910 port checks, 17 packets, 14 responses, 83 line requests, in 20 s.
+   * - Flat timing, estimate
+     - ``func``: setup +66.7 ps at SS, hold +6.4 ps at SS and -15.0 ps at FF, with no hold
+       repair before the clock tree. ``scan_shift``: setup -1,845.8 ps at SS, from ``scan_en`` to
+       the ``SE`` pins of the reorder buffer's write-pointer synchronizer on the shader side,
+       under the crossing bound of 888 ps. About 70 s a session.
+   * - Figures
+     - SLVT 3.8% of the slice's 64,707 cells, 1.7% of the top's 29,025 and 3.6% of the whole
+       design. Slice utilization 49.9% at the floorplan (50.4% with taps) and 53.9% after global
+       routing. Channels 11.88 um, all four. Hit latency 12 to 18 cycles, fill latency 3.
+
+Each script was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - Bad input and what it reported
+   * - Scan shift
+     - A copy of the slice's netlist in which one flop's ``SI`` is taken from the flop before its
+       predecessor, so that one flop drops out of chain 3: that chain failed with 85 of 97 bits
+       wrong, and the other nine passed.
+   * - Four-state
+     - A copy of ``tmu_request_write`` without the reset of its write pointer:
+       ``shd_req_ready`` was unknown from 30.8 ns on, no packet was sent, and 62,843 port values
+       were unknown.
+   * - Flat timing
+     - No routed netlist: ``TOP_NETLIST build/tmu_top/final.v is missing``. The constraints of
+       commit 4c6970d against the placed netlist, which predates them: they did not read clean,
+       since the shader side's running-flag synchronizer does not exist there. Parasitics that
+       OpenROAD estimated from the placement, in place of extracted ones: 256,842 warnings while
+       reading them, most on the fanout-tree nets, whose nodes read as pins of the buffers named
+       like them. Without that check the run failed on 4,011 drivers without parasitics.
+   * - Figures
+     - A latency run with a one-line target of 11 cycles, and a starting limit of 49%: both were
+       reported and the script failed.
