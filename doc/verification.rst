@@ -76,8 +76,9 @@ ports have dropped.
        accepted, while ``l2_req_ready`` is held low and misses wait in the slices and the
        arbiter. Descriptor 0 is written once before the first reset and used after all of them.
    * - ``same_set``
-     - Same-set lookups one, two and three cycles after a miss (design review DR-3), and
-       footprints whose victim must skip a way that the same footprint holds.
+     - Same-set lookups one, two and three cycles after a miss (design review DR-3),
+       footprints whose victim must skip a way that the same footprint holds, and lookups of
+       the line that missed just before, compared against the pending tag write.
    * - ``mixed``
      - Random packets of every kind.
    * - ``scan_mode``
@@ -90,9 +91,28 @@ The slice's configuration takes the same bench, with the slice tested as ``dut.u
 Mutants
 -------
 
-At commit c3ca6ac the top caught 26 of 30 mutants over all modules (the bar is 26) and 19 of 20
-in control logic (bar 14); the slice caught 29 of 30 and 18 of 20. The survivors were analysed;
-none of those at the top changes anything at the ports:
+Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL of commit
+4c6970d the top catches 28 of 30 (the bar is 26; one drawn mutant was proved equivalent and
+replaced) and 19 of 20 (bar 14). The slice's own draw is not covered here.
+
+The one survivor that the ports could show was in the forward compare of the tag check. A lookup
+of the line that missed in the lookup just before it finds no tag in the tag SRAMs yet, and its
+carry-save tag is compared with the tag write register instead. The carry above each tag bit in
+that compare reads the bit's sum, carry and tag value, and the mutant fixed the sum at bit 18 in
+slice 2. Such lookups were rare in the cases (fewer than 20 per slice, nearly all in the same-set
+case), and that combination never came up. The same-set case now ends with 34 groups of three
+quads, each after a drain. The first quad reads four resident lines in every slice, so that the
+next two wait in the slices' input buffers. The second misses on one new line, and the third
+looks that line up first. Across the groups every slice sees all eight combinations at each of
+the 27 tag bits that feed a carry. Where the carry-save pair comes from a final half adder, a
+carry bit of one never meets an incoming carry, so in half of the groups the third quad is a 4x4
+footprint one row lower, whose row borrow adds a full adder. A compare that misses the pending
+tag makes the slice ask L2 for the line again, which the L2 model reports. A scratch build with
+probes on the four tag stages counted 34 such lookups and all 216 combinations in every slice,
+and the mutant failed the ``same_set`` run with four of those reports. The run grew from 4 to
+6 us of simulated time.
+
+The other survivors change nothing at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -100,21 +120,28 @@ none of those at the top changes anything at the ports:
 
    * - Survivor
      - Why no port shows it
-   * - ``tmu_tag`` forward match, a carry term stuck at 1
-     - Reachable: it needs a lookup of a line one cycle after its own miss and a rare carry-save
-       pattern at address bit 24. The same-set case makes about 15 such lookups per slice, and
-       the pattern appeared at most once. No case targets it yet.
-   * - miss-queue entry 8's clock-gate enable stuck at 1
-     - Entry 8 is then overwritten only before its own push. Corrupting a queued request needs
-       all 16 places full with no credit left, but each queued request holds one of the slice's
-       16 staging entries, so at most 14 can wait.
+   * - miss-queue entry 8's clock-gate enable with ``push`` stuck at 1
+     - Entry 8 is then loaded in every cycle in which the write pointer names it. A slice's queue
+       grows past one request only in a cycle with no credit left, and both requests whose
+       credits are out still hold their staging entries, since a fill lands later than the
+       credit of its request comes back. With 16 staging entries at most 14 requests wait, so
+       the place at the write pointer is always empty, and entry 8 is loaded by its own push
+       before it is read.
    * - collector ``head_current[0]`` stuck at 1
-     - The check is always true in lockstep: pixel *i* of every quad goes to slice *i*, results
-       return in pixel order, and one result per slice is popped for each row.
-   * - fill staging not flushed by a shader reset; staging re-reading its last row
-     - Both only add staging reads and fill-bus transfers. A slice writes a transfer into its
-       banks only while it has a request outstanding for that entry, which it can make only
-       after the entry's fill has landed, so any transfer it accepts carries the current line.
+     - Every quad puts one pixel in each slice, each slice returns its results in order, and
+       each row write pops one result from every slice. Whenever all four heads are valid they
+       hold the oldest unwritten quad, whose row is the write pointer. A reset of either domain
+       clears the collector and the dispatch's row count together, and the slices stay in reset
+       or flushed at least until the collector leaves reset, so no result from before the reset
+       arrives afterwards.
+   * - staging read with ``|request_pending`` stuck at 1
+     - With no fill request pending, the staging SRAMs are read at the row of the last request
+       served and the line goes out again to that slice, which costs power only. A slice takes
+       a line from the fill bus only for the entry of its outstanding request, and it makes that
+       request at least three cycles after the entry's fill is written into staging. The row
+       does not change until the slice releases the entry. A repeat read before the fill write
+       reaches the slice two cycles before its request is outstanding and is dropped, and one
+       read after it carries the same line as the answer.
 
 Coverage
 --------

@@ -1053,6 +1053,7 @@ def make_same_set(folder):
         builder.quad(MODE_PCF2 if rng.random() < 0.7 else MODE_GATHER, list(pixels))
 
     add_claimed_ways(builder, range(16, 31), 40)
+    add_forward_matches(builder, 48)
     return builder.finish(folder)
 
 
@@ -1117,6 +1118,137 @@ def add_claimed_ways(builder, indices, rounds):
                 pixels.append(builder.pixel(index, x0, 3, fx=fx, fy=fy))
             builder.quad(MODE_GATHER if rng.random() < 0.7 else MODE_PCF2, pixels,
                          chooser=lambda mode, pixel: reference)
+
+
+# A lookup of the line that missed in the lookup just before it compares against the pending tag
+# write, while its own tag is still in carry-save form. These helpers follow the slice's address
+# stage and give that form for line 0 of a footprint with no clamp.
+def reduce_rows(rows, width):
+    """One carry-save level: each group of three rows gives a sum row and a carry row."""
+    mask = (1 << width) - 1
+    groups = len(rows) // 3
+    out = []
+    for group in range(groups):
+        a, b, c = rows[3 * group:3 * group + 3]
+        out.append((a ^ b ^ c) & mask)
+        out.append((((a & b) | (a & c) | (b & c)) << 1) & mask)
+    return out + rows[3 * groups:]
+
+
+def reduce_to_two(rows, width):
+    while len(rows) > 2:
+        rows = reduce_rows(rows, width)
+    return rows
+
+
+def tag_carry_save(descriptor, column_tile, tile_row, layer, borrow):
+    """(sum, carry, carry_in) of the tag of line 0. A 4x4 footprint whose first row lies in the
+    tile row above takes the pitch off with borrow set."""
+    mask = (1 << 34) - 1
+
+    # base and layer products, then the first tile column
+    rows = [descriptor.base] + [(descriptor.layer_stride << k) & mask if layer >> k & 1 else 0
+                                for k in range(8)]
+    for _ in range(3):
+        rows = reduce_rows(rows, 34)
+    base_sum, base_carry = reduce_to_two(rows + [column_tile], 34)
+
+    # tile row times pitch
+    products = [(descriptor.pitch << k) & ((1 << 29) - 1) if tile_row >> k & 1 else 0
+                for k in range(13)]
+    row_sum, row_carry = reduce_to_two(products, 29)
+
+    # line address; the borrow adds the inverted pitch and its one as the carry row's bit 0
+    adjust = ~descriptor.pitch & mask if borrow else 0
+    total, carry = reduce_to_two([base_sum, base_carry, row_sum, row_carry, adjust], 34)
+    carry |= int(borrow)
+    low = (total + carry) & 0xFFF
+    carry_in = (low >> 6 ^ total >> 6 ^ carry >> 6) & 1
+    return total >> 6, carry >> 6, carry_in
+
+
+def add_forward_matches(builder, first_index):
+    """Lookups that meet the tag write of the miss just before them, on the same line.
+
+    The forward compare's carry above each tag bit reads that bit's sum, carry and tag value.
+    In every slice all eight combinations appear at each of the 27 bits that feed a carry, on
+    lines of random wide textures. Where the form comes from a final half adder, a carry bit of
+    one never meets an incoming carry, so half of the combinations need the full adder that a
+    4x4 footprint's row borrow brings in.
+
+    Each group starts from a drained sampler with a quad whose pixels read four resident lines,
+    so that the next two quads wait in the slices' input buffers. The first of them misses on
+    one line, and the second looks that line up first, in the next lookup cycle: the same pixel
+    again, or a 4x4 pixel one row below it whose first row is borrowed. A compare that misses the
+    pending tag asks L2 for the line a second time, which the L2 model reports.
+    """
+    rng = builder.rng
+    corner_index = first_index
+    corner = builder.texture(FORMAT_D32F, 8, 8, values=float_values(0.25, 0.75))
+    builder.write(corner_index, corner, fp32.LESS_EQUAL, POSITIVE_ZERO)
+    corner_pixel = builder.pixel(corner_index, 3, 3)
+    corner_sets = {set_index(address) for address in
+                   footprint_lines(MODE_PCF2, corner_pixel, builder.table[corner_index])}
+    if len(corner_sets) != 4:
+        raise ModelError("same_set: the corner pixel does not read four sets")
+    builder.quad(MODE_PCF2, [corner_pixel] * 4)
+
+    def candidate(borrow):
+        format = rng.choice((FORMAT_D16, FORMAT_D24, FORMAT_D32F))
+        texture = Texture(rng.getrandbits(34), rng.getrandbits(16), 32767, 32767,
+                          rng.getrandbits(28), format, 256, builder.default_values(format))
+        descriptor = texture.descriptor(0, 0)
+        tile_width = texture.tile_width
+        shift = 3 if format == FORMAT_D16 else 2
+        layer = rng.randrange(256)
+
+        # first texel of the second pixel's footprint
+        x0 = rng.randrange(1, 32760)
+        y0 = 4 * rng.randrange(1, 8190)
+        texel = (x0 - 1, y0 - 1) if borrow else (x0, y0)
+        address = line_address(descriptor, texel[0], texel[1], layer)
+        total, carry, carry_in = tag_carry_save(descriptor, texel[0] >> shift, y0 >> 2, layer,
+                                                borrow)
+
+        # the missing pixel sits at the start of that texel's tile, so it reads one line
+        start = (texel[0] - texel[0] % tile_width, texel[1] - texel[1] % 4)
+        if (total + carry + carry_in) % (1 << 28) != address >> 6:
+            raise ModelError("same_set: carry-save tag of line 0x%09x is wrong" % address)
+        if set_index(address) in corner_sets or address in builder.memory.versions:
+            return None
+        value = address >> 6
+        patterns = {(bit, total >> bit & 1, carry >> bit & 1, value >> bit & 1)
+                    for bit in range(27)}
+        return texture, start, (x0, y0), layer, patterns
+
+    every = {(bit, total, carry, value) for bit in range(27)
+             for total in (0, 1) for carry in (0, 1) for value in (0, 1)}
+    missing = [set(every) for _ in range(4)]
+    groups = 0
+    while any(missing):
+        borrow = groups % 2 == 1
+        groups += 1
+        if groups > 40:
+            raise ModelError("same_set: forward patterns %s not reached" % missing)
+        builder.event()
+        pairs = []
+        for slice_index in range(4):
+            found = [c for c in (candidate(borrow) for _ in range(300)) if c is not None]
+            texture, start, spot, layer, patterns = max(
+                found, key=lambda c: len(c[4] & missing[slice_index]))
+            missing[slice_index] -= patterns
+            index = first_index + 1 + slice_index
+            builder.write(index, texture, rng.choice(COMPARES), builder.random_bias())
+            first = builder.pixel(index, start[0], start[1], layer)
+            if borrow:
+                second = builder.pixel(index, spot[0], spot[1], layer, mode=MODE_PCF4)
+            else:
+                second = builder.pixel(index, start[0], start[1], layer)
+            pairs.append((first, second))
+        builder.quad(MODE_PCF2, [corner_pixel] * 4)
+        builder.quad(rng.choice((MODE_PCF2, MODE_GATHER)), [first for first, _ in pairs])
+        builder.quad(MODE_PCF4 if borrow else rng.choice((MODE_PCF2, MODE_GATHER)),
+                     [second for _, second in pairs])
 
 
 # Reset runs: mixed traffic with misses, then a stream that starts with descriptor writes.
