@@ -93,7 +93,10 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL of commit
 4c6970d the top catches 28 of 30 (the bar is 26; one drawn mutant was proved equivalent and
-replaced) and 19 of 20 (bar 14). The slice's own draw is not covered here.
+replaced) and 19 of 20 (bar 14). The slice's configuration draws its own mutants within
+``dut.u_slice0``. On the RTL of commit def933b, with the leading-zero part of the formats case, it
+catches 30 of 30 (one drawn mutant was set aside by rule and replaced) and 18 of 20 (one drawn
+mutant was proved equivalent).
 
 The one survivor that the ports could show was in the forward compare of the tag check. A lookup
 of the line that missed in the lookup just before it finds no tag in the tag SRAMs yet, and its
@@ -111,6 +114,16 @@ tag makes the slice ask L2 for the line again, which the L2 model reports. A scr
 probes on the four tag stages counted 34 such lookups and all 216 combinations in every slice,
 and the mutant failed the ``same_set`` run with four of those reports. The run grew from 4 to
 6 us of simulated time.
+
+In the slice, one survivor sat in the leading-zero count of lane 0's unorm conversion. It fixed the
+count's low bit at one when the leading one of the top-aligned texel is bit 9, which happens for
+D16 codes 2 and 3 and for D24 codes 0x200 to 0x3FF. Those codes then converted to between a third
+and a half of their value. The palettes and clustered codes of the formats case never put such a
+code in lane 0 of slice 0 with a reference between the two values. The formats case now ends with a
+D16 and a D24 texture for each position of a code's leading one, 40 in all, whose lower bits are
+random. Four gather quads on each texture compare every slice's four lanes with EQUAL against the
+exact converted texel, so a wrong count in any lane changes a pass bit. The mutant failed the
+``formats`` run with eight wrong responses, and the run grew from 5 to 6 us.
 
 The other survivors change nothing at the ports:
 
@@ -142,6 +155,22 @@ The other survivors change nothing at the ports:
        does not change until the slice releases the entry. A repeat read before the fill write
        reaches the slice two cycles before its request is outstanding and is dropped, and one
        read after it carries the same line as the answer.
+   * - slice input ``head_valid`` without its reset (``!rst_n`` stuck at 0 in
+       ``!rst_n || flush``)
+     - The slice's reset comes from the reset sequence, which holds it for at least two cycles.
+       The first edge empties the input buffer and the address stage, and resets the dispatch
+       register's ``px_valid``. At the second edge the empty address stage takes the head, and
+       with nothing behind it ``head_valid`` falls as it does in the design. The stale pixel that
+       the address stage's data register loads at that edge is never read, because the stage's
+       valid bit is still in reset. Only a one-cycle reset at the slice's own port could keep a
+       stale pixel, and the top never gives one.
+   * - tag check's sample register enable with ``lookup_last`` stuck at 1
+     - The register then also loads at a footprint's earlier lookups. It is read only through
+       the pixel that goes to the pending queue or the issue stage, which counts when the
+       footprint's last line is in the compare stage. By then both versions have loaded it at
+       that line's lookup. While the issue head is empty, the head and its bank rows load that
+       pixel in every cycle, but the head stays invalid and is loaded again before its first
+       pass. The extra loads cost power only.
 
 Coverage
 --------

@@ -738,6 +738,37 @@ def add_ulp_references(builder, index):
     return index
 
 
+# unorm codes with every count of leading zeros, each compared exactly in every lane
+def add_leading_zeros(builder, index):
+    """A D16 and a D24 texture for each position of a code's leading one.
+
+    Pixel i of quad k compares, with EQUAL and a zero bias, against the converted texel of bank
+    (i + k) % 4, so that four quads test each slice's four lanes.
+    """
+    rng = builder.rng
+    for format, width in ((FORMAT_D16, 16), (FORMAT_D24, 24)):
+        for top in range(width):
+            def codes(r, top=top, width=width):
+                code = 1 << top | r.getrandbits(top)
+                if width == 24:
+                    code |= r.getrandbits(8) << 24
+                return code
+            texture = builder.texture(format, 16, 8, values=codes)
+            builder.write(index, texture, fp32.EQUAL, POSITIVE_ZERO)
+            for turn in range(4):
+                banks = iter([(turn + slot) % 4 for slot in range(4)])
+
+                def chooser(mode, pixel):
+                    bank = next(banks)
+                    found = builder.positions(mode, pixel)[:4]
+                    return [biased for _, b, _, biased in found if b == bank][0]
+                pixels = [builder.pixel(index, rng.randint(0, 14), rng.randint(0, 6))
+                          for _ in range(4)]
+                builder.quad(MODE_GATHER, pixels, chooser=chooser)
+            index = (index + 1) % 64
+    return index
+
+
 def make_formats(folder):
     builder = Builder("formats", 4004)
     rng = builder.rng
@@ -785,7 +816,8 @@ def make_formats(folder):
             builder.quad(rng.choice(MODES), pixels, specials=0.3)
 
     index = add_threshold_sums(builder, index)
-    add_ulp_references(builder, index)
+    index = add_ulp_references(builder, index)
+    add_leading_zeros(builder, index)
     return builder.finish(folder)
 
 

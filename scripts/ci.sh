@@ -1,6 +1,7 @@
 #!/bin/bash
-# Landing checks: function of both levels, the slice through global placement, early
-# constraint checks, latency and floorplan targets. Two lanes run side by side.
+# Landing checks: function and coverage of both levels, the four-state run, the slice through
+# global placement, early constraint checks, latency and floorplan targets. Two lanes run side
+# by side.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,8 +41,9 @@ physical() {
 
 # Lane 2: function of both levels, then latency
 function_checks() {
-  signoff_step function_top signoff/tmu_top.toml --only lock,design,bench,mutants
-  signoff_step function_slice signoff/tmu_slice.toml --only lock,design,bench,mutants
+  signoff_step function_top signoff/tmu_top.toml --only lock,design,bench,coverage,mutants
+  signoff_step function_slice signoff/tmu_slice.toml --only lock,design,bench,coverage,mutants
+  step four_state python3 scripts/four_state.py --build build/ci/four_state
   step latency python3 scripts/latency.py --jobs 4
   step unit make unit
   step reference_model python3 -m unittest -q model.test_model
