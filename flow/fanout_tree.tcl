@@ -30,7 +30,7 @@ proc build_fanout_tree {port_name group_size buffer_master_name} {
       for {set start 0} {$start < [llength $column_loads]} {incr start $group_size} {
         set group [lrange $column_loads $start [expr {$start + $group_size - 1}]]
         set name ${port_name}_tree${level}_$buffers
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set group_net [odb::dbNet_create $block $name]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $group_net
