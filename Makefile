@@ -1,4 +1,4 @@
-# Oropesa-TMU physical flow: synthesis to placed timing for tmu_slice and tmu_top.
+# Oropesa-TMU physical flow: synthesis to GDS and hand-off views for tmu_slice and tmu_top.
 # Every stage reads the previous stage's database under build/NAME/ and writes its own.
 # Stages rerun when the content of their inputs changes: each stage has a stamp of
 # input hashes that is rewritten only when a hash differs.
@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q -c
 KLAYOUT := klayout -zz
 
-.PHONY: all FORCE tmu_slice tmu_top ci-place check-floorplan clean
+.PHONY: all FORCE tmu_slice tmu_top ci-place check-floorplan clean signoff
 .NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 
@@ -29,6 +29,7 @@ SDC_tmu_slice := constraints/tmu_slice.func.sdc
 SDC_tmu_top := constraints/tmu_top.func.sdc $(wildcard constraints/tmu_top.crossings.sdc)
 
 FLOW_COMMON := flow/platform.tcl flow/setup.tcl
+FLOW_BACKEND := $(FLOW_COMMON) flow/backend.tcl
 SLICE_VIEWS := $(BUILD)/tmu_slice/tmu_slice.lef $(BUILD)/tmu_slice/tmu_slice_SS.lib \
   $(BUILD)/tmu_slice/tmu_slice_TT.lib $(BUILD)/tmu_slice/tmu_slice_FF.lib
 
@@ -111,9 +112,87 @@ $(BUILD)/%/placed.png: $(BUILD)/%/layout.json flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd def_file=$(BUILD)/$*/placed.def -rd png_file=$@ \
 	  -rd lefs="$$(DESIGN=$* BUILD_DIR=$(BUILD)/$* tclsh flow/lef_list.tcl)" > $(BUILD)/$*/picture.log 2>&1
 
-# Abstract of the placed slice: LEF, and Liberty written one corner per session
-$(BUILD)/tmu_slice/abstract.inputs: $(BUILD)/tmu_slice/placed.odb FORCE
-	$(call stamp,$< $(SDC_tmu_slice) $(FLOW_COMMON) flow/tmu_slice/config.tcl flow/abstract.tcl)
+# Clock tree, with the hooks of the level. The top's tree is balanced against the slice's views.
+$(BUILD)/%/cts.inputs: $(BUILD)/%/placed.odb FORCE
+	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/cts.tcl flow/clock_gates.tcl \
+	  $(wildcard flow/$*/cts_*.tcl) $(BLOCK_VIEWS_$*))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
+	$(call openroad_stage,$*,flow/cts.tcl,cts)
+
+# Global route, with repair on its parasitics; it stops on overflow
+$(BUILD)/%/route_global.inputs: $(BUILD)/%/cts.odb FORCE
+	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/route_global.tcl $(BLOCK_VIEWS_$*))
+
+$(BUILD)/%/route_global.odb: $(BUILD)/%/route_global.inputs
+	$(call openroad_stage,$*,flow/route_global.tcl,route_global)
+	@grep -E "^(wns|hold_wns)" $(BUILD)/$*/route_global.summary
+
+# Detailed route and its antenna check
+$(BUILD)/%/route_detail.inputs: $(BUILD)/%/route_global.odb FORCE
+	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/route_detail.tcl $(BLOCK_VIEWS_$*))
+
+$(BUILD)/%/route_detail.odb: $(BUILD)/%/route_detail.inputs
+	$(call openroad_stage,$*,flow/route_detail.tcl,route_detail)
+	@grep -E "^(route_violations|antenna_nets)" $(BUILD)/$*/route_detail.summary
+
+# Parasitics of a routed database, in a session of their own: extraction drops the router's patches
+$(BUILD)/%/route_detail_SS.spef: $(BUILD)/%/route_detail.odb flow/extract.tcl
+	$(call openroad_stage,$*,flow/extract.tcl,extract_route_detail,STAGE=route_detail)
+
+$(BUILD)/%/final_SS.spef: $(BUILD)/%/final.odb flow/extract.tcl
+	$(call openroad_stage,$*,flow/extract.tcl,extract_final,STAGE=final)
+
+$(BUILD)/%/final_FF.spef $(BUILD)/%/final_TT.spef: $(BUILD)/%/final_SS.spef
+	@test -s $@
+
+# ECO on the extracted routed database; it runs even when nothing needs repair
+$(BUILD)/%/eco.inputs: $(BUILD)/%/route_detail.odb $(BUILD)/%/route_detail_SS.spef FORCE
+	$(call stamp,$< $(BUILD)/$*/route_detail_SS.spef $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/eco.tcl \
+	  $(BLOCK_VIEWS_$*))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
+	$(call openroad_stage,$*,flow/eco.tcl,eco)
+
+# Fillers, final database, DEF and netlist
+$(BUILD)/%/final.inputs: $(BUILD)/%/eco.odb FORCE
+	$(call stamp,$< $(FLOW_BACKEND) flow/$*/config.tcl flow/final.tcl)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.inputs
+	$(call openroad_stage,$*,flow/final.tcl,final)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
+	@test -s $@
+
+# GDS: the DEF merged with the cells' layouts. The platform ships no layout for its SRAM macros.
+GDS_FILES := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_tmu_slice := fakeram.*|fakeregfile.*
+GDS_EMPTY_tmu_top := fakeram.*|fakeregfile.*
+GDS_BLOCKS_tmu_top := $(BUILD)/tmu_slice/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
+	$(KLAYOUT) -r flow/gds.py -rd design=$* -rd def_file=$(BUILD)/$*/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lefs="$$(DESIGN=$* BUILD_DIR=$(BUILD)/$* tclsh flow/lef_list.tcl)" \
+	  -rd gds_files="$(GDS_FILES) $(GDS_BLOCKS_$*)" -rd allow_empty="$(GDS_EMPTY_$*)" \
+	  > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; rm -f $@; exit 1)
+
+$(BUILD)/tmu_top/final.gds: $(BUILD)/tmu_slice/final.gds
+
+# Timing of the final database on its extracted parasitics, and the clock report
+$(BUILD)/%/timing_final.rpt: $(BUILD)/%/final_SS.spef flow/report_final.tcl flow/clock_latency.tcl
+	$(call openroad_stage,$*,flow/report_final.tcl,report_final)
+	@cat $(BUILD)/$*/timing_final.summary
+
+$(BUILD)/%/clock_report.txt: $(BUILD)/%/final_SS.spef flow/clock_report.tcl flow/clock_latency.tcl $(BLOCK_VIEWS_$*)
+	$(call openroad_stage,$*,flow/clock_report.tcl,clock_report_SS,CORNER=SS)
+	$(call openroad_stage,$*,flow/clock_report.tcl,clock_report_FF,CORNER=FF)
+	cat $(BUILD)/$*/clock_report_SS.txt $(BUILD)/$*/clock_report_FF.txt > $@
+
+# Abstract of the routed slice: LEF, and Liberty written one corner per session from its SPEF
+$(BUILD)/tmu_slice/abstract.inputs: $(BUILD)/tmu_slice/final.odb $(BUILD)/tmu_slice/final_SS.spef FORCE
+	$(call stamp,$< $(BUILD)/tmu_slice/final_SS.spef $(SDC_tmu_slice) $(FLOW_BACKEND) flow/tmu_slice/config.tcl \
+	  flow/abstract.tcl)
 
 $(BUILD)/tmu_slice/tmu_slice.lef: $(BUILD)/tmu_slice/abstract.inputs
 	$(call openroad_stage,tmu_slice,flow/abstract.tcl,abstract_lef)
@@ -121,15 +200,29 @@ $(BUILD)/tmu_slice/tmu_slice.lef: $(BUILD)/tmu_slice/abstract.inputs
 $(BUILD)/tmu_slice/tmu_slice_%.lib: $(BUILD)/tmu_slice/abstract.inputs
 	$(call openroad_stage,tmu_slice,flow/abstract.tcl,abstract_$*,CORNER=$*)
 
-# Levels
-tmu_slice: $(BUILD)/tmu_slice/layout.json $(BUILD)/tmu_slice/placed.png $(SLICE_VIEWS)
-tmu_top: $(BUILD)/tmu_top/layout.json $(BUILD)/tmu_top/placed.png
+# Views of the hardened blocks inside each level
+BLOCK_VIEWS_tmu_top := $(SLICE_VIEWS)
 
-# Stage targets: make tmu_slice-floorplan and so on
-STAGES := synth.v floorplan.odb pdn.odb place_global.odb place_repaired.odb placed.odb layout.json
+# Levels: placed reports, then everything through GDS and hand-off views
+FINAL_VIEWS = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/timing_final.rpt \
+  $(BUILD)/$(1)/clock_report.txt
+tmu_slice: $(BUILD)/tmu_slice/layout.json $(BUILD)/tmu_slice/placed.png $(call FINAL_VIEWS,tmu_slice) $(SLICE_VIEWS)
+tmu_top: $(BUILD)/tmu_top/layout.json $(BUILD)/tmu_top/placed.png $(call FINAL_VIEWS,tmu_top)
+
+# Stage targets: make tmu_slice-floorplan, tmu_slice-cts and so on
+STAGES := synth.v floorplan.odb pdn.odb place_global.odb place_repaired.odb placed.odb layout.json \
+  cts.odb route_global.odb route_detail.odb eco.odb final.odb
 $(foreach level,tmu_slice tmu_top,$(foreach stage,$(STAGES),\
   $(eval $(level)-$(basename $(stage)): $(BUILD)/$(level)/$(stage))))
 .PHONY: $(foreach level,tmu_slice tmu_top,$(foreach stage,$(STAGES),$(level)-$(basename $(stage))))
+tmu_slice-gds: $(BUILD)/tmu_slice/final.gds
+tmu_top-gds: $(BUILD)/tmu_top/final.gds
+.PHONY: tmu_slice-gds tmu_top-gds
+
+# Sign-off: every level rebuilt to GDS, then the slice's run and the top's
+signoff: tmu_slice tmu_top
+	signoff run signoff/tmu_slice.toml; slice=$$?; signoff run signoff/tmu_top.toml; top=$$?; \
+	  test $$slice -eq 0 -a $$top -eq 0
 
 # Continuous integration: the slice through global placement. The stages fail on a
 # constraint that reads with a warning, an unconstrained endpoint, an illegal macro

@@ -57,3 +57,29 @@ set scan_chains {clk_smp 0 10}
 set scan_max_length 1000
 set sync_first_stage_pattern {*sync*stage1*}
 set macro_orientations [dict create $bank_master $bank_orient $tag_master $tag_orient]
+
+# Clock tree: wires estimated on M5 and routed on M4 and above, SRAMs on the register tree
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets -clk_nets clk_smp}
+# Clock gates drive their registers directly, a copy for each group of nearby registers
+set clock_gate_group_size 16
+set clock_gate_master ICGx4_ASAP7_75t_L
+set tree_macro_masters [list $bank_master $tag_master]
+set macro_clock_pins {clk}
+set block_clock_pins {}
+
+# Repair after the tree, in ps. The hold margin covers flat timing at the top, 4 to 6 ps
+# worse inside a block than alone.
+set setup_margin_ps 0
+set hold_margin_ps 5
+
+# Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set diode_cell ""
+set route_end_iteration 64
+
+# Fillers after routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -84,3 +84,29 @@ set scan_enable_port scan_en
 set scan_chains {clk_smp 40 10 clk_shd 50 6}
 set scan_max_length 1000
 set sync_first_stage_pattern {*sync*stage1*}
+
+# Clock tree: wires estimated on M5 and routed on M4 and above, SRAMs on the register tree.
+# The slices are sinks of the tree with the insertion delay of their timing views.
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets -clk_nets {clk_smp clk_shd}}
+set clock_gate_group_size 16
+set clock_gate_master ICGx4_ASAP7_75t_L
+set tree_macro_masters {fakeram7_64x256 fakeregfile_64x64}
+# The reorder buffer has a write and a read clock
+set macro_clock_pins {clk wclk rclk}
+set block_clock_pins {clk_smp}
+
+# Repair after the tree, in ps
+set setup_margin_ps 0
+set hold_margin_ps 5
+
+# Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set diode_cell ""
+set route_end_iteration 64
+
+# Fillers after routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,175 @@
+# Shared procedures of the stages after placement: clock tree, routing, ECO and hand-off
+
+# Setup at the slow corner, hold at the slow and the fast one
+set backend_corners {SS FF}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Open a database at both corners, with the constraints as they read once the tree is built
+proc open_corners {db_file {clock_tree_built 1}} {
+  global platform_dir place_dont_use_cells backend_corners
+  set ::clock_tree_built $clock_tree_built
+  read_views_at $backend_corners
+  read_db $db_file
+  read_constraints $::env(SDC)
+  source $platform_dir/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance; these are the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $place_dont_use_cells
+}
+
+# Physical views, then the timing views of each corner under the corner's name
+proc read_views_at {corners} {
+  global tech_lef cell_lefs macro_lefs macro_libraries vt_flavours vt_repair_flavours
+  global block_lefs block_libraries
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [cell_libraries $corner [concat $vt_flavours $vt_repair_flavours]] $macro_libraries] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib [dict get $block_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Clock wires estimated on one layer, as the tree is routed
+proc set_clock_wire_layer {layer} {
+  set_wire_rc -clock -layer $layer
+}
+
+# Slew, capacitance and fanout repair with the scan enable free. The functional mode holds it
+# at 0, and repair_design leaves a constant net alone, but scan shift times its tree.
+proc repair_design_all_modes {} {
+  global scan_enable_port
+  set enable [get_ports $scan_enable_port]
+  unset_case_analysis $enable
+  repair_design
+  set_case_analysis 0 $enable
+}
+
+# A net named like an instance reads wrongly from SPEF, where NET:NODE then looks like INST:PIN
+# (the scan enable's tree names each buffer and its net alike): such nets take a suffix
+proc rename_nets_like_instances {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] != "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "Nets: $renamed named like an instance, renamed"
+}
+
+# Worst slack of one corner and check kind, in ps; INF where nothing is timed
+proc corner_slack {corner kind} {
+  set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return INF
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# Count of endpoints with negative slack of one kind at any corner
+proc failing_endpoints {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0]
+  return [llength $paths]
+}
+
+# Stage summary of the stages after placement: setup and hold at each corner, slew and capacitance
+proc report_backend_stage {name} {
+  global build_dir backend_corners
+  report_stage $name
+  set report [open $build_dir/$name.summary a]
+  foreach corner $backend_corners {
+    puts $report [format "setup_wns_%s_ps %.1f" $corner [corner_slack $corner max]]
+    puts $report [format "hold_wns_%s_ps %.1f" $corner [corner_slack $corner min]]
+  }
+  puts $report [format "tns_hold_ps %.1f" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+  puts $report "setup_failing [failing_endpoints max]"
+  puts $report "hold_failing [failing_endpoints min]"
+  puts $report "slew_violations [sta::max_slew_violation_count]"
+  puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
+  close $report
+  set figures [open $build_dir/$name.summary r]
+  puts -nonewline [read $figures]
+  close $figures
+}
+
+# Instances and masters, to tell whether a repair changed the netlist
+proc netlist_signature {} {
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend entries "[$inst getName] [[$inst getMaster] getName]"
+  }
+  return [lsort $entries]
+}
+
+# Legalize new and resized cells only: the rest is locked around detailed placement
+proc place_changed_cells {before} {
+  set block [ord::get_db_block]
+  set known [dict create]
+  foreach entry $before {
+    dict set known $entry 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] != "PLACED"} {
+      continue
+    }
+    if {[dict exists $known "[$inst getName] [[$inst getMaster] getName]"]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed between two signatures, and the nets of moved or new cells
+proc nets_of_changed_cells {before} {
+  set known [dict create]
+  foreach entry $before {
+    dict set known $entry 1
+  }
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $known "[$inst getName] [[$inst getMaster] getName]"]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Parasitics of a stage's routed wires, one SPEF for each corner as flow/extract.tcl wrote them
+proc read_stage_parasitics {stage} {
+  global build_dir backend_corners
+  foreach corner $backend_corners {
+    read_spef -corner $corner $build_dir/${stage}_$corner.spef
+  }
+}
+
+# Detailed placement, after the level's own step that moves cells off macros and into fences
+proc clear_macros_then_legalize {} {
+  global place_clear_macros
+  if {[info exists place_clear_macros]} {
+    uplevel #0 [list source $place_clear_macros]
+  }
+  detailed_placement
+}

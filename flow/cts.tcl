@@ -1,0 +1,143 @@
+# Clock tree, then setup and hold repair on propagated clocks at both corners
+source flow/setup.tcl
+source flow/backend.tcl
+open_corners $build_dir/placed.odb 0
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_clock_wire_layer $clock_wire_layer
+estimate_parasitics -placement
+set block [ord::get_db_block]
+rename_nets_like_instances
+
+# SRAM clock pins off the clock net: the tree builder would put them on a macro tree of
+# their own, clocked well before the registers. They join the register tree once it is built.
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tree_macro_masters} {
+    continue
+  }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    lappend detached [list $inst $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $detached] SRAM clock pins detached"
+
+# A tie cell for each load: one tie net across the block broke the slew limit by a nanosecond
+repair_tie_fanout -separation 1 $tie_low_cell/L
+repair_tie_fanout -separation 1 $tie_high_cell/H
+
+# Clock gates split by location, each copy beside its registers
+source flow/clock_gates.tcl
+if {$clock_gate_group_size > 0} {
+  split_clock_gates $clock_gate_group_size $clock_gate_master
+  # The enables now fan out to every copy, and the scan enable to every copy's gate
+  estimate_parasitics -placement
+  repair_design_all_modes
+}
+
+# Level hook before the tree: early taps and the like
+if {[file exists flow/$design/cts_before.tcl]} {
+  source flow/$design/cts_before.tcl
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# First net up the tree that no buffer or inverter drives
+proc clock_root_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return $net
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $cell] && ![string match INV* $cell]} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input == "NULL" || [$input getNet] == "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# Leaf buffers of the tree: each drives a register's clock pin
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] == "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list [$driver getInst] [clock_root_net $net]]
+      break
+    }
+  }
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer
+# of its clock and fed from the same net, so that it reaches the SRAM when the leaf reaches
+# its registers. On a leaf net itself the SRAM's 25 fF slowed that leaf's registers by 80 ps.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $detached {
+  lassign $entry inst iterm root_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf buffer root
+    if {[$root getName] != $root_name} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    error "Clock tree: no leaf buffer of $root_name for [$inst getName]"
+  }
+  set name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_[[$iterm getMTerm] getName]
+  set twin [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$best findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  $iterm connect $net
+  # West of the pin, outside the halo; detailed placement legalizes it
+  $twin setLocation [expr {$pin_x - round(($macro_halo + 2.0) * $dbu)}] $pin_y
+  $twin setPlacementStatus PLACED
+  puts [format "Clock tree: %s from %s, leaf buffer %.1f um away" [$inst getName] $name \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# Level hook after the tree
+if {[file exists flow/$design/cts_after.tcl]} {
+  source flow/$design/cts_after.tcl
+}
+
+# Tree buffers legalized, then the constraints as they read once the tree is built
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+clear_macros_then_legalize
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_backend_stage cts_tree
+
+# Setup, then hold with a margin for flat timing at the level above
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+clear_macros_then_legalize
+estimate_parasitics -placement
+check_placement -verbose
+
+global_connect
+report_backend_stage cts
+write_db $build_dir/cts.odb

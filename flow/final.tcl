@@ -1,0 +1,34 @@
+# Filler cells and the final database, DEF and netlist
+source flow/setup.tcl
+source flow/backend.tcl
+open_corners $build_dir/eco.odb
+
+rename_nets_like_instances
+
+# Fillers only: decap cells placed after routing can break spacing to the wires
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# Antennas on the final wires
+set antenna_nets [check_antennas -report_file $build_dir/final_antennas.rpt]
+puts "Final: $antenna_nets antenna nets"
+
+report_stage final
+set summary [open $build_dir/final.summary a]
+puts $summary "antenna_nets $antenna_nets"
+close $summary
+
+# Netlist without the cells that carry no logic
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master getName] in $fill_cells} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $physical_only $build_dir/final.v

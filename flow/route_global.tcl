@@ -1,0 +1,50 @@
+# Global route, antenna repair and repair on global-route parasitics
+source flow/setup.tcl
+source flow/backend.tcl
+open_corners $build_dir/cts.odb
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+pin_access
+
+# A route with overflow stops here with the congestion report
+proc route_or_stop {} {
+  global build_dir
+  if {[catch {global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 100 -verbose} message]} {
+    write_db $build_dir/route_global-failed.odb
+    error "Global route: $message"
+  }
+}
+route_or_stop
+estimate_parasitics -global_routing
+report_backend_stage route_global_first
+
+# Slew and capacitance, then setup and hold, on global-route parasitics. The block is then
+# routed again whole: the incremental route reported congestion that a whole route, under a
+# minute here, does not have.
+set before [netlist_signature]
+repair_design_all_modes
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+detailed_placement
+if {[netlist_signature] != $before} {
+  puts "Global route: repair changed the netlist, routed again"
+  route_or_stop
+}
+
+# Antennas: diodes where a net breaks the rule on its global route. A kit without antenna
+# rules names no diode cell, and the routed check after detailed route stands alone.
+if {$diode_cell != ""} {
+  global_route -start_incremental
+  repair_antennas $diode_cell -iterations 3 -ratio_margin 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_antenna.rpt
+  check_placement -verbose
+}
+
+estimate_parasitics -global_routing
+global_connect
+report_backend_stage route_global
+write_db $build_dir/route_global.odb
