@@ -120,6 +120,61 @@ them. Records are beside this table.
      -
      -
      - 29,025
+   * - 6
+     - 12-20 06:04
+     - 4c6970d
+     - slice
+     - placed
+     - -3.2
+     - -19.1
+     -
+     -
+     -
+     - 59,052
+   * - 6
+     - 12-20 06:00
+     - 4c6970d
+     - top
+     - placed
+     - +9.0
+     - 0.0
+     -
+     -
+     -
+     - 27,439
+   * - 7
+     - 12-20 06:20
+     - fc5b499
+     - slice
+     - detailed route, extracted
+     - -6.6
+     - -17.8
+     - -3.9 (FF)
+     - 0
+     - 0
+     - 64,707
+   * - 8
+     - 12-20 07:44
+     - 4c6970d
+     - slice
+     - global route
+     - -34.2
+     - -627.6
+     - +2.7 (FF)
+     - 0
+     -
+     - 67,205
+   * - 9
+     - 12-20 08:10
+     - 4c6970d
+     - top
+     - clock tree, stopped in hold repair
+     - -1,225.5
+     - -2,469,150
+     - -1,357 (SS)
+     -
+     -
+     - 27,945
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_placed.png`` (run 4, placed),
 ``tmu_top_place_global.png`` (run 4, global placement, before repair) and ``tmu_top_placed.png``

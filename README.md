@@ -18,52 +18,55 @@ runs/tmu_top_placed.png (run 5).
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
-100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates, on
-placed databases with estimated wires and ideal clocks; no level has a clock tree or routing
-yet, and SRAM figures rest on typical-only Liberty, so they are estimates.
+100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. Slice
+timing after the tree is on global-route parasitics; the top has no usable clock tree yet, so its
+timing is with ideal clocks at placement. SRAM figures rest on typical-only Liberty, so they are
+estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Sampler clock, `tmu_slice` | 888 ps, WNS no worse than -44 ps at placement | WNS -3.3 ps, TNS -12.5 ps | run 4 |
-| Sampler clock, `tmu_top` | as above | WNS -0.7 ps, TNS -1.2 ps | run 5 |
-| Shader clock | 1000 ps | +10.7 ps | run 5 |
-| Slew, capacitance | Liberty limits | 292 pins over the slew limit at the placed top, on nets held constant in the functional mode | run 5 |
-| Hold at FF | met | not analysed yet | |
-| Quad throughput, one-line hits | at least 99 per 100 shader cycles | 100 | bench `workload`, CI of c74575f |
-| Hit latency | at most 18 sampler cycles | 12 (one-line 2x2) to 18 (4x4 on four lines), cached descriptors only (DR-9) | latency script, CI of c74575f |
-| Staging read to farthest bank write | at most 5 cycles | 3 | latency script, CI of c74575f |
-| Slice starting utilization | 50% | 49.9% (51.8% placed) | run 4 |
-| Channels between slices | at most 12 um | 11.88 um | run 4 |
-| SLVT share of cells | at most 35% | 0.6% in the slice, 1.7% at the top | runs 4 and 5 |
+| Sampler clock, `tmu_slice` | 888 ps | WNS -34.2 ps, 80 endpoints, after the tree and global route (all on clock-gate enables fed from `px_valid`) | run 8 |
+| Sampler clock, `tmu_top` | 888 ps | WNS +9.0 ps at placement, ideal clocks; no usable tree yet | runs 6 and 9 |
+| Hold, slice | met at SS and FF | +6.6 ps SS, +2.7 ps FF at global route | run 8 |
+| Hold, top | met at SS and FF | not met: the stock tree skews `clk_smp` by 1.46 ns | run 9 |
+| Slew, capacitance | Liberty limits | slice: 43 slew violations at global route | run 8 |
+| Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
+| Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
+| Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
+| Slice starting utilization | 50% | 49.9% | run 6 |
+| Channels between slices | at most 12 um | 11.88 um | run 6 |
+| SLVT share of cells | at most 35% | 3.8% in the slice after global route (run 7), 1.7% at the placed top | `scripts/figures.py` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not analysed yet | |
-| Cells | 24,000 a slice, 16,000 at the top | 54,134 and 25,467 at synthesis | runs 1 and 4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19, slice 29 and 18 | CI of c74575f |
-| Sign-off | SIGNOFF PASS at both levels | not run: no routed database or GDS yet | |
+| Cells | 24,000 a slice, 16,000 at the top | 56,069 and 23,729 at synthesis | run 6 |
+| Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
+| Sign-off | SIGNOFF PASS at both levels | not run whole: no final database or GDS yet | |
 
 ## Status
 
-On the RTL of 7727d26 and the flow of c74575f; CI passed on a clean clone of c74575f in about 20 minutes:
+RTL freeze: the RTL of 4c6970d is frozen. Since then an RTL change needs a reason from a report, a
+review or a failing test, recorded in runs/. CI runs coverage on both levels.
 
 Closed:
-- Specification (doc/interface.rst), plan with its floorplan and clocking (doc/plan.rst) and the
-  review table (doc/design_review.rst, DR-1 to DR-12).
-- Both protocol models pass (`make model`), and their broken variants find their errors.
-- Bit-exact reference model with its cases; full RTL of both levels at full size with all 36
-  SRAMs behind wrappers; the testbench passes every run on both levels, and the mutant bars are
-  met at both levels.
-- Constraints for both modes and levels; early sign-off checks pass at both levels.
-- Both levels placed on floorplan A at full size, within 5% of 888 ps at SS: the slice at 50%
-  starting utilization (WNS -3.3 ps), the top with its partitions in their fences (WNS -0.7 ps).
+- Specification, plan with floorplan A's outline, the review tables (DR-1 to DR-17), both
+  protocol models, the reference model and its cases.
+- Full RTL of both levels, frozen at 4c6970d, with every case of the second review (DR-13 to
+  DR-17) fixed or settled in the specification. The bench passes every run on both levels,
+  coverage and mutant bars are met.
+- Our own checks beside sign-off: scan shift through every chain (10 slice chains and 56 top
+  chains pass on placed databases), the four-state run of the top (in CI), flat timing (script
+  ready, waiting for routed databases) and the figures script.
+- Flow stages after placement: clock tree, global route with repair, detailed route, ECO,
+  fillers, GDS and views. The slice on the RTL before freeze routed with no violations (run 7).
 
 Open:
-- 292 slew violations at the placed top on nets that the functional mode holds constant (the
-  `scan_en` tree and a tie cell that holds the reset synchronizers' sets), run 5.
-- DR-9: a hit whose descriptors are not cached exceeds 18 cycles.
-- Mutants at the top sit exactly at the bar (26 of 30); four survivors change nothing at the
-  ports and one needs a rarer carry pattern than the cases make (doc/verification.rst).
-- Not yet done: clock trees, routing, GDS, hold at FF, static drop, flat timing across the levels,
-  RTL freeze and coverage in CI, floorplan B, and any whole `signoff` run. The design is not
-  signed off.
+- The frozen slice is in detailed route (run 8); its ECO, final database, GDS and whole sign-off
+  run are not done. The ECO stage failed twice with DRT-1231 on run 7's database.
+- The slice misses by 34 ps at global route on the input buffer's clock-gate enables, which
+  take `px_valid` through two gates and are clocked about 90 ps ahead of the registers.
+- The top needs its own clock trunk (run 9); the stock tree is unusable there.
+- No whole `signoff` run on either level, no static drop, no flat timing with parasitics, and
+  floorplan B. The design is not signed off.
 
 ## Tools
 
@@ -77,19 +80,26 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and, for `make model` only
 The test command is `make ci`; `.ci/run` installs what it needs and calls it. It runs, in two
 lanes side by side:
 
-- `signoff run --only lock,design,bench,mutants` on both levels;
+- `signoff run --only lock,design,bench,coverage,mutants` on both levels;
+- the four-state run of the top (`scripts/four_state.py`);
 - the flow of `tmu_slice` through global placement (`make ci-place`), which fails on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
   supply, then the floorplan and scan check (`scripts/check_floorplan.py`);
 - `signoff run --early` on the placed slice and on the top's synthesized netlist;
-- the latency script (`scripts/latency.py`).
+- the latency script (`scripts/latency.py`), the unit test of the slice's back half and the
+  reference model's tests.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | both levels from RTL to placed timing, with the slice's abstract and timing views |
-| `make tmu_slice-placed`, `make tmu_top-synth`, ... | one stage of one level; stages rerun when their inputs' content changes |
+| `make` | both levels from RTL to GDS, with the slice's abstract and timing views from its routed database |
+| `make tmu_slice-cts`, `make tmu_top-synth`, ... | one stage of one level (synth, floorplan, pdn, place_global, place_repaired, placed, cts, route_global, route_detail, eco, final, gds); stages rerun when their inputs' content changes |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` on the slice and the top, and the own checks below |
+| `make scan-shift` | a shift through every scan chain of both levels' netlists |
+| `make four-state` | the four-state run of the top's RTL |
+| `make flat-timing` | both routed levels timed flat in both modes at SS and FF |
+| `make figures` | SLVT share, slice utilization, channel widths and latency |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make model` | the two protocol models with rumur (outside CI, about three minutes) |
 | `make latency` | hit latency per footprint class, fill latency and pending-queue occupancy |
@@ -102,7 +112,7 @@ Other targets:
 - `doc/plan.rst`: the specification's plan: data flow, cache, latency budget, clocks, resets,
   memories, floorplan, port budgets, power and sizes.
 - `doc/interface.rst`: everything seen at the ports, enough to verify from.
-- `doc/design_review.rst`: the review tables, DR-1 to DR-12.
+- `doc/design_review.rst`: the review tables, DR-1 to DR-17.
 - `doc/models.rst`: the protocol models, their results and what they leave out.
 - `doc/cases.rst`: the testbench's case files.
 - `doc/verification.rst`: what the bench, the unit test, the models and the mutants cover.
