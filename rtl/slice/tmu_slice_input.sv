@@ -34,12 +34,17 @@ module tmu_slice_input
   logic               head_load;
   logic               push;
   logic               pop;
+  logic               buffer_full;
 
   // head or buffer
+  // The clock-gate enables leave px_valid out: a free head and the free entry at the write
+  // pointer load every cycle, and only the valid bit and the pointers follow px_valid. From the
+  // port through two gates into an enable missed the slice's input budget by 34 ps.
   assign head_free = !head_valid || out_take;
   assign pop = head_free && !buffer_empty;
-  assign head_load = pop || (head_free && px_valid);
+  assign head_load = head_free;
   assign push = px_valid && !(head_free && buffer_empty);
+  assign buffer_full = count == (POINTER+1)'(DEPTH);
 
   // head register
   tmu_clock_gate u_head_gate (
@@ -67,7 +72,7 @@ module tmu_slice_input
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     tmu_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(push && write_pointer == POINTER'(i)),
+      .enable(!buffer_full && write_pointer == POINTER'(i)),
       .test_enable(scan_en),
       .gated_clk(buffer_clk[i])
     );

@@ -45,7 +45,9 @@ estimates.
 ## Status
 
 RTL freeze: the RTL of 4c6970d is frozen. Since then an RTL change needs a reason from a report, a
-review or a failing test, recorded in runs/. CI runs coverage on both levels.
+review or a failing test, recorded in runs/. CI runs coverage on both levels. One change followed,
+for run 8's timing report: the slice input buffer's clock-gate enables no longer take `px_valid`
+(runs/008). Runs 6 to 9 were made on 4c6970d, before it.
 
 Closed:
 - Specification, plan with floorplan A's outline, the review tables (DR-1 to DR-17), both
