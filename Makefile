@@ -220,9 +220,12 @@ tmu_top-gds: $(BUILD)/tmu_top/final.gds
 .PHONY: tmu_slice-gds tmu_top-gds
 
 # Sign-off: every level rebuilt to GDS, then the slice's run and the top's
+# Our own checks run after sign-off, whatever its verdict, and each failure counts.
 signoff: tmu_slice tmu_top
 	signoff run signoff/tmu_slice.toml; slice=$$?; signoff run signoff/tmu_top.toml; top=$$?; \
-	  test $$slice -eq 0 -a $$top -eq 0
+	  own=0; for check in scan-shift four-state flat-timing figures; do \
+	    $(MAKE) $$check || own=1; done; \
+	  test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0
 
 # Continuous integration: the slice through global placement. The stages fail on a
 # constraint that reads with a warning, an unconstrained endpoint, an illegal macro
@@ -265,3 +268,32 @@ unit:
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --Mdir $(BUILD)/unit \
 	  --top-module back_tb $(UNIT_RTL) tests/unit/back_tb.sv > $(BUILD)/unit.log 2>&1
 	$(BUILD)/unit/Vback_tb | tee -a $(BUILD)/unit.log | grep -q "back_tb PASS"
+
+# Checks of our own beside sign-off: scan shift, four-state, flat timing and figures
+.PHONY: scan-shift four-state flat-timing figures
+
+# Scan shift through every chain of both levels' latest netlists (Icarus, about 10 minutes)
+scan-shift:
+	python3 scripts/scan_shift.py --build $(BUILD)/scan_shift
+
+# Four-state run of the top's RTL through reset, idle and a little traffic (Icarus)
+four-state:
+	python3 scripts/four_state.py --build $(BUILD)/four_state
+
+# Both routed levels timed flat, one sta session for each mode and corner
+FLAT_TIMING_INPUTS := $(BUILD)/tmu_top/final.v $(BUILD)/tmu_slice/final.v \
+  $(BUILD)/tmu_top/final_SS.spef $(BUILD)/tmu_slice/final_SS.spef
+flat-timing: $(FLAT_TIMING_INPUTS)
+	@mkdir -p $(BUILD)/flat_timing
+	@status=0; for mode in func scan_shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner REPORT_DIR=$(BUILD)/flat_timing \
+	  TOP_NETLIST=$(BUILD)/tmu_top/final.v SLICE_NETLIST=$(BUILD)/tmu_slice/final.v \
+	  TOP_SPEF=$(BUILD)/tmu_top/final_$$corner.spef SLICE_SPEF=$(BUILD)/tmu_slice/final_$$corner.spef \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat_timing/$$mode.$$corner.log 2>&1 \
+	    || status=1; \
+	  grep "^FLAT_TIMING" $(BUILD)/flat_timing/$$mode.$$corner.log || echo "FLAT_TIMING FAIL $$mode $$corner: no result"; \
+	done; done; exit $$status
+
+# Figures for the README: SLVT share, slice utilization, channels and latency
+figures:
+	python3 scripts/figures.py --build $(BUILD)/figures

@@ -70,11 +70,15 @@ proc rename_nets_like_instances {} {
 
 # Worst slack of one corner and check kind, in ps; INF where nothing is timed
 proc corner_slack {corner kind} {
-  set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return INF
+  # One path for each path group: the worst of them
+  set worst INF
+  foreach path [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1] {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$worst == "INF" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
+  return $worst
 }
 
 # Count of endpoints with negative slack of one kind at any corner
@@ -136,25 +140,19 @@ proc place_changed_cells {before} {
   }
 }
 
-# Nets whose pins changed between two signatures, and the nets of moved or new cells
-proc nets_of_changed_cells {before} {
+# New and resized cells since a signature
+proc changed_cells {before} {
   set known [dict create]
   foreach entry $before {
     dict set known $entry 1
   }
-  set nets [dict create]
+  set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $known "[$inst getName] [[$inst getMaster] getName]"]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
+    if {![dict exists $known "[$inst getName] [[$inst getMaster] getName]"]} {
+      lappend changed $inst
     }
   }
-  return [dict values $nets]
+  return $changed
 }
 
 # Parasitics of a stage's routed wires, one SPEF for each corner as flow/extract.tcl wrote them

@@ -7,6 +7,7 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 
 # Extracted parasitics of the routed wires at each corner
 read_stage_parasitics route_detail
@@ -24,16 +25,20 @@ if {$after == $before} {
   global_route -end_incremental
   puts "ECO: nothing to repair"
 } else {
-  # New and resized cells legalized around the rest, their nets' wires removed and rerouted
+  # New and resized cells legalized around the rest, then routed again. On top of the old wires
+  # the router stopped twice with DRT-1231 (a pin without access point) on nets that the repair
+  # had not touched, even with the wires of every cell within 1 um of a change removed. Every
+  # signal wire is therefore removed, and the guides of the global route kept.
   place_changed_cells $before
-  set nets [nets_of_changed_cells $before]
-  foreach net $nets {
-    if {[$net getWire] != "NULL"} {
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+  set nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr nets
     }
   }
-  global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-  puts "ECO: [llength $nets] nets rerouted"
+  puts "ECO: [llength [changed_cells $before]] new or resized cells, $nets nets routed again"
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   check_placement -verbose
   puts "ECO: [drt::detailed_route_num_drvs] route violations"

@@ -72,9 +72,12 @@ set macro_clock_pins {clk}
 set block_clock_pins {}
 
 # Repair after the tree, in ps. The hold margin covers flat timing at the top, 4 to 6 ps
-# worse inside a block than alone.
+# worse inside a block than alone. Before detailed route it is wider, since extracted hold at
+# the fast corner came out 7 ps worse than on global-route parasitics, and every ECO
+# repair costs a detailed route of the whole block (35 to 45 minutes).
 set setup_margin_ps 0
 set hold_margin_ps 5
+set hold_margin_early_ps 10
 
 # Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

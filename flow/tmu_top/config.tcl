@@ -91,17 +91,28 @@ set min_clock_layer M4
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets -clk_nets {clk_smp clk_shd}}
-set clock_gate_group_size 16
+# No -clk_nets: with it, a gated net gets no tree of its own, and the gates' registers reached
+# 1,568 ps with the gates unsplit
+set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets}
+# Clock gates are not split here: 627 copies overfilled the band's fence (DPL-0017)
+set clock_gate_group_size 0
 set clock_gate_master ICGx4_ASAP7_75t_L
 set tree_macro_masters {fakeram7_64x256 fakeregfile_64x64}
 # The reorder buffer has a write and a read clock
 set macro_clock_pins {clk wclk rclk}
 set block_clock_pins {clk_smp}
 
-# Repair after the tree, in ps
+# Registers on an early tap of a clock port's net, named by the output ports they drive: none.
+# Sign-off counts port budgets from the mean register arrival and holds the registers on port
+# paths within 30 ps of it, so the L2 port registers stay on the balanced tree.
+set early_clock_ports {}
+set early_clock_source clk_smp
+set early_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair after the tree, in ps: the ECO's hold margin, and a wider one before detailed route
 set setup_margin_ps 0
 set hold_margin_ps 5
+set hold_margin_early_ps 10
 
 # Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
