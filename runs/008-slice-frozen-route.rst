@@ -10,7 +10,11 @@ Run on the frozen RTL (4c6970d) from run 6's placed slice, 8 threads, with the f
    route_global first: WNS -75.9 ps on global-route parasitics, no overflow
    route_global:       WNS -34.2 ps (80 endpoints, TNS -627.6), hold +6.6 ps SS / +2.7 ps FF,
                        43 slew violations, 67,205 cells, 8,978.5 um2 of cells
-   route_detail:       DRT_RESULT
+   route_detail:       69 minutes at 8 threads, 22.5 GB peak; violations by iteration
+                       16,430 / 1,735 / 898 / 37 / 2 / 2 / 0; 0 antenna nets
+   extracted, SS:      setup WNS -13.7 ps (TNS -81.2, u_input entry gates), hold WNS -16.0 ps
+                       (bank_write_data[224] D)
+   extracted, FF:      setup WNS +88.9 ps, hold WNS -13.7 ps (pending-queue scan inputs)
 
 The misses are the clock-gate enables of the slice's input buffer, all in the same shape:
 
@@ -36,5 +40,8 @@ pixel nobody sent is never read. Both levels pass the bench with the change, cov
 100% of lines and 99.7% of branches, and the slice's mutants stay at 30 of 30 and 18 of 20. The
 slice has not been placed and routed with it yet.
 
-Not done in this run: the ECO stage, the final database, GDS, extraction of the routed database
-and any whole sign-off run.
+The extracted hold misses at both corners, on scan inputs and the bank write data, are what the
+ECO stage is for; it was not run, because on run 7's database it failed twice with DRT-1231.
+Not done in this run: the ECO stage, the final database, GDS, views from the routed slice and any
+whole sign-off run. Parasitics were extracted with the flow's own extraction (OpenROAD with the
+platform's rules), not sign-off's.

@@ -164,6 +164,17 @@ them. Records are beside this table.
      - 0
      -
      - 67,205
+   * - 8
+     - 12-20 09:22
+     - 4c6970d
+     - slice
+     - detailed route, extracted
+     - -13.7
+     - -81.2
+     - -16.0 (SS), -13.7 (FF)
+     - 0
+     - 0
+     - 67,205
    * - 9
      - 12-20 08:10
      - 4c6970d

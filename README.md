@@ -18,18 +18,19 @@ runs/tmu_top_placed.png (run 5).
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
-100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. Slice
-timing after the tree is on global-route parasitics; the top has no usable clock tree yet, so its
-timing is with ideal clocks at placement. SRAM figures rest on typical-only Liberty, so they are
+100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. The
+routed slice is timed on the flow's own extraction, not sign-off's; the top has no usable clock
+tree yet, so its timing is with ideal clocks at placement. SRAM figures rest on typical-only Liberty, so they are
 estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Sampler clock, `tmu_slice` | 888 ps | WNS -34.2 ps, 80 endpoints, after the tree and global route (all on clock-gate enables fed from `px_valid`) | run 8 |
+| Sampler clock, `tmu_slice` | 888 ps | WNS -13.7 ps (TNS -81.2) routed and extracted, on the input buffer's clock-gate enables fed from `px_valid`; the RTL was changed after for it | run 8 |
 | Sampler clock, `tmu_top` | 888 ps | WNS +9.0 ps at placement, ideal clocks; no usable tree yet | runs 6 and 9 |
-| Hold, slice | met at SS and FF | +6.6 ps SS, +2.7 ps FF at global route | run 8 |
+| Hold, slice | met at SS and FF | -16.0 ps SS, -13.7 ps FF routed and extracted, before the ECO | run 8 |
 | Hold, top | met at SS and FF | not met: the stock tree skews `clk_smp` by 1.46 ns | run 9 |
 | Slew, capacitance | Liberty limits | slice: 43 slew violations at global route | run 8 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations, 0 antenna nets; top not routed | run 8 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
@@ -62,10 +63,11 @@ Closed:
   fillers, GDS and views. The slice on the RTL before freeze routed with no violations (run 7).
 
 Open:
-- The frozen slice is in detailed route (run 8); its ECO, final database, GDS and whole sign-off
-  run are not done. The ECO stage failed twice with DRT-1231 on run 7's database.
-- The slice misses by 34 ps at global route on the input buffer's clock-gate enables, which
-  take `px_valid` through two gates and are clocked about 90 ps ahead of the registers.
+- The frozen slice is routed with no violations (run 8), but its ECO, final database, GDS and
+  whole sign-off run are not done, and it must be placed and routed again with the RTL change
+  that followed run 8. The ECO stage failed twice with DRT-1231 on run 7's database.
+- Routed slice, extracted: setup -13.7 ps on the input buffer's clock-gate enables (the cause
+  is fixed in the RTL since), hold -16.0 ps at SS and -13.7 ps at FF for the ECO.
 - The top needs its own clock trunk (run 9); the stock tree is unusable there.
 - No whole `signoff` run on either level, no static drop, no flat timing with parasitics, and
   floorplan B. The design is not signed off.
