@@ -68,6 +68,24 @@ proc rename_nets_like_instances {} {
   puts "Nets: $renamed named like an instance, renamed"
 }
 
+# Fences serve placement only. Afterwards they hold the tree's, repair's and hold buffers out of a
+# full fence's rows, and detailed placement fails (DPL-0017 in the top's band), so they are released.
+proc release_fences {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr released
+  }
+  puts "Fences: $released released after placement"
+}
+
 # Worst slack of one corner and check kind, in ps; INF where nothing is timed
 proc corner_slack {corner kind} {
   # One path for each path group: the worst of them

@@ -7,6 +7,7 @@ set_clock_wire_layer $clock_wire_layer
 estimate_parasitics -placement
 set block [ord::get_db_block]
 rename_nets_like_instances
+release_fences
 
 # SRAM clock pins off the clock net: the tree builder would put them on a macro tree of
 # their own, clocked well before the registers. They join the register tree once it is built.

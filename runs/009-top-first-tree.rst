@@ -29,11 +29,14 @@ hold buffers inserted).
                captured at 1,802 ps
    repair:   [ERROR RSZ-0060] Max buffer count reached.
 
-The cause is the plan's own point: the top cannot place buffers over the slices, the clock enters
-on the east edge, and its sinks lie in the east column, along the south band, in the west column
-and at the four slice pins, 400 um apart. The stock builder's clusters span those distances with
-unbuffered wire. The fix that follows is the plan's clock structure, not a setting: an own trunk
-from the east-edge pin along the band, with taps placed by script at the slice pins, the east
-column, the band's groups and the west column, and the stock builder run only below the taps
-(``clock_tree_synthesis -clk_nets`` on the tap nets), balanced against the slices' insertion
-delay. It is not built yet, so the top has no tree, route, GDS or sign-off run in this pass.
+The cause is the option ``-clk_nets {clk_smp clk_shd}`` that the stage passed to the tree
+builder: with it, a net behind a clock gate gets no tree of its own, and with the gates unsplit
+the registers behind a gate hang on one unbuffered net across their partition. A second attempt
+in the same build without the option gave a usable tree: setup repair went from -213.6 to
+-48.5 ps (six endpoints, a fill gate enable in ``u_l2_side`` and the slices' ``fill_data``
+inputs), and hold repair stopped at -78.5 ps (RSZ-0064) before detailed placement failed in the
+band's fence (DPL-0017) again. The flow now releases the fences after placement, since they
+serve placement only and keep the tree's and repair's buffers out of a full fence's rows. That
+version had not finished a tree stage at the end of this pass, so the top has no tree, route,
+GDS or sign-off run yet. Whether the stock builder can meet the top's skew across the slices,
+or the plan's own trunk from the east edge along the band is needed, is still open.

@@ -94,8 +94,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # No -clk_nets: with it, a gated net gets no tree of its own, and the gates' registers reached
 # 1,568 ps with the gates unsplit
 set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets}
-# Clock gates are not split here: 627 copies overfilled the band's fence (DPL-0017)
-set clock_gate_group_size 0
+# Clock gates split as in the slice; the fences are released after placement, so the copies fit
+set clock_gate_group_size 16
 set clock_gate_master ICGx4_ASAP7_75t_L
 set tree_macro_masters {fakeram7_64x256 fakeregfile_64x64}
 # The reorder buffer has a write and a read clock

@@ -19,16 +19,16 @@ runs/tmu_top_placed.png (run 5).
 
 Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
 100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. The
-routed slice is timed on the flow's own extraction, not sign-off's; the top has no usable clock
-tree yet, so its timing is with ideal clocks at placement. SRAM figures rest on typical-only Liberty, so they are
+routed slice is timed on the flow's own extraction, not sign-off's; the top's tree stage has not
+finished yet. SRAM figures rest on typical-only Liberty, so they are
 estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | WNS -13.7 ps (TNS -81.2) routed and extracted, on the input buffer's clock-gate enables fed from `px_valid`; the RTL was changed after for it | run 8 |
-| Sampler clock, `tmu_top` | 888 ps | WNS +9.0 ps at placement, ideal clocks; no usable tree yet | runs 6 and 9 |
+| Sampler clock, `tmu_top` | 888 ps | WNS +9.0 ps at placement, ideal clocks; -48.5 ps after the tree with setup repair, tree stage not finished | runs 6 and 9 |
 | Hold, slice | met at SS and FF | -16.0 ps SS, -13.7 ps FF routed and extracted, before the ECO | run 8 |
-| Hold, top | met at SS and FF | not met: the stock tree skews `clk_smp` by 1.46 ns | run 9 |
+| Hold, top | met at SS and FF | -78.5 ps after hold repair in the tree stage, which then failed in detailed placement | run 9 |
 | Slew, capacitance | Liberty limits | slice: 43 slew violations at global route | run 8 |
 | Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations, 0 antenna nets; top not routed | run 8 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
@@ -68,7 +68,8 @@ Open:
   that followed run 8. The ECO stage failed twice with DRT-1231 on run 7's database.
 - Routed slice, extracted: setup -13.7 ps on the input buffer's clock-gate enables (the cause
   is fixed in the RTL since), hold -16.0 ps at SS and -13.7 ps at FF for the ECO.
-- The top needs its own clock trunk (run 9); the stock tree is unusable there.
+- The top's tree stage does not finish yet (run 9): hold repair stops at -78.5 ps and detailed
+  placement fails in the band's fence. Its route, GDS and sign-off follow from there.
 - No whole `signoff` run on either level, no static drop, no flat timing with parasitics, and
   floorplan B. The design is not signed off.
 
