@@ -187,7 +187,8 @@ them. Records are beside this table.
      -
      - 27,945
 
-Pictures, drawn by ``flow/picture.py``: ``tmu_slice_placed.png`` (run 4, placed),
+Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 8, routed, from a DEF
+written from its database), ``tmu_slice_placed.png`` (run 4, placed),
 ``tmu_top_place_global.png`` (run 4, global placement, before repair) and ``tmu_top_placed.png``
 (run 5, placed).
 

@@ -8,12 +8,12 @@ for gather, or the average of four passes for 3x3 and 4x4 footprints). Misses go
 lines come back in any order. It is built in ASAP7 at 1.125 GHz as four instances of one slice
 partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
-<img src="runs/tmu_slice_placed.png" width="300" alt="tmu_slice placed: four texel banks in a row near the south edge, tag SRAMs above them, logic around and north of them">
+<img src="runs/tmu_slice_routed.png" width="300" alt="tmu_slice routed: four texel banks in a row near the south edge, tag SRAMs above them, logic around and north of them">
 
-`tmu_slice` placed on floorplan A (run 4 in runs/, RTL of 7727d26): 165.2 x 169.6 um, the four
-256x128 texel banks in a row near the south edge with their lanes to the west of each, the four
-tag SRAMs above them. The placed top, 440.9 x 401.8 um with its notch, is
-runs/tmu_top_placed.png (run 5).
+`tmu_slice` routed on floorplan A (run 8 in runs/, frozen RTL of 4c6970d), drawn by
+`flow/picture.py` from the routed database: 165.2 x 169.6 um, the four 256x128 texel banks in a
+row near the south edge with their lanes to the west of each, the four tag SRAMs above them. The
+placed top, 440.9 x 401.8 um with its notch, is runs/tmu_top_placed.png (run 5).
 
 ## Targets and results
 
