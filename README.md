@@ -4,7 +4,7 @@ Oropesa-TMU is the shadow depth-compare sampler of one GPU shader core. It takes
 coordinates on a valid/ready channel, clamps each pixel's footprint, looks its texels up in four
 private 16 KB texel caches, adds a depth bias and compares each texel with the pixel's reference
 depth in FP32, and returns one 16-bit bilinearly weighted result per pixel (or the four pass bits
-for gather, or the average of four passes for 3x3 and 4x4 footprints). Misses go to L2 and their
+for gather, or four weighted passes for 3x3 and 4x4 footprints). Misses go to L2 and their
 lines come back in any order. It is built in ASAP7 at 1.125 GHz as four instances of one slice
 partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
