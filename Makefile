@@ -189,6 +189,9 @@ $(BUILD)/%/clock_report.txt: $(BUILD)/%/final_SS.spef flow/clock_report.tcl flow
 	$(call openroad_stage,$*,flow/clock_report.tcl,clock_report_FF,CORNER=FF)
 	cat $(BUILD)/$*/clock_report_SS.txt $(BUILD)/$*/clock_report_FF.txt > $@
 
+# The slice's report prints the insertion delay that its own views give
+$(BUILD)/tmu_slice/clock_report.txt: $(SLICE_VIEWS)
+
 # Abstract of the routed slice: LEF, and Liberty written one corner per session from its SPEF
 $(BUILD)/tmu_slice/abstract.inputs: $(BUILD)/tmu_slice/final.odb $(BUILD)/tmu_slice/final_SS.spef FORCE
 	$(call stamp,$< $(BUILD)/tmu_slice/final_SS.spef $(SDC_tmu_slice) $(FLOW_BACKEND) flow/tmu_slice/config.tcl \

@@ -3,25 +3,27 @@
 # enable loses the subtree's delay (up to 190 ps in the first tree). A copy beside each group
 # drives its registers directly, so that the enable loses only the gate's own delay.
 
-# Sinks split in halves along the wider side until no group exceeds the size
-proc split_by_location {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# Sinks split in halves along the wider side until no group exceeds the size or the span (dbu).
+# A group of 16 spread over the length of a bank reached a clock-pin slew of 79 ps at TT.
+proc split_by_location {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_location [lrange $sorted $half end] $size $span]]
 }
 
 # Every clock gate with more sinks than the group size, split; returns the number of copies
-proc split_clock_gates {group_size gate_master_name} {
+proc split_clock_gates {group_size group_span_um gate_master_name} {
   set block [ord::get_db_block]
+  set span [expr {round($group_span_um * [$block getDbUnitsPerMicron])}]
   set gate_master [[ord::get_db] findMaster $gate_master_name]
   if {$gate_master == "NULL"} {
     error "Clock gates: no master $gate_master_name"
@@ -44,7 +46,7 @@ proc split_clock_gates {group_size gate_master_name} {
       lappend sinks [list $iterm $x $y]
     }
     $gate swapMaster $gate_master
-    set groups [split_by_location $sinks $group_size]
+    set groups [split_by_location $sinks $group_size $span]
     set number 0
     foreach group $groups {
       set xs [lmap sink $group {lindex $sink 1}]
@@ -82,6 +84,6 @@ proc split_clock_gates {group_size gate_master_name} {
       incr number
     }
   }
-  puts "Clock gates: [llength $gates] gates, $copies copies added, groups of $group_size at most"
+  puts "Clock gates: [llength $gates] gates, $copies copies added, groups of $group_size within $group_span_um um at most"
   return $copies
 }

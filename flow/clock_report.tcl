@@ -14,22 +14,25 @@ proc liberty_clock_tree_delay {file pin_name} {
   set text [read $handle]
   close $handle
   set values {}
-  set start [string first "pin ($pin_name)" $text]
-  if {$start < 0} {
-    set start [string first "pin($pin_name)" $text]
-  }
-  if {$start < 0} {
+  if {![regexp -indices "pin\\s*\\(\\s*\"?[string map {[ \\[ ] \\]} $pin_name]\"?\\s*\\)" $text found]} {
     return {}
   }
+  set start [lindex $found 0]
   # The pin's group ends where the next pin begins
-  set end [string first "pin (" $text [expr {$start + 1}]]
-  if {$end < 0} {
-    set end [string length $text]
+  if {![regexp -indices -start [expr {[lindex $found 1] + 1}] {pin\s*\(} $text next]} {
+    set next [list [string length $text]]
   }
+  set end [lindex $next 0]
   set group [string range $text $start $end]
-  foreach {match kind body} [regexp -all -inline {timing_type : (min_clock_tree_path|max_clock_tree_path);(.*?)\}\s*\}} $group] {
-    foreach {number} [regexp -all -inline {[-0-9.]+e?-?[0-9]*} [lindex [regexp -inline {values\s*\(([^)]*)\)} $body] 1]] {
-      lappend values $number
+  # Each timing group of the pin: the values of the clock-tree arcs
+  foreach arc [split [regsub -all {timing\s*\(\s*\)} $group "\x01"] "\x01"] {
+    if {![regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $arc]} {
+      continue
+    }
+    foreach {match table} [regexp -all -inline {values\s*\(([^)]*)\)} $arc] {
+      foreach number [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $table] {
+        lappend values $number
+      }
     }
   }
   if {[llength $values] == 0} {

@@ -34,7 +34,7 @@ repair_tie_fanout -separation 1 $tie_high_cell/H
 # Clock gates split by location, each copy beside its registers
 source flow/clock_gates.tcl
 if {$clock_gate_group_size > 0} {
-  split_clock_gates $clock_gate_group_size $clock_gate_master
+  split_clock_gates $clock_gate_group_size $clock_gate_group_span $clock_gate_master
   # The enables now fan out to every copy, and the scan enable to every copy's gate
   estimate_parasitics -placement
   repair_design_all_modes

@@ -15,10 +15,27 @@ check_supplies
 set antenna_nets [check_antennas -report_file $build_dir/final_antennas.rpt]
 puts "Final: $antenna_nets antenna nets"
 
-report_stage final
-set summary [open $build_dir/final.summary a]
+# Cells and area without fillers and taps
+set cells 0
+set fillers 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_cells} {
+    incr fillers
+  } elseif {![$master isBlock] && [$master getType] != "CORE_WELLTAP"} {
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+set summary [open $build_dir/final.summary w]
+puts $summary "stage final"
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.1f" $area]
+puts $summary "fillers $fillers"
 puts $summary "antenna_nets $antenna_nets"
 close $summary
+puts "Final: $cells cells, [format %.1f $area] um2, $fillers fillers"
 
 # Netlist without the cells that carry no logic
 set physical_only {}

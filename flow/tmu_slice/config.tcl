@@ -66,6 +66,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets -clk_nets clk_smp}
 # Clock gates drive their registers directly, a copy for each group of nearby registers
 set clock_gate_group_size 16
+set clock_gate_group_span 20.0
 set clock_gate_master ICGx4_ASAP7_75t_L
 set tree_macro_masters [list $bank_master $tag_master]
 set macro_clock_pins {clk}
@@ -84,5 +85,8 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set diode_cell ""
 set route_end_iteration 64
 
-# Fillers after routing
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers after routing, of every threshold flavour: the filler placer needs one for each implant
+set fill_cells {}
+foreach vt [concat $vt_flavours $vt_repair_flavours] {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
