@@ -203,6 +203,19 @@ $(BUILD)/tmu_slice/tmu_slice.lef: $(BUILD)/tmu_slice/abstract.inputs
 $(BUILD)/tmu_slice/tmu_slice_%.lib: $(BUILD)/tmu_slice/abstract.inputs
 	$(call openroad_stage,tmu_slice,flow/abstract.tcl,abstract_$*,CORNER=$*)
 
+# Early views of the slice from its tree's database on placement parasitics, for a top that
+# starts before the slice is routed: make early-views, then make BUILD=build/early tmu_top-...
+# with -o on build/early/tmu_slice's files. Figures that rest on them are estimates.
+EARLY_SLICE := $(BUILD)/early/tmu_slice
+early-views: $(BUILD)/tmu_slice/cts.odb
+	mkdir -p $(EARLY_SLICE)
+	cp $(BUILD)/tmu_slice/synth.v $(EARLY_SLICE)/synth.v
+	$(call openroad_stage,tmu_slice,flow/abstract.tcl,early_lef,VIEW_STAGE=cts VIEW_DIR=$(EARLY_SLICE))
+	for corner in SS TT FF; do \
+	  $(call openroad_stage,tmu_slice,flow/abstract.tcl,early_$$corner,CORNER=$$corner VIEW_STAGE=cts VIEW_DIR=$(EARLY_SLICE)) || exit 1; \
+	done
+.PHONY: early-views
+
 # Views of the hardened blocks inside each level
 BLOCK_VIEWS_tmu_top := $(SLICE_VIEWS)
 
