@@ -189,3 +189,15 @@ proc clear_macros_then_legalize {} {
   }
   detailed_placement
 }
+
+# Hold repair within a buffer budget. At the top the stock tree's skew needed more buffers than
+# the budget allows (RSZ-0060); the stage then goes on with the hold misses left, which its
+# summary counts, rather than stopping the pass.
+proc repair_hold {margin_ps buffer_percent} {
+  if {[catch {repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $buffer_percent} message]} {
+    if {![string match "*RSZ-0060*" $message]} {
+      error $message
+    }
+    puts "Hold repair: stopped at the buffer limit of $buffer_percent%, misses remain"
+  }
+}

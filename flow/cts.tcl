@@ -134,7 +134,7 @@ report_backend_stage cts_tree
 
 # Setup, then hold with a margin for flat timing at the level above
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_early_ps -max_buffer_percent 20
+repair_hold $hold_margin_early_ps 20
 clear_macros_then_legalize
 estimate_parasitics -placement
 check_placement -verbose

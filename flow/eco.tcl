@@ -18,7 +18,7 @@ set before [netlist_signature]
 global_route -start_incremental
 repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+repair_hold $hold_margin_ps 5
 set after [netlist_signature]
 
 if {$after == $before} {

@@ -27,7 +27,7 @@ report_backend_stage route_global_first
 set before [netlist_signature]
 repair_design_all_modes
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_early_ps -max_buffer_percent 20
+repair_hold $hold_margin_early_ps 20
 clear_macros_then_legalize
 if {[netlist_signature] != $before} {
   puts "Global route: repair changed the netlist, routed again"
