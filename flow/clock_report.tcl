@@ -8,39 +8,6 @@ set ::clock_tree_built 1
 open_stage $build_dir/final.odb $corner
 read_spef $build_dir/final_$corner.spef
 
-# Clock-tree arcs of a clock pin in a Liberty view: {min max} of their values, in the view's unit
-proc liberty_clock_tree_delay {file pin_name} {
-  set handle [open $file r]
-  set text [read $handle]
-  close $handle
-  set values {}
-  if {![regexp -indices "pin\\s*\\(\\s*\"?[string map {[ \\[ ] \\]} $pin_name]\"?\\s*\\)" $text found]} {
-    return {}
-  }
-  set start [lindex $found 0]
-  # The pin's group ends where the next pin begins
-  if {![regexp -indices -start [expr {[lindex $found 1] + 1}] {pin\s*\(} $text next]} {
-    set next [list [string length $text]]
-  }
-  set end [lindex $next 0]
-  set group [string range $text $start $end]
-  # Each timing group of the pin: the values of the clock-tree arcs
-  foreach arc [split [regsub -all {timing\s*\(\s*\)} $group "\x01"] "\x01"] {
-    if {![regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $arc]} {
-      continue
-    }
-    foreach {match table} [regexp -all -inline {values\s*\(([^)]*)\)} $arc] {
-      foreach number [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $table] {
-        lappend values $number
-      }
-    }
-  }
-  if {[llength $values] == 0} {
-    return {}
-  }
-  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
 set latencies [clock_sink_latencies]
 set lines [list "Clock insertion delay at $corner, extracted parasitics (ps, from the clock port)"]
 set lines [concat $lines [clock_latency_table $latencies]]

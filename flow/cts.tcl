@@ -11,21 +11,13 @@ release_fences
 
 # SRAM clock pins off the clock net: the tree builder would put them on a macro tree of
 # their own, clocked well before the registers. They join the register tree once it is built.
-set detached {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $tree_macro_masters} {
-    continue
-  }
-  foreach pin_name $macro_clock_pins {
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
-      continue
-    }
-    lappend detached [list $inst $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
+source flow/block_taps.tcl
+set detached [detach_clock_pins $tree_macro_masters $macro_clock_pins]
 puts "Clock tree: [llength $detached] SRAM clock pins detached"
+
+# Hardened blocks' clock pins too, fed after the tree by chains of their own
+set block_pins [detach_clock_pins $tree_block_masters $block_clock_pins]
+puts "Clock tree: [llength $block_pins] block clock pins detached"
 
 # A tie cell for each load: one tie net across the block broke the slew limit by a nanosecond
 repair_tie_fanout -separation 1 $tie_low_cell/L
@@ -117,6 +109,10 @@ foreach entry $detached {
   $twin setPlacementStatus PLACED
   puts [format "Clock tree: %s from %s, leaf buffer %.1f um away" [$inst getName] $name \
     [expr {$best_distance / double($dbu)}]]
+}
+
+if {[llength $block_pins] > 0} {
+  tap_block_clock_pins $block_pins $block_tap_buffer $block_tap_spacing_um $block_tap_tolerance_ps 3
 }
 
 # Level hook after the tree

@@ -71,6 +71,7 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 set tree_macro_masters [list $bank_master $tag_master]
 set macro_clock_pins {clk}
 set block_clock_pins {}
+set tree_block_masters {}
 
 # Repair after the tree, in ps. The hold margin covers flat timing at the top, 4 to 6 ps
 # worse inside a block than alone. Before detailed route it is wider, since extracted hold at

@@ -99,6 +99,12 @@ set clock_gate_group_size 16
 set clock_gate_group_span 20.0
 set clock_gate_master ICGx4_ASAP7_75t_L
 set tree_macro_masters {fakeram7_64x256 fakeregfile_64x64}
+# The slices' clock pins hang on chains of their own, tapped from the register tree where the
+# slices' own insertion delay meets the top's registers
+set tree_block_masters [list $slice_master]
+set block_tap_buffer BUFx12f_ASAP7_75t_L
+set block_tap_spacing_um 80.0
+set block_tap_tolerance_ps 10.0
 # The reorder buffer has a write and a read clock
 set macro_clock_pins {clk wclk rclk}
 set block_clock_pins {clk_smp}

@@ -1,0 +1,203 @@
+# Clock of the hardened blocks: each block's clock pin gets a repeater chain of its own from the
+# point of the ungated register tree whose arrival, with the chain and the block's own insertion
+# delay, meets the median arrival of the level's registers. Left on the clock net, the blocks
+# went onto a macro tree of their own, and the builder delayed every register by a chain of 35
+# buffers to meet them.
+
+source flow/clock_latency.tcl
+
+# Clock pins of the given masters taken off their nets: {inst iterm net_name} each
+proc detach_clock_pins {masters pins} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach pin_name $pins {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      lappend detached [list $inst $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# Middle of the early and late rising arrival at a pin, or "" where it has none
+proc pin_clock_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late == "" || $early == ""} {
+    return ""
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+# Buffers of the clock tree below the clock's own net, with no clock gate above them
+proc ungated_tree_buffers {root_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_block_* [$inst getName]]
+        || [string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK"} {
+      continue
+    }
+    if {[[clock_root_net [$output getNet]] getName] != $root_name} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/Y]
+    if {$pin == ""} {
+      continue
+    }
+    set arrival [pin_clock_arrival $pin]
+    if {$arrival != ""} {
+      lappend found [list $inst $arrival]
+    }
+  }
+  return $found
+}
+
+# Points of a chain from one point to another along an L, the bend placed so that fewer points
+# fall on a block
+proc chain_points {from to count outlines} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set best {}
+  set best_blocked -1
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner xc yc
+    set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
+    set length [expr {$first + abs($x1 - $xc) + abs($y1 - $yc)}]
+    set points {}
+    set blocked 0
+    for {set i 0} {$i < $count} {incr i} {
+      set distance [expr {$length * $i / double($count)}]
+      if {$distance <= $first && $first > 0} {
+        set fraction [expr {$distance / double($first)}]
+        set x [expr {round($x0 + ($xc - $x0) * $fraction)}]
+        set y [expr {round($y0 + ($yc - $y0) * $fraction)}]
+      } else {
+        set rest [expr {$length - $first}]
+        set fraction [expr {$rest > 0 ? ($distance - $first) / double($rest) : 0.0}]
+        set x [expr {round($xc + ($x1 - $xc) * $fraction)}]
+        set y [expr {round($yc + ($y1 - $yc) * $fraction)}]
+      }
+      foreach box $outlines {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+          incr blocked
+          break
+        }
+      }
+      lappend points [list $x $y]
+    }
+    if {$best_blocked < 0 || $blocked < $best_blocked} {
+      set best $points
+      set best_blocked $blocked
+    }
+  }
+  return $best
+}
+
+# A chain of buffers from a tree buffer's output to a block's clock pin; returns its instances
+proc build_chain {tap iterm name points buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set net [[$tap findITerm Y] getNet]
+  set created {}
+  set index 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    lappend created $buffer
+    set net $output
+    incr index
+  }
+  $iterm connect $net
+  return $created
+}
+
+proc remove_chain {created iterm} {
+  $iterm disconnect
+  foreach buffer $created {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# Each detached block clock pin on a chain of its own. The chain's delay per buffer starts at
+# a guess and is measured after each try; a block is retried until its pin lands within the
+# tolerance of its target or the tries run out.
+proc tap_block_clock_pins {detached buffer_master spacing_um tolerance_ps tries} {
+  global block_libraries
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spacing [expr {$spacing_um * $dbu}]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
+  set latencies [clock_sink_latencies]
+
+  foreach entry $detached {
+    lassign $entry inst iterm root_name
+    set pin_name [[$iterm getMTerm] getName]
+    set clock $root_name
+    if {![dict exists $latencies $clock registers]} {
+      error "Block taps: no registers on clock $clock"
+    }
+    set registers [lsort -real [dict values [dict get $latencies $clock registers]]]
+    set median [lindex $registers [expr {[llength $registers] / 2}]]
+    set insertion [liberty_clock_tree_delay [lindex [dict get $block_libraries SS] 0] $pin_name]
+    if {$insertion == {}} {
+      error "Block taps: no clock-tree arc for $pin_name"
+    }
+    set target [expr {$median - ([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set name clkbuf_block_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set stage_ps 30.0
+    for {set try 1} {$try <= $tries} {incr try} {
+      set best ""
+      foreach candidate [ungated_tree_buffers $root_name] {
+        lassign $candidate tap arrival
+        lassign [$tap getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set count [expr {max(1, int(ceil($distance / $spacing)))}]
+        set error [expr {abs($arrival + $count * $stage_ps - $target)}]
+        if {$best == "" || $error < $best_error} {
+          set best [list $tap $arrival $count]
+          set best_error $error
+        }
+      }
+      lassign $best tap arrival count
+      set points [chain_points [$tap getLocation] [list $pin_x $pin_y] $count $outlines]
+      set created [build_chain $tap $iterm $name $points $buffer_master]
+      estimate_parasitics -placement
+      set reached [pin_clock_arrival [get_pins [$inst getName]/$pin_name]]
+      puts [format "Block taps: %s try %d, from %s at %.1f ps, %d buffers, pin at %.1f ps for %.1f" \
+        [$inst getName] $try [$tap getName] $arrival $count $reached $target]
+      if {abs($reached - $target) <= $tolerance_ps || $try == $tries} {
+        break
+      }
+      set stage_ps [expr {($reached - $arrival) / double($count)}]
+      remove_chain $created $iterm
+    }
+  }
+}
