@@ -187,7 +187,15 @@ proc clear_macros_then_legalize {} {
   if {[info exists place_clear_macros]} {
     uplevel #0 [list source $place_clear_macros]
   }
-  detailed_placement
+  # Hold buffers and gate copies crowd the top's band at the collector, where 9 cells found no
+  # site within the default reach (DPL-0036); they may then go further along the band
+  if {[catch {detailed_placement} message]} {
+    if {![string match "*DPL-0036*" $message]} {
+      error $message
+    }
+    puts "Legalization: cells without a site near them, placed again with a wider reach"
+    detailed_placement -max_displacement {2000 400}
+  }
 }
 
 # Hold repair within a buffer budget. At the top the stock tree's skew needed more buffers than
