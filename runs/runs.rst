@@ -186,6 +186,61 @@ them. Records are beside this table.
      -
      -
      - 27,945
+   * - 10
+     - 12-20 12:40
+     - e21d3f4
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 55,849
+   * - 10
+     - 12-20 13:21
+     - e21d3f4
+     - slice
+     - global route
+     - -36.9
+     - -703.4
+     - +2.3 (FF)
+     - 0
+     -
+     - 70,675
+   * - 10
+     - 12-20 15:44
+     - e21d3f4
+     - slice
+     - final, ECO, extracted
+     - -5.5
+     - -40.1
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 70,697
+   * - 11
+     - 12-20 13:33
+     - e21d3f4
+     - top
+     - placed, early slice views
+     - -74.2
+     - -100.8
+     -
+     -
+     -
+     - 27,428
+   * - 11
+     - 12-20 15:42
+     - e21d3f4
+     - top
+     - clock tree, stock tree, failed in legalization
+     - -244.2
+     - -45,531
+     - -193.1 (SS) before repair
+     -
+     -
+     -
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 8, routed, from a DEF
 written from its database), ``tmu_slice_placed.png`` (run 4, placed),

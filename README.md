@@ -8,12 +8,12 @@ for gather, or four weighted passes for 3x3 and 4x4 footprints). Misses go to L2
 lines come back in any order. It is built in ASAP7 at 1.125 GHz as four instances of one slice
 partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
-<img src="runs/tmu_slice_routed.png" width="300" alt="tmu_slice routed: four texel banks in a row near the south edge, tag SRAMs above them, logic around and north of them">
+<img src="runs/tmu_slice_routed.png" width="300" alt="tmu_slice routed with fillers: four texel banks in a row near the south edge, tag SRAMs above them, logic around and north of them">
 
-`tmu_slice` routed on floorplan A (run 8 in runs/, frozen RTL of 4c6970d), drawn by
-`flow/picture.py` from the routed database: 165.2 x 169.6 um, the four 256x128 texel banks in a
-row near the south edge with their lanes to the west of each, the four tag SRAMs above them. The
-placed top, 440.9 x 401.8 um with its notch, is runs/tmu_top_placed.png (run 5).
+`tmu_slice` routed on floorplan A (run 10 in runs/, RTL of e21d3f4), drawn by `flow/picture.py`
+from its final DEF: 165.2 x 169.6 um, the four 256x128 texel banks in a row near the south edge
+with their lanes to the west of each, the four tag SRAMs above them. The placed top, 440.9 x
+401.8 um with its notch, is runs/tmu_top_placed.png (run 5).
 
 ## Targets and results
 
@@ -25,53 +25,56 @@ estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Sampler clock, `tmu_slice` | 888 ps | WNS -13.7 ps (TNS -81.2) routed and extracted, on the input buffer's clock-gate enables fed from `px_valid`; the RTL was changed after for it | run 8 |
-| Sampler clock, `tmu_top` | 888 ps | WNS +9.0 ps at placement, ideal clocks; -48.5 ps after the tree with setup repair, tree stage not finished | runs 6 and 9 |
-| Hold, slice | met at SS and FF | -16.0 ps SS, -13.7 ps FF routed and extracted, before the ECO | run 8 |
-| Hold, top | met at SS and FF | -78.5 ps after hold repair in the tree stage, which then failed in detailed placement | run 9 |
-| Slew, capacitance | Liberty limits | slice: 43 slew violations at global route | run 8 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations, 0 antenna nets; top not routed | run 8 |
+| Sampler clock, `tmu_slice` | 888 ps | sign-off: WNS -5.7 ps at SS (17 endpoints, -49 ps in all), `px_ref[16]` into the address stage on its 500 ps port budget; the flow's own extraction gives -5.5 ps on bank 2's texel select | run 10 |
+| Sampler clock, `tmu_top` | 888 ps | WNS -74.2 ps at placement on early slice views; after the tree -244 ps with the stock tree (run 11) and -437.5 ps before repair with the slices on their own chains; clock-gate enables bind | run 11 |
+| Hold, slice | met at SS and FF | met: sign-off's worst +5.4 ps; the flow's extraction +6.7 ps SS, +3.9 ps FF | run 10 |
+| Hold, top | met at SS and FF | -193.1 ps before repair with the stock tree, whose 8,727 hold buffers then found no room in the band; -110.5 ps with the slices on their own chains | run 11 |
+| Slew, capacitance | Liberty limits | slice: 4 pins at 0.3213 ns against 0.32 ns at FF, capacitance met | run 10 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top not routed | run 10 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
-| Slice starting utilization | 50% | 49.9% | run 6 |
-| Channels between slices | at most 12 um | 11.88 um | run 6 |
-| SLVT share of cells | at most 35% | 3.8% in the slice after global route (run 7), 1.7% at the placed top | `scripts/figures.py` |
+| Slice starting utilization | 50% | 50.6%, a miss (55.8% after routing) | run 10, `scripts/figures.py` |
+| Channels between slices | at most 12 um | 11.88 um | run 11, `scripts/figures.py` |
+| SLVT share of cells | at most 35% | 2.8% in the routed slice, 1.6% at the placed top, 2.7% for the design | runs 10 and 11, `scripts/figures.py` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | not analysed yet | |
-| Cells | 24,000 a slice, 16,000 at the top | 56,069 and 23,729 at synthesis | run 6 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,729 at synthesis; 70,697 in the routed slice | runs 10 and 11 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | not run whole: no final database or GDS yet | |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 25 checks pass, slack and electrical fail (listed in signoff/pending); top not run, as it has no routed database | run 10 |
 
 ## Status
 
 RTL freeze: the RTL of 4c6970d is frozen. Since then an RTL change needs a reason from a report, a
 review or a failing test, recorded in runs/. CI runs coverage on both levels. One change followed,
 for run 8's timing report: the slice input buffer's clock-gate enables no longer take `px_valid`
-(runs/008). Runs 6 to 9 were made on 4c6970d, before it.
+(runs/008). Run 10's slice and run 11's top were made on it (e21d3f4).
 
 Closed:
 - Specification, plan with floorplan A's outline, the review tables (DR-1 to DR-17), both
   protocol models, the reference model and its cases.
-- Full RTL of both levels, frozen at 4c6970d, with every case of the second review (DR-13 to
-  DR-17) fixed or settled in the specification. The bench passes every run on both levels,
-  coverage and mutant bars are met.
-- Our own checks beside sign-off: scan shift through every chain (10 slice chains and 56 top
-  chains pass on placed databases), the four-state run of the top (in CI), flat timing (script
-  ready, waiting for routed databases) and the figures script.
-- Flow stages after placement: clock tree, global route with repair, detailed route, ECO,
-  fillers, GDS and views. The slice on the RTL before freeze routed with no violations (run 7).
+- Full RTL of both levels, frozen, with every case of the second review (DR-13 to DR-17) fixed or
+  settled in the specification. The bench passes every run on both levels, and the coverage and
+  mutant bars are met.
+- The slice from synthesis to GDS (run 10): routed with no violations, ECO, fillers, GDS, LEF and
+  Liberty views, and a whole `signoff run`, in which 25 checks pass, among them equivalence,
+  gate-level simulation, crossings, routing, DRC, LVS, power and static drop.
+- Our own checks: scan shift through all 10 chains of the final slice netlist passes; the
+  four-state run of the top (in CI); the figures script, which reports the slice's starting
+  utilization as a miss.
 
 Open:
-- The frozen slice is routed with no violations (run 8), but its ECO, final database, GDS and
-  whole sign-off run are not done, and it must be placed and routed again with the RTL change
-  that followed run 8. The ECO stage failed twice with DRT-1231 on run 7's database.
-- Routed slice, extracted: setup -13.7 ps on the input buffer's clock-gate enables (the cause
-  is fixed in the RTL since), hold -16.0 ps at SS and -13.7 ps at FF for the ECO.
-- The top's tree stage does not finish yet (run 9): hold repair stops at -78.5 ps and detailed
-  placement fails in the band's fence. Its route, GDS and sign-off follow from there.
-- No whole `signoff` run on either level, no static drop, no flat timing with parasitics, and
-  floorplan B. The design is not signed off.
+- The slice misses setup by 5.7 ps at SS and the slew limit by 1.3 ps on 4 pins at FF after the
+  ECO's reroute (signoff/pending). The ECO repaired on the parasitics from before its own
+  reroute with no margin; a round on the final parasitics with a margin is the next step.
+- The slice starts at 50.6% against 50% (signoff/pending).
+- The top has no tree stage that finishes with usable timing, so no route, GDS or sign-off run
+  (run 11). The stock tree balanced the slices on a macro tree and left 234 ps of register skew;
+  the slices now hang on their own chains from the register tree, which halved the top's clock
+  latency, but the clock-gate enables of the descriptor cache and the request FIFO still miss by
+  several hundred picoseconds after the tree.
+- Flat timing with parasitics, the top's scan shift and floorplan B. The design is not signed
+  off.
 
 ## Tools
 
