@@ -177,6 +177,19 @@ loop, the issue check loop, compare with weight and accumulate, and the descript
 the request FIFO's slot register through the decision to let the quad leave and the cache's
 victim choice.
 
+The slice's tree starts at its clock pin in the middle of its south edge. Each clock gate is
+copied beside every group of at most 16 of its registers within 20 um, and each SRAM's clock pin
+hangs on a buffer of its own, a twin of the nearest leaf buffer, so that the SRAMs are clocked
+with the registers and not on a macro tree ahead of them. In run 10 the slice's registers arrive
+222 to 288 ps after its pin at SS.
+
+At the top, the tree is built over the top's own registers and gates only. Each slice's clock pin
+is then fed by a chain of buffers of its own, tapped from the ungated tree where the tap's
+arrival, the chain and the slice's insertion delay from its view add up to the median arrival of
+the top's registers, so that the slices' registers and the top's are clocked together. With the
+slices on the clock net, the builder had delayed every top register by a chain of 35 buffers to
+meet them.
+
 Resets
 ------
 

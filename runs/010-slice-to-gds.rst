@@ -49,3 +49,34 @@ Hold repair in the tree stage is large: 8,671 buffers, 4.3% of the area, nearly 
 inputs, whose hold check the functional mode keeps. A chain passes between registers of
 different gated branches, whose arrivals differ by up to 55 ps. Stitching each chain in the
 order of the tree's leaves would remove most of them; it has not been tried.
+
+Sign-off
+--------
+
+``signoff run signoff/tmu_slice.toml``, whole, on the final database and GDS (32 minutes):
+
+::
+
+   PASS  size placement structure design bench coverage equiv grid rtl macros crossings
+         mutants parasitics corners lvs gatesim power routing drc ir exceptions
+         constrained clocks sdc lock
+   FAIL  slack        setup/func/SS: -0.005665 ns, px_ref[16] to address_pixel[167]$_DFF_P_/D;
+                      17 of 20340 endpoints miss, by 0.04926 ns in all
+   FAIL  electrical   slew/func/FF and slew/scan_shift/FF: 4 pins over; worst _88948_/A
+                      0.3213 ns (at most 0.32)
+   ERROR record       runs/signoff.csv has no row for tmu_slice
+   SIGNOFF FAIL tmu_slice (not signed off): 25 passed; failed: slack, electrical, record
+
+   figures: synth_cells=55841 die_area_um2=28018 core_area_um2=27300 cell_area_um2=9272.4
+            power_mw=55.614 setup_slack_ns=-0.005665 hold_slack_ns=0.005357
+
+Its worst setup path is a port path (``px_ref`` into the address stage on its 500 ps budget),
+not the bank path that the flow's own report puts first; the two extractions differ by a few
+picoseconds. The DRC deck ran on 58 of the die's 289 windows, and LVS traced the metal to the
+cells' pins, since ASAP7 has no LVS deck; the SRAMs are black boxes in both. Power and the drop
+rest on typical-only SRAM views, so they are estimates.
+
+The misses are listed in ``signoff/pending`` with this run as their figure, and a second whole
+run with ``--record`` wrote ``runs/signoff.csv``. Our own scan shift passed on the final netlist
+(``SCAN_SHIFT PASS: 10 chains, 0 failed, 1041 shift cycles``), and ``scripts/figures.py`` gave
+the slice's starting utilization as 50.6%, over the specification's 50%, which is listed too.
