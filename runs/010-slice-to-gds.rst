@@ -76,7 +76,18 @@ picoseconds. The DRC deck ran on 58 of the die's 289 windows, and LVS traced the
 cells' pins, since ASAP7 has no LVS deck; the SRAMs are black boxes in both. Power and the drop
 rest on typical-only SRAM views, so they are estimates.
 
-The misses are listed in ``signoff/pending`` with this run as their figure, and a second whole
-run with ``--record`` wrote ``runs/signoff.csv``. Our own scan shift passed on the final netlist
+The misses are listed in ``signoff/pending`` with this run as their figure. A second whole run,
+with ``--record``, gave the same figures and wrote ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF OPEN tmu_slice (not signed off): 25 passed; open: slack, electrical
+
+   power_mw=55.61 (macros 34.27, clock 6.94, leakage 1.11)  ir_drop_pct=0.81 (5.7 mV)
+   clock_latency_ns=0.262  clock_skew_ns=0.066  port_skew_ns=0.040
+   setup_slack_ns: func SS -0.0057, TT +0.078, FF +0.111; scan_shift SS +4.337
+   hold_slack_ns:  func SS +0.0104, FF +0.0054
+
+The drop of 0.81% is within the 1% that the plan gives the slice. Our own scan shift passed on the final netlist
 (``SCAN_SHIFT PASS: 10 chains, 0 failed, 1041 shift cycles``), and ``scripts/figures.py`` gave
 the slice's starting utilization as 50.6%, over the specification's 50%, which is listed too.
