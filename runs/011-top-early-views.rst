@@ -116,15 +116,19 @@ apart from them, and the 35-buffer chain is gone.
      - -110.5 / -95.2 ps
    * - Hold repair
      - 8,727 buffers, RSZ-0060, then DPL-0036
-     - 108 buffers, RSZ-0064 at -51.6 ps
+     - 12,659 buffers, RSZ-0064 at -51.6 ps
    * - End of stage
      - failed
      - setup -187.2 ps (755 endpoints), hold -35.8 ps SS, -51.4 ps FF
 
-After repair the setup WNS was -118.4 ps. Legalization then failed on 9 cells in the band by the
+The hold repair's own line reads ``Inserted 108 hold buffers``, but the database after the stage
+holds 12,659 ``hold*`` buffers (``BUFx2``) that the tree's database did not, and the stage's cell
+count rose from 31,745 to 44,457. Nearly all the misses it worked on are scan inputs
+(``u_l2_side.fill_landed_valid[3]`` SI first), whose chains pass between registers of different
+gated branches, as in the slice. After repair the setup WNS was -118.4 ps. Legalization then failed on 9 cells in the band by the
 collector (DPL-0036), and the flow now retries with a reach of 2,000 sites and 400 rows; that
 moved cells far enough to lose 69 ps. The band is too full at its west end once the tree, the
-655 clock-gate copies and repair have added their cells.
+655 clock-gate copies and the hold buffers have added their cells.
 
 The remaining setup misses are clock-gate enables (descriptor cache, collector, request read and
 the request FIFO's entry gates on ``shd_req_valid``). A gate copy sits above its registers in the

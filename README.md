@@ -26,9 +26,9 @@ estimates.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | sign-off: WNS -5.7 ps at SS (17 endpoints, -49 ps in all), `px_ref[16]` into the address stage on its 500 ps port budget; the flow's own extraction gives -5.5 ps on bank 2's texel select | run 10 |
-| Sampler clock, `tmu_top` | 888 ps | WNS -74.2 ps at placement on early slice views; after the tree -244 ps with the stock tree (run 11) and -437.5 ps before repair with the slices on their own chains; clock-gate enables bind | run 11 |
+| Sampler clock, `tmu_top` | 888 ps | WNS -74.2 ps at placement on early slice views; after the tree and repair -244 ps with the stock tree and -187.2 ps with the slices on their own chains; clock-gate enables bind | run 11 |
 | Hold, slice | met at SS and FF | met: sign-off's worst +5.4 ps; the flow's extraction +6.7 ps SS, +3.9 ps FF | run 10 |
-| Hold, top | met at SS and FF | -193.1 ps before repair with the stock tree, whose 8,727 hold buffers then found no room in the band; -110.5 ps with the slices on their own chains | run 11 |
+| Hold, top | met at SS and FF | stock tree: -193.1 ps before repair, and its 8,727 hold buffers found no room in the band; with the slices on their own chains: -110.5 ps before repair, -35.8 ps SS and -51.4 ps FF after 12,659 hold buffers, on early slice views | run 11 |
 | Slew, capacitance | Liberty limits | slice: 4 pins at 0.3213 ns against 0.32 ns at FF, capacitance met | run 10 |
 | Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top not routed | run 10 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
