@@ -137,3 +137,13 @@ gates want the same change as the slice's input buffer after run 8 (an enable fr
 and the descriptor cache's enables have about 1,000 ps of logic from ``lookup_index``, which the
 ideal clocks of placement hid. Both are RTL changes after freeze, with this run as their reason,
 and are not made yet.
+
+The top after the tree stage is ``tmu_top_cts.png``, drawn by ``flow/picture.py`` from a DEF of
+the stage's database. The band's west end and the west column are packed solid, while the band's
+east half and the back column above the staging SRAMs are nearly empty: the front's fence at the
+band's west end holds the front logic, and the tree's buffers, gate copies and hold buffers were
+legalized around it. Global route on this database was still in its extra overflow iterations
+(17 of 100, about 2.5 minutes each) when this pass ended, and gave no figures. Spreading the
+front along the band, or widening its fence, is the first change for the next placement of the
+top.
+

@@ -241,11 +241,22 @@ them. Records are beside this table.
      -
      -
      -
+   * - 11
+     - 12-20 16:33
+     - e21d3f4
+     - top
+     - clock tree, slices on their own chains
+     - -187.2
+     - -47,493
+     - -35.8 (SS), -51.4 (FF)
+     -
+     -
+     - 44,457
 
-Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 8, routed, from a DEF
-written from its database), ``tmu_slice_placed.png`` (run 4, placed),
-``tmu_top_place_global.png`` (run 4, global placement, before repair) and ``tmu_top_placed.png``
-(run 5, placed).
+Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 10, final, with fillers,
+from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
+(run 4, global placement, before repair), ``tmu_top_placed.png`` (run 5, placed) and
+``tmu_top_cts.png`` (run 11, after the tree stage with the slices on their own chains).
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed
