@@ -68,11 +68,12 @@ Open:
   ECO's reroute (signoff/pending). The ECO repaired on the parasitics from before its own
   reroute with no margin; a round on the final parasitics with a margin is the next step.
 - The slice starts at 50.6% against 50% (signoff/pending).
-- The top has no tree stage that finishes with usable timing, so no route, GDS or sign-off run
-  (run 11). The stock tree balanced the slices on a macro tree and left 234 ps of register skew;
-  the slices now hang on their own chains from the register tree, which halved the top's clock
-  latency, but the clock-gate enables of the descriptor cache and the request FIFO still miss by
-  several hundred picoseconds after the tree.
+- The top is not routed (run 11). With the slices on clock chains of their own, its tree stage
+  finishes at setup -187.2 ps and hold -51.4 ps on early slice views, but global route was still
+  in its overflow iterations when this pass ended. The front's logic packs the band's west end
+  while the band's east half stays empty, and the clock-gate enables of the descriptor cache and
+  the request FIFO miss by up to several hundred picoseconds after the tree; both need RTL changes
+  after freeze, with run 11 as their reason. So the top has no GDS or sign-off run yet.
 - Flat timing with parasitics, the top's scan shift and floorplan B. The design is not signed
   off.
 
@@ -103,6 +104,7 @@ Other targets:
 |---|---|
 | `make` | both levels from RTL to GDS, with the slice's abstract and timing views from its routed database |
 | `make tmu_slice-cts`, `make tmu_top-synth`, ... | one stage of one level (synth, floorplan, pdn, place_global, place_repaired, placed, cts, route_global, route_detail, eco, final, gds); stages rerun when their inputs' content changes |
+| `make early-views` | the slice's LEF and Liberty from its tree-stage database, in build/early, for a top that starts before the slice is routed (figures on them are estimates) |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` on the slice and the top, and the own checks below |
 | `make scan-shift` | a shift through every scan chain of both levels' netlists |
 | `make four-state` | the four-state run of the top's RTL |
