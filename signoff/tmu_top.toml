@@ -71,7 +71,7 @@ reason = "a level from the sampler's reset sequence into a two-flop synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_shader_side.u_request_write.entry*"]
-reason = "an entry is loaded at the edge at which the write pointer moves past it and is read only once the synchronized write pointer shows it written"
+reason = "an entry is loaded only while the write pointer names it and the FIFO has room, last at the edge at which the write pointer moves past it, and is read only once the synchronized write pointer shows it written"
 
 # Scan. The crossing search takes the held inputs and the chain inputs as 0 once the chains are
 # stitched, so the test inputs need no [[crossing]] entry.

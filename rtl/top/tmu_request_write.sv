@@ -39,13 +39,17 @@ module tmu_request_write (
   assign write = req_valid & req_ready;
 
   // entries
+  // An entry's clock runs whenever the write pointer names it and there is room, so that the
+  // enable starts from registers only: through req_valid it missed by 250 ps after the tree.
+  // A free entry that loads a packet nobody sent is never read, since the sampler side reads
+  // only entries below the write pointer.
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic         entry_clk;
     logic [379:0] packet;
 
     tmu_clock_gate u_gate (
       .clk(clk),
-      .enable(write && write_pointer[2:0] == 3'(e)),
+      .enable(ready_q && write_pointer[2:0] == 3'(e)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
