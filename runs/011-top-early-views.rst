@@ -133,17 +133,19 @@ moved cells far enough to lose 69 ps. The band is too full at its west end once 
 The remaining setup misses are clock-gate enables (descriptor cache, collector, request read and
 the request FIFO's entry gates on ``shd_req_valid``). A gate copy sits above its registers in the
 tree, so its enable has the gate's lead less than the registers that launch it. The request FIFO
-gates want the same change as the slice's input buffer after run 8 (an enable from registers only),
-and the descriptor cache's enables have about 1,000 ps of logic from ``lookup_index``, which the
-ideal clocks of placement hid. Both are RTL changes after freeze, with this run as their reason,
-and are not made yet.
+gates got the same change as the slice's input buffer after run 8, with this run as its reason:
+an entry's gate now opens whenever the write pointer names it and the FIFO has room, so its
+enable starts from registers only. Both levels' benches, coverage and mutants pass with it in
+CI; the top has not been placed with it yet. The descriptor cache's enables have about 1,000 ps
+of logic from ``lookup_index``, which the ideal clocks of placement hid; that change is not made
+yet.
 
 The top after the tree stage is ``tmu_top_cts.png``, drawn by ``flow/picture.py`` from a DEF of
 the stage's database. The band's west end and the west column are packed solid, while the band's
 east half and the back column above the staging SRAMs are nearly empty: the front's fence at the
 band's west end holds the front logic, and the tree's buffers, gate copies and hold buffers were
 legalized around it. Global route on this database was still in its extra overflow iterations
-(17 of 100, about 2.5 minutes each) when this pass ended, and gave no figures. Spreading the
+(19 of 100, about 2.5 minutes each) after about 70 minutes, when it was stopped to end this pass, and gave no figures. Spreading the
 front along the band, or widening its fence, is the first change for the next placement of the
 top.
 

@@ -48,7 +48,9 @@ estimates.
 RTL freeze: the RTL of 4c6970d is frozen. Since then an RTL change needs a reason from a report, a
 review or a failing test, recorded in runs/. CI runs coverage on both levels. One change followed,
 for run 8's timing report: the slice input buffer's clock-gate enables no longer take `px_valid`
-(runs/008). Run 10's slice and run 11's top were made on it (e21d3f4).
+(runs/008). Run 10's slice and run 11's top were made on it (e21d3f4). A second change followed,
+for run 11's report: the top's request FIFO entries no longer take `shd_req_valid` into their
+clock-gate enables (runs/011). The top has not been placed with it yet.
 
 Closed:
 - Specification, plan with floorplan A's outline, the review tables (DR-1 to DR-17), both
@@ -72,8 +74,9 @@ Open:
   finishes at setup -187.2 ps and hold -51.4 ps on early slice views, but global route was still
   in its overflow iterations when this pass ended. The front's logic packs the band's west end
   while the band's east half stays empty, and the clock-gate enables of the descriptor cache and
-  the request FIFO miss by up to several hundred picoseconds after the tree; both need RTL changes
-  after freeze, with run 11 as their reason. So the top has no GDS or sign-off run yet.
+  the request FIFO missed by up to several hundred picoseconds after the tree. The request FIFO's
+  enables are changed in the RTL since; the descriptor cache's (about 1,000 ps of logic from
+  `lookup_index`) are not. So the top has no GDS or sign-off run yet.
 - Flat timing with parasitics, the top's scan shift and floorplan B. The design is not signed
   off.
 
