@@ -140,12 +140,12 @@ CI; the top has not been placed with it yet. The descriptor cache's enables have
 of logic from ``lookup_index``, which the ideal clocks of placement hid; that change is not made
 yet.
 
-The top after the tree stage is ``tmu_top_cts.png``, drawn by ``flow/picture.py`` from a DEF of
-the stage's database. The band's west end and the west column are packed solid, while the band's
-east half and the back column above the staging SRAMs are nearly empty: the front's fence at the
-band's west end holds the front logic, and the tree's buffers, gate copies and hold buffers were
-legalized around it. Global route on this database was still in its extra overflow iterations
-(19 of 100, about 2.5 minutes each) after about 70 minutes, when it was stopped to end this pass, and gave no figures. Spreading the
-front along the band, or widening its fence, is the first change for the next placement of the
-top.
+The top after the tree stage is ``tmu_top_cts.png``, drawn by ``flow/picture.py`` from a DEF of the
+stage's database. The band's west end and the west column are packed solid, while the band's east
+half and the back column above the staging SRAMs are nearly empty: the front's fence at the band's
+west end holds the front logic, and the tree's buffers, gate copies and hold buffers were legalized
+around it. Global route on this database was still in its extra overflow iterations (19 of 100,
+about 2.5 minutes each) after about 70 minutes, when it was stopped to end this pass, and gave no
+figures. Spreading the front along the band, or widening its fence, is the first change for the
+next placement of the top.
 
