@@ -352,9 +352,12 @@ slices; the band, the columns, the channels and the notch's width keep their siz
 
 The four slices stand R0 in a 2x2 grid: ``u_slice0`` south-west, ``u_slice1`` south-east,
 ``u_slice2`` north-west and ``u_slice3`` north-east. Each slice has its interface pins on its
-south edge. A 50 um band along the die's south edge holds the sampler side of the front logic at
-its west end (request FIFO read side, descriptor cache and SRAM, dispatch, collector, reorder
-buffer) and carries the dispatch, result and fill buses east and west. A 24 um column along the
+south edge. A 50 um band along the die's south edge holds the sampler side of the front logic
+(request FIFO read side, descriptor cache and SRAM, dispatch, collector, reorder buffer), with
+its SRAMs at the west end, and carries the dispatch, result and fill buses east and west. The
+front's fence spans the band from the west column to the back column, because a fence on the
+band's west half alone was packed solid once the top's tree and hold buffers were added (run
+11). A 24 um column along the
 west edge, from the band up to the north-west slice's top, holds the shader pins and the shader
 side of both crossings, because the top cannot route across a slice on M1 to M6 and a pin beside
 a slice would have no way in (design review DR-4). The back logic (L2 port registers, miss

@@ -44,14 +44,15 @@ set sram_places {
 set macro_halo 2.0
 set macro_orientations [dict create $slice_master $slice_orient fakeram7_64x256 $sram_orient fakeregfile_64x64 $sram_orient]
 
-# Fences by module instance: x0 y0 x1 y1. The west column and the band's west end hold the
-# shader and front partitions, the back column below the notch the L2 partition.
+# Fences by module instance: x0 y0 x1 y1. The west column holds the shader partition, the
+# whole band the front, and the back column below the notch the L2 partition. A front fence
+# on the band's west half alone was packed solid once the tree and hold buffers came in (run 11).
 set place_fences 1
 # The level's own logic, the reset synchronizers of the band and the slices, joins the band's fence
 set own_logic_fence u_front
 set fences {
   u_shader_side {1.080 49.680 23.328 400.680}
-  u_front {1.080 1.080 193.320 49.140}
+  u_front {1.080 1.080 366.120 49.140}
   u_l2_side {367.200 1.080 439.776 230.850}
 }
 
