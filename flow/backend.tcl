@@ -45,11 +45,11 @@ proc set_clock_wire_layer {layer} {
 
 # Slew, capacitance and fanout repair with the scan enable free. The functional mode holds it
 # at 0, and repair_design leaves a constant net alone, but scan shift times its tree.
-proc repair_design_all_modes {} {
+proc repair_design_all_modes {args} {
   global scan_enable_port
   set enable [get_ports $scan_enable_port]
   unset_case_analysis $enable
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 $enable
 }
 

@@ -13,11 +13,13 @@ set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 read_stage_parasitics route_detail
 report_backend_stage eco_before
 
-# Slew, capacitance, setup and hold, recorded for incremental global route
+# Slew, capacitance, setup and hold, recorded for incremental global route. Setup and slew get
+# margins because the reroute below moves every wire: with none, run 10's slice came out of it
+# 5.7 ps short of setup and 1.3 ps over the slew limit.
 set before [netlist_signature]
 global_route -start_incremental
-repair_design_all_modes
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+repair_design_all_modes -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps
 repair_hold $hold_margin_ps 5
 set after [netlist_signature]
 

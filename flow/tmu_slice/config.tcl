@@ -80,6 +80,9 @@ set tree_block_masters {}
 set setup_margin_ps 0
 set hold_margin_ps 5
 set hold_margin_early_ps 10
+# The ECO's setup margin in ps and slew and capacitance margin in percent
+set eco_setup_margin_ps 10
+set eco_slew_margin_pct 5
 
 # Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
