@@ -114,7 +114,7 @@ $(BUILD)/%/placed.png: $(BUILD)/%/layout.json flow/picture.py
 
 # Clock tree, with the hooks of the level. The top's tree is balanced against the slice's views.
 $(BUILD)/%/cts.inputs: $(BUILD)/%/placed.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/cts.tcl flow/clock_gates.tcl flow/block_taps.tcl flow/clock_latency.tcl \
+	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/cts.tcl flow/clock_gates.tcl flow/block_taps.tcl flow/clock_latency.tcl flow/scan_order.tcl \
 	  $(wildcard flow/$*/cts_*.tcl) $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs

@@ -120,6 +120,16 @@ if {[file exists flow/$design/cts_after.tcl]} {
   source flow/$design/cts_after.tcl
 }
 
+# Scan chains in the tree's leaf order
+source flow/scan_order.tcl
+set chain_indices {}
+foreach {clock_port first_chain chains} $scan_chains {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend chain_indices [expr {$first_chain + $chain}]
+  }
+}
+scan_order_by_leaf $chain_indices
+
 # Tree buffers legalized, then the constraints as they read once the tree is built
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 clear_macros_then_legalize
