@@ -190,6 +190,14 @@ the top's registers, so that the slices' registers and the top's are clocked tog
 slices on the clock net, the builder had delayed every top register by a chain of 35 buffers to
 meet them.
 
+Scan chains are stitched by location after global placement, each a column of flops walked up
+one half and down the other. Once the tree is built, every chain is reordered to visit its flops
+leaf net by leaf net, with the same flops and the same two ends. A shift path from a flop to the
+next then crosses between two leaves of the tree about once per leaf and not at nearly every
+flop, and the skew between leaves no longer costs a hold buffer on most scan inputs. On run 11's
+top tree this cut the leaf changes along the chains from 6,876 to at most 2,444, and the scan
+inputs that missed hold at FF from 1,025 to 288.
+
 Resets
 ------
 
