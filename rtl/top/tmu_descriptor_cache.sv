@@ -35,6 +35,10 @@ module tmu_descriptor_cache (
   logic [2:0]        victim_pointer;
   logic [2:0]        victim;
   logic [7:0]        victim_select;
+  logic [2:0]        next_pointer;
+  logic [7:0]        next_named;
+  logic [2:0]        next_victim;
+  logic [2:0]        fill_victim;
   logic              fill_pending;
   logic [5:0]        fill_index;
   logic [255:0]      ram_read_data;
@@ -96,17 +100,28 @@ module tmu_descriptor_cache (
     end
   end
 
-  // The victim is the first entry from the round-robin pointer on that the slot's quad does not
-  // name. A quad names at most four of the eight, so there always is one.
+  // A fill's victim is chosen in the cycle of its read and registered, so that the entries'
+  // gate enables start from registers. It is the first entry from the pointer's next value on
+  // that the slot's quad names neither now nor after this cycle's fill, which is the same quad
+  // in the fill cycle. A quad names at most four of the eight, so there always is one. A write
+  // never meets a fill and comes with no lookup, so its victim is the pointer itself.
+  assign victim = fill_pending ? fill_victim : victim_pointer;
+
   always_comb begin
-    victim = victim_pointer;
-    for (int k = 7; k >= 0; k--) begin
-      if (!named[victim_pointer + 3'(k)]) begin
-        victim = victim_pointer + 3'(k);
-      end
-    end
     for (int e = 0; e < 8; e++) begin
       victim_select[e] = victim == 3'(e);
+    end
+  end
+
+  assign next_pointer = allocate ? victim + 3'd1 : victim_pointer;
+  assign next_named = named | ({8{fill_pending}} & victim_select);
+
+  always_comb begin
+    next_victim = next_pointer;
+    for (int k = 7; k >= 0; k--) begin
+      if (!next_named[next_pointer + 3'(k)]) begin
+        next_victim = next_pointer + 3'(k);
+      end
     end
   end
 
@@ -182,13 +197,14 @@ module tmu_descriptor_cache (
       fill_pending <= 1'b0;
     end else begin
       entry_valid <= entry_valid | entry_load;
-      victim_pointer <= allocate ? victim + 3'd1 : victim_pointer;
+      victim_pointer <= next_pointer;
       fill_pending <= read;
     end
   end
 
   always_ff @(posedge clk) begin
     fill_index <= read_index;
+    fill_victim <= next_victim;
   end
 
 endmodule
