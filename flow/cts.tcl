@@ -137,6 +137,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_backend_stage cts_tree
+write_db $build_dir/cts_tree.odb
 
 # Setup, then hold with a margin for flat timing at the level above
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
