@@ -94,11 +94,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # No -clk_nets: with it, a gated net gets no tree of its own, and the gates' registers reached
 # 1,568 ps with the gates unsplit
-# The builder takes the clock gates for macro sinks and by default clustered them four at a time
-# within 339 um, which spread the gates' arrivals over 114 ps (run 11); they are clustered like
-# the registers instead
-set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets
-  -macro_clustering_size 10 -macro_clustering_max_diameter 50}
+set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets}
 # Clock gates split as in the slice; the fences are released after placement, so the copies fit
 set clock_gate_group_size 16
 set clock_gate_group_span 20.0
