@@ -140,6 +140,12 @@ $(BUILD)/%/route_detail.odb: $(BUILD)/%/route_detail.inputs
 $(BUILD)/%/route_detail_SS.spef: $(BUILD)/%/route_detail.odb flow/extract.tcl
 	$(call openroad_stage,$*,flow/extract.tcl,extract_route_detail,STAGE=route_detail)
 
+$(BUILD)/%/eco_SS.spef: $(BUILD)/%/eco.odb flow/extract.tcl
+	$(call openroad_stage,$*,flow/extract.tcl,extract_eco,STAGE=eco)
+
+$(BUILD)/%/eco_FF.spef $(BUILD)/%/eco_TT.spef: $(BUILD)/%/eco_SS.spef
+	@test -s $@
+
 $(BUILD)/%/final_SS.spef: $(BUILD)/%/final.odb flow/extract.tcl
 	$(call openroad_stage,$*,flow/extract.tcl,extract_final,STAGE=final)
 
@@ -154,9 +160,9 @@ $(BUILD)/%/eco.inputs: $(BUILD)/%/route_detail.odb $(BUILD)/%/route_detail_SS.sp
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
 	$(call openroad_stage,$*,flow/eco.tcl,eco)
 
-# Fillers, final database, DEF and netlist
-$(BUILD)/%/final.inputs: $(BUILD)/%/eco.odb FORCE
-	$(call stamp,$< $(FLOW_BACKEND) flow/$*/config.tcl flow/final.tcl)
+# Threshold-flavour swaps on the ECO's extracted wires, fillers, final database, DEF and netlist
+$(BUILD)/%/final.inputs: $(BUILD)/%/eco.odb $(BUILD)/%/eco_SS.spef FORCE
+	$(call stamp,$< $(BUILD)/$*/eco_SS.spef $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/final.tcl)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.inputs
 	$(call openroad_stage,$*,flow/final.tcl,final)

@@ -3,6 +3,19 @@ source flow/setup.tcl
 source flow/backend.tcl
 open_corners $build_dir/eco.odb
 
+# Setup misses that the ECO's reroute left, repaired by threshold flavour alone on the ECO's
+# extracted wires. A swap keeps each cell's outline and pins, so no wire moves.
+# The swap runs inside an incremental global route, whose bookkeeping the cell change calls
+# (without one, swapMaster crashed in the router's callback).
+read_stage_parasitics eco
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps
+global_route -end_incremental
+
 rename_nets_like_instances
 
 # Fillers only: decap cells placed after routing can break spacing to the wires
