@@ -23,7 +23,9 @@ pixel. For each index that it names and the cache lacks, one SRAM read fills a c
 index per cycle, and the data of a read count as a hit in the cycle in which they are written.
 The entries that the quad in the slot names are never chosen as victims until it leaves, and
 since a quad names at most four of the eight, a victim always exists. Otherwise the victim is
-the next entry in round-robin order, for fills and writes alike.
+the next entry in round-robin order, for fills and writes alike. A fill's victim is chosen in the
+cycle of its read and registered, so that the entries' clock-gate enables start from registers
+(run 11 found about 1,000 ps of logic from the lookup index to them).
 
 A quad leaves the slot only when all its descriptors are in the cache, every slice has an input
 credit and a reorder-buffer row is free. An invalidate needs only the credits. At that edge the
@@ -149,7 +151,7 @@ A lookup straight from that mux would put the wire from the west column, the mux
 the take decision and the read pointer's update in one cycle. With the slot, the path from the west
 column ends at a register and the lookup starts from a flop in the south band. Its longest paths are
 the index compare through the take decision to the clock-gate enables of the slot and the head
-register, and the compare through the victim choice to the entries' clock-gate enables. The slot
+register, and the compare through the victim choice to the registered fill victim. The slot
 costs one cycle between the FIFO and edge 0 that the budget does not count, and it is one of the
 FIFO's eight entries. A stream of one-line hits still leaves the slot at every sampler edge that has
 a quad behind it, since the slot refills at the edge at which its quad leaves.
