@@ -160,9 +160,13 @@ $(BUILD)/%/eco.inputs: $(BUILD)/%/route_detail.odb $(BUILD)/%/route_detail_SS.sp
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
 	$(call openroad_stage,$*,flow/eco.tcl,eco)
 
-# Threshold-flavour swaps on the ECO's extracted wires, fillers, final database, DEF and netlist
-$(BUILD)/%/final.inputs: $(BUILD)/%/eco.odb $(BUILD)/%/eco_SS.spef FORCE
-	$(call stamp,$< $(BUILD)/$*/eco_SS.spef $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/final.tcl)
+# Threshold-flavour swaps found on the ECO's extracted wires
+$(BUILD)/%/vt_swaps.txt: $(BUILD)/%/eco.odb $(BUILD)/%/eco_SS.spef flow/swap.tcl $(FLOW_BACKEND) flow/%/config.tcl
+	$(call openroad_stage,$*,flow/swap.tcl,swap)
+
+# The swaps, fillers, final database, DEF and netlist
+$(BUILD)/%/final.inputs: $(BUILD)/%/eco.odb $(BUILD)/%/vt_swaps.txt FORCE
+	$(call stamp,$< $(BUILD)/$*/vt_swaps.txt $(FLOW_BACKEND) flow/$*/config.tcl flow/final.tcl)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.inputs
 	$(call openroad_stage,$*,flow/final.tcl,final)

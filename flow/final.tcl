@@ -3,18 +3,27 @@ source flow/setup.tcl
 source flow/backend.tcl
 open_corners $build_dir/eco.odb
 
-# Setup misses that the ECO's reroute left, repaired by threshold flavour alone on the ECO's
-# extracted wires. A swap keeps each cell's outline and pins, so no wire moves.
-# The swap runs inside an incremental global route, whose bookkeeping the cell change calls
-# (without one, swapMaster crashed in the router's callback).
-read_stage_parasitics eco
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# Threshold-flavour swaps found by flow/swap.tcl on the ECO's extracted wires
+set block [ord::get_db_block]
+set swaps [open $build_dir/vt_swaps.txt]
+set count 0
+foreach line [split [read $swaps] \n] {
+  if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst == "NULL" || $master == "NULL"} {
+    error "Final: swap $line names no instance or cell"
+  }
+  if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+    error "Final: swap $line changes the cell's width"
+  }
+  $inst swapMaster $master
+  incr count
 }
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps
-global_route -end_incremental
+close $swaps
+puts "Final: $count cells swapped to another threshold flavour"
 
 rename_nets_like_instances
 

@@ -1,0 +1,34 @@
+# Threshold-flavour swaps for the setup misses that the ECO's reroute left, found on its
+# extracted wires and written as a list for the final stage. A swap keeps each cell's outline and
+# pins, so no wire moves. The repair runs inside an incremental global route, since the swap
+# calls the router's bookkeeping (without one, swapMaster crashed there), and that route rips
+# the wires of every net that it marks, so this session writes no database.
+source flow/setup.tcl
+source flow/backend.tcl
+open_corners $build_dir/eco.odb
+read_stage_parasitics eco
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps
+
+set swaps [open $build_dir/vt_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "Swap: new instance $name, where only flavours may change"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master != [dict get $before $name]} {
+    puts $swaps "$name $master"
+    incr count
+  }
+}
+close $swaps
+puts "Swap: $count cells to another threshold flavour"
