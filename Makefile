@@ -63,7 +63,12 @@ $(BUILD)/%/floorplan.inputs: $(BUILD)/%/synth.v FORCE
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
 	$(call openroad_stage,$*,flow/$*/floorplan.tcl,floorplan)
 
-$(BUILD)/tmu_top/floorplan.inputs: $(SLICE_VIEWS)
+$(BUILD)/tmu_top/floorplan.inputs: $(SLICE_VIEWS) $(BUILD)/tmu_top/tmu_slice_top.lef
+
+# The slice's LEF as the top reads it, with its M6 obstruction moved into the top's floorplan
+$(BUILD)/tmu_top/tmu_slice_top.lef: $(BUILD)/tmu_slice/tmu_slice.lef flow/block_lef.py
+	@mkdir -p $(@D)
+	python3 flow/block_lef.py $< M6 $@ $(BUILD)/tmu_top/tmu_slice_obstructions.tcl
 
 # Power grid
 $(BUILD)/%/pdn.inputs: $(BUILD)/%/floorplan.odb FORCE

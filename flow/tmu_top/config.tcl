@@ -7,8 +7,11 @@ set slice_dir [file dirname $::env(BUILD_DIR)]/tmu_slice
 set synth_blackboxes [list tmu_slice $slice_dir/synth.v]
 set synth_keep_modules {tmu_shader_side tmu_front tmu_l2_side}
 
-# Views of the placed slice
-set block_lefs [list $slice_dir/tmu_slice.lef]
+# Views of the routed slice. The top reads a copy of its LEF without the M6 obstruction and
+# puts that obstruction back over each slice as its own, because global route also closes the
+# layer above a macro's topmost obstruction: M7, the top's only layer over the slices (run 13).
+set block_lefs [list $::env(BUILD_DIR)/tmu_slice_top.lef]
+set block_obstruction_file $::env(BUILD_DIR)/tmu_slice_obstructions.tcl
 set block_libraries [dict create \
   SS $slice_dir/tmu_slice_SS.lib TT $slice_dir/tmu_slice_TT.lib FF $slice_dir/tmu_slice_FF.lib]
 

@@ -44,6 +44,25 @@ foreach {name place} $sram_places {
 }
 check_macros $macro_orientations
 
+# The slices' M6 obstruction, taken out of the LEF that the top reads (flow/block_lef.py), back
+# as the top's own: it closes M6 over each slice and leaves M7 open
+source $block_obstruction_file
+if {$slice_orient != "R0"} {
+  error "Floorplan: slice obstructions are placed for R0 only, not $slice_orient"
+}
+foreach {name place} $slice_places {
+  lassign $place slice_x slice_y
+  dict for {layer_name rects} $block_obstructions {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      odb::dbObstruction_create $block $layer \
+        [expr {round(($slice_x + $x0) * $dbu)}] [expr {round(($slice_y + $y0) * $dbu)}] \
+        [expr {round(($slice_x + $x1) * $dbu)}] [expr {round(($slice_y + $y1) * $dbu)}]
+    }
+  }
+}
+
 # Keep-outs around every macro: tapcell cuts the rows within the halo. A placement blockage
 # is left out on purpose, because global_placement counts every blockage against the free
 # area of each fence's region, whether it lies inside the region or not.
