@@ -252,11 +252,67 @@ them. Records are beside this table.
      -
      -
      - 44,457
+   * - 12
+     - 12-20 19:23
+     - e21d3f4
+     - slice
+     - ECO with margins, rerouted
+     - -3.4
+     - -9.9
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 70,698
+   * - 12
+     - 12-20 20:45
+     - e21d3f4
+     - slice
+     - final, 35 threshold swaps, extracted
+     - +12.0
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 70,698
+   * - 13
+     - 12-20 18:40
+     - 18fb92f
+     - top
+     - placed, routed slice views
+     - -131.0
+     - -624.2
+     -
+     -
+     -
+     - 27,482
+   * - 13
+     - 12-20 19:06
+     - 18fb92f
+     - top
+     - clock tree, chains in leaf order
+     - -137.2
+     - -7,699
+     - -7.5 (SS), -37.5 (FF)
+     -
+     -
+     - 41,589
+   * - 13
+     - 12-20 19:58
+     - 18fb92f
+     - top
+     - global route, stopped after 18 overflow iterations
+     -
+     -
+     -
+     - 402,290 at the first pass
+     -
+     - 41,589
 
-Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 10, final, with fillers,
+Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
-(run 4, global placement, before repair), ``tmu_top_placed.png`` (run 5, placed) and
-``tmu_top_cts.png`` (run 11, after the tree stage with the slices on their own chains).
+(run 4, global placement, before repair), ``tmu_top_placed.png`` (run 5, placed),
+``tmu_top_cts.png`` (run 11, after the tree stage with the slices on their own chains) and
+``tmu_top_cts_13.png`` (run 13, after the tree stage, with the front's fence over the whole band).
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed

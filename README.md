@@ -10,7 +10,7 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
 <img src="runs/tmu_slice_routed.png" width="300" alt="tmu_slice routed with fillers: four texel banks in a row near the south edge, tag SRAMs above them, logic around and north of them">
 
-`tmu_slice` routed on floorplan A (run 10 in runs/, RTL of e21d3f4), drawn by `flow/picture.py`
+`tmu_slice` routed on floorplan A (run 12 in runs/, RTL of e21d3f4), drawn by `flow/picture.py`
 from its final DEF: 165.2 x 169.6 um, the four 256x128 texel banks in a row near the south edge
 with their lanes to the west of each, the four tag SRAMs above them. The placed top, 440.9 x
 401.8 um with its notch, is runs/tmu_top_placed.png (run 5).
@@ -19,38 +19,37 @@ with their lanes to the west of each, the four tag SRAMs above them. The placed 
 
 Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
 100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. The
-routed slice is timed on the flow's own extraction, not sign-off's; the top's tree stage has not
-finished yet. SRAM figures rest on typical-only Liberty, so they are
-estimates.
+top has not been routed, so its figures come from placement parasitics after its tree stage.
+SRAM figures rest on typical-only Liberty, so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Sampler clock, `tmu_slice` | 888 ps | sign-off: WNS -5.7 ps at SS (17 endpoints, -49 ps in all), `px_ref[16]` into the address stage on its 500 ps port budget; the flow's own extraction gives -5.5 ps on bank 2's texel select | run 10 |
-| Sampler clock, `tmu_top` | 888 ps | WNS -74.2 ps at placement on early slice views; after the tree and repair -244 ps with the stock tree and -187.2 ps with the slices on their own chains; clock-gate enables bind | run 11 |
-| Hold, slice | met at SS and FF | met: sign-off's worst +5.4 ps; the flow's extraction +6.7 ps SS, +3.9 ps FF | run 10 |
-| Hold, top | met at SS and FF | stock tree: -193.1 ps before repair, and its 8,727 hold buffers found no room in the band; with the slices on their own chains: -110.5 ps before repair, -35.8 ps SS and -51.4 ps FF after 12,659 hold buffers, on early slice views | run 11 |
-| Slew, capacitance | Liberty limits | slice: 4 pins at 0.3213 ns against 0.32 ns at FF, capacitance met | run 10 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top not routed | run 10 |
+| Sampler clock, `tmu_slice` | 888 ps | met at sign-off: WNS +10.0 ps at SS (`px_ref[16]` into the address stage on its 500 ps port budget), +4.336 ns in scan shift | run 12 |
+| Sampler clock, `tmu_top` | 888 ps | WNS -131.0 ps at placement on the routed slice's views; -137.2 ps after the tree and repair (228 endpoints), on clock-gate enables of the descriptor cache and the collector and the fill bus into `u_slice2` | run 13 |
+| Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
+| Hold, top | met at SS and FF | after the tree stage's 9,462 hold buffers: -7.5 ps SS, -37.5 ps FF | run 13 |
+| Slew, capacitance | Liberty limits | slice: met at sign-off; top: not routed | run 12 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: global route does not converge (402,290 overflow at the first pass, 45,155 after ten iterations once M7 over the slices is open) | runs 12 and 13 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
-| Slice starting utilization | 50% | 50.6%, a miss (55.8% after routing) | run 10, `scripts/figures.py` |
-| Channels between slices | at most 12 um | 11.88 um | run 11, `scripts/figures.py` |
-| SLVT share of cells | at most 35% | 2.8% in the routed slice, 1.6% at the placed top, 2.7% for the design | runs 10 and 11, `scripts/figures.py` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW, an estimate on typical-only SRAM views; top not analysed | run 10 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,729 at synthesis; 70,697 in the routed slice | runs 10 and 11 |
+| Slice starting utilization | 50% | 50.6%, a miss (55.8% after routing) | runs 10 and 12, `scripts/figures.py` |
+| Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
+| SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% at the top after its tree, 2.9% for the design | runs 12 and 13, `scripts/figures.py` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW, an estimate on typical-only SRAM views; top not analysed | run 12 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 41,589 at the top after its tree | runs 10, 12 and 13 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 25 checks pass, slack and electrical fail and are listed in signoff/pending; top not run, as it has no routed database | run 10 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top not run, as it has no routed database | run 12 |
 
 ## Status
 
 RTL freeze: the RTL of 4c6970d is frozen. Since then an RTL change needs a reason from a report, a
-review or a failing test, recorded in runs/. CI runs coverage on both levels. One change followed,
-for run 8's timing report: the slice input buffer's clock-gate enables no longer take `px_valid`
-(runs/008). Run 10's slice and run 11's top were made on it (e21d3f4). A second change followed,
-for run 11's report: the top's request FIFO entries no longer take `shd_req_valid` into their
-clock-gate enables (runs/011). The top has not been placed with it yet.
+review or a failing test, recorded in runs/. CI runs coverage on both levels. Three changes
+followed, each for a timing report, all in clock-gate enables: the slice input buffer's no
+longer take `px_valid` (run 8), the top's request FIFO entries no longer take `shd_req_valid`
+(run 11), and the descriptor cache registers a fill's victim in the read cycle (run 11). The
+slice of runs 10 and 12 holds the first (e21d3f4); the top of run 13 holds all three (18fb92f).
 
 Closed:
 - Specification, plan with floorplan A's outline, the review tables (DR-1 to DR-17), both
@@ -58,27 +57,30 @@ Closed:
 - Full RTL of both levels, frozen, with every case of the second review (DR-13 to DR-17) fixed or
   settled in the specification. The bench passes every run on both levels, and the coverage and
   mutant bars are met.
-- The slice from synthesis to GDS (run 10): routed with no violations, ECO, fillers, GDS, LEF and
-  Liberty views, and a whole `signoff run`, in which 25 checks pass, among them equivalence,
-  gate-level simulation, crossings, routing, DRC, LVS, power and static drop.
-- Our own checks: scan shift through all 10 chains of the final slice netlist passes; the
-  four-state run of the top (in CI); the figures script, which reports the slice's starting
-  utilization as a miss.
+- The slice from synthesis to GDS and `SIGNOFF PASS` (runs 10 and 12): routed with no
+  violations, an ECO with setup and slew margins, threshold swaps on the rerouted wires,
+  fillers, GDS, LEF and Liberty views, and a whole `signoff run` in which all 27 applicable
+  checks pass, among them equivalence, gate-level simulation, crossings, slack, electrical,
+  routing, DRC, LVS, power and static drop.
+- Our own checks: scan shift through all 10 chains of the final slice netlist and through all
+  56 chains of the top's tree-stage netlist with the final slices; the four-state run of the
+  top (in CI); the figures script, which reports the slice's starting utilization as a miss.
 
 Open:
-- The slice misses setup by 5.7 ps at SS and the slew limit by 1.3 ps on 4 pins at FF after the
-  ECO's reroute (signoff/pending). The ECO repaired on the parasitics from before its own
-  reroute with no margin; a round on the final parasitics with a margin is the next step.
-- The slice starts at 50.6% against 50% (signoff/pending).
-- The top is not routed (run 11). With the slices on clock chains of their own, its tree stage
-  finishes at setup -187.2 ps and hold -51.4 ps on early slice views, but global route was still
-  in its overflow iterations when this pass ended. The front's logic packs the band's west end
-  while the band's east half stays empty, and the clock-gate enables of the descriptor cache and
-  the request FIFO missed by up to several hundred picoseconds after the tree. The request FIFO's
-  enables are changed in the RTL since; the descriptor cache's (about 1,000 ps of logic from
-  `lookup_index`) are not. So the top has no GDS or sign-off run yet.
-- Flat timing with parasitics, the top's scan shift and floorplan B. The design is not signed
-  off.
+- The slice starts at 50.6% against 50% (signoff/pending), from the scan flops and the input
+  buffer change after the core was sized. Fixing it means a new slice floorplan.
+- The top is not routed (run 13). Its tree stage now ends at setup -137.2 ps and hold -37.5 ps
+  with 9,462 hold buffers, but global route does not converge. Two causes are known. The router
+  closed M7 over every slice, because it also closes the layer above a macro's topmost
+  obstruction; the flow now moves the slice's M6 obstruction into the top's floorplan
+  (cdda3ab), which reopens M7 and was tried only on run 13's tree database. And the clock's
+  feed from the east pin to the tree's root crosses `u_slice1` where no horizontal layer is
+  left; it needs a route around the slices. The front still packs the band's west end, and
+  clock-gate enables in the descriptor cache and the collector miss by about 240 ps after the
+  tree, since each gate is clocked 168 ps ahead of its registers and adds 50 to 60 ps of
+  setup. So the top has no GDS or sign-off run yet.
+- Flat timing with parasitics needs the routed top; floorplan B is not started. The design is
+  not signed off.
 
 ## Tools
 
