@@ -201,3 +201,111 @@ proc tap_block_clock_pins {detached buffer_master spacing_um tolerance_ps tries}
     }
   }
 }
+
+# Outlines of the given masters' instances in database units: {x0 y0 x1 y1} each
+proc master_outlines {masters} {
+  set outlines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      set box [$inst getBBox]
+      lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $outlines
+}
+
+# Whether a straight segment crosses the inside of an outline
+proc segment_blocked {x0 y0 x1 y1 outlines} {
+  foreach box $outlines {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 == $x1} {
+      if {$x0 > $bx0 && $x0 < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+        return 1
+      }
+    } elseif {$y0 > $by0 && $y0 < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The feed of each clock port, from the port through single buffers to the tree's root. A net of
+# it that no L can route outside the blocks is routed instead down to a line below every block,
+# along it and back up, with a buffer every spacing_um. The tree builder strings the feed's
+# buffers on the straight line from the port to the root, and at the top that line ran across a
+# slice, where no horizontal layer is left (run 13).
+proc route_clock_feeds_around_blocks {ports masters buffer_master spacing_um clearance_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set outlines [master_outlines $masters]
+  if {[llength $outlines] == 0} {
+    return
+  }
+  set below [expr {[tcl::mathfunc::min {*}[lmap box $outlines {lindex $box 1}]] - round($clearance_um * $dbu)}]
+  if {$below <= [[$block getCoreArea] yMin]} {
+    error "Clock detour: no room below the blocks"
+  }
+  set detours 0
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set load [lindex $loads 0]
+      set load_inst [$load getInst]
+      if {![string match BUF* [[$load_inst getMaster] getName]]} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      set next [[$load_inst findITerm Y] getNet]
+      if {$driver != "NULL"} {
+        lassign [$driver getAvgXY] found x0 y0
+        lassign [$load getAvgXY] found x1 y1
+        set open 0
+        foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+          lassign $corner xc yc
+          if {![segment_blocked $x0 $y0 $xc $yc $outlines] && ![segment_blocked $xc $yc $x1 $y1 $outlines]} {
+            set open 1
+          }
+        }
+        if {!$open} {
+          # Down, along and up, with the buffers spread over the whole way
+          set legs [list [list $x0 $y0 $x0 $below] [list $x0 $below $x1 $below] [list $x1 $below $x1 $y1]]
+          set length [expr {abs($y0 - $below) + abs($x1 - $x0) + abs($y1 - $below)}]
+          set count [expr {max(1, int(ceil($length / ($spacing_um * $dbu))))}]
+          set points {}
+          for {set i 1} {$i <= $count} {incr i} {
+            set distance [expr {$length * ($i - 0.5) / $count}]
+            foreach leg $legs {
+              lassign $leg ax ay bx by
+              set leg_length [expr {abs($bx - $ax) + abs($by - $ay)}]
+              if {$distance <= $leg_length} {
+                set fraction [expr {$leg_length > 0 ? $distance / double($leg_length) : 0.0}]
+                lappend points [list [expr {round($ax + ($bx - $ax) * $fraction)}] \
+                  [expr {round($ay + ($by - $ay) * $fraction)}]]
+                break
+              }
+              set distance [expr {$distance - $leg_length}]
+            }
+          }
+          $load disconnect
+          set name clkbuf_detour_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+          build_chain [$driver getInst] $load $name $points $buffer_master
+          puts [format "Clock detour: %s from %s to %s, %.0f um below the blocks, %d buffers" \
+            [$net getName] [[$driver getInst] getName] [$load_inst getName] \
+            [expr {$length / double($dbu)}] $count]
+          incr detours
+        }
+      }
+      set net $next
+    }
+  }
+  puts "Clock detour: $detours feed nets routed around the blocks"
+}

@@ -39,6 +39,11 @@ if {[file exists flow/$design/cts_before.tcl]} {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
+# Clock feeds that would cross a hardened block, routed below the blocks instead
+if {[llength $tree_block_masters] > 0} {
+  route_clock_feeds_around_blocks $clock_ports $tree_block_masters $block_tap_buffer $block_tap_spacing_um 5.0
+}
+
 # First net up the tree that no buffer or inverter drives
 proc clock_root_net {net} {
   while {1} {

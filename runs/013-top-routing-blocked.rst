@@ -122,6 +122,19 @@ band's top row under the south slices' pins, 2,352 in the west column and about 
 slices, on the north slices' nets to the back column (``miss_addr``, ``fill_req_entry``,
 ``fill_landed_valid``) and on nets of the band's packed west end.
 
-Not done in this run: a route around the slices for the clock's feed, detailed route, ECO,
-GDS and sign-off of the top. The top has been placed and its tree built with both RTL changes,
+The tree stage now routes such a feed net below the slices instead
+(``route_clock_feeds_around_blocks`` in ``flow/block_taps.tcl``, called after the tree): down
+from the driver to 5 um below the lowest slice, along the band and up to the load, with a
+buffer every 80 um. On run 13's tree database, with M7 open, it turned the feed's net into a
+343 um detour of 5 buffers, and after five extra iterations 12,385 gcells overflowed by 23,671
+in all, against 44,285 without it: 10,955 over the slices, 6,911 in the band, 2,942 in the
+band's top row, 2,079 in the west column and 782 in the channel. The nets left over the slices
+(660 of them) are mostly the north and west slices' nets to the back column (``miss_addr``,
+``fill_req_entry``, ``fill_landed_valid``, ``fill_valid``) and the shader clock's tree root in
+the west column. This too was tried only on the tree's database, with the slice LEF changed
+in that session; the detour's extra clock latency (about 160 um of wire and 5 buffers for the
+whole sampler tree) has not been timed.
+
+Not done in this run: a global route that converges, detailed route, ECO, GDS and sign-off of
+the top. The top has been placed and its tree built with both RTL changes,
 so the next placement starts from these figures.
