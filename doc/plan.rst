@@ -190,7 +190,10 @@ is then fed by a chain of buffers of its own, tapped from the ungated tree where
 arrival, the chain and the slice's insertion delay from its view add up to the median arrival of
 the top's registers, so that the slices' registers and the top's are clocked together. With the
 slices on the clock net, the builder had delayed every top register by a chain of 35 buffers to
-meet them.
+meet them. The builder puts the tree's root in the middle of the sinks, in the channel between
+the south slices, and strings its feed from the east pin on a straight line, which crosses
+``u_slice1``. The feed is therefore routed below the slices, along the band, with a buffer every
+80 um (run 13).
 
 Scan chains are stitched by location after global placement, each a column of flops walked up
 one half and down the other. Once the tree is built, every chain is reordered to visit its flops
@@ -373,7 +376,10 @@ side of both crossings, because the top cannot route across a slice on M1 to M6 
 a slice would have no way in (design review DR-4). The back logic (L2 port registers, miss
 arbiter, staging SRAMs, fill bus driver) is a 74.3 um column on the east edge, east of the
 south-east slice and below the notch. The north slices are reached over the south slices on M7,
-which runs north and south. The notch holds no cells, wires, pins or supply.
+which runs north and south. OpenROAD's global router also closes the layer above a macro's
+topmost obstruction, so the top reads the slice's LEF without its M6 obstruction and obstructs
+M6 over each slice itself, which leaves M7 open (run 13). The notch holds no cells, wires, pins
+or supply.
 
 The shader channel has 449 pins (``shd_*`` and ``clk_shd``). They sit on the west edge beside
 the west column, between 12% of the die height (48.2 um) and the top, 353 um of edge. The L2
