@@ -67,9 +67,7 @@ set clock_ports {clk_smp clk_shd}
 set pdn_top_layer M9
 
 # Placement
-# The band's west end held 50 to 78% of cell area in 20 x 10 um bins after the tree at 0.55,
-# and global route overflowed there (run 13); the top's cells need a fifth of its free area
-set place_density 0.40
+set place_density 0.55
 set place_pad_sites 1
 # The top's own cells fill about a fifth of its free area, so routability mode
 # only costs time there (25 minutes of inflation rounds in the first run).
