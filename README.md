@@ -73,9 +73,11 @@ Open:
   with 9,462 hold buffers, but global route does not converge. Two causes are known. The router
   closed M7 over every slice, because it also closes the layer above a macro's topmost
   obstruction; the flow now moves the slice's M6 obstruction into the top's floorplan
-  (cdda3ab), which reopens M7 and was tried only on run 13's tree database. And the clock's
-  feed from the east pin to the tree's root crosses `u_slice1` where no horizontal layer is
-  left; it needs a route around the slices. The front still packs the band's west end, and
+  (cdda3ab), which reopens M7. And the clock's feed from the east pin to the tree's root
+  crossed `u_slice1` where no horizontal layer is left; the tree stage now routes it below the
+  slices (9580afe). Both were tried on run 13's tree database, where the overflow after five
+  iterations fell to 23,671 and then stalled, in the band, its west column and on the north
+  slices' nets to the back column. The front still packs the band's west end, and
   clock-gate enables in the descriptor cache and the collector miss by about 240 ps after the
   tree, since each gate is clocked 168 ps ahead of its registers and adds 50 to 60 ps of
   setup. So the top has no GDS or sign-off run yet.
