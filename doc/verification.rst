@@ -341,8 +341,9 @@ the routed databases have not been timed flat yet.
    * - Script
      - Result
    * - Scan shift
-     - Slice: 10 chains of 936 and 937 flops pass in 80 s. Top: 56 chains (the slices' 40 and
-       the top's 16 of 493 to 536 flops) pass in 7.4 min, most of it in Icarus.
+     - Slice, run 12's final netlist: 10 chains pass. Top, run 13's netlist after the tree, whose
+       chains are reordered by leaf net, with run 12's slices: 56 chains (the slices' 40 and the
+       top's 16 of 536 and 537 flops) pass.
    * - Four-state
      - Pass: 2,910 port checks, 17 packets, 14 responses, 83 line requests, in 20 s.
    * - Flat timing, estimate
@@ -351,9 +352,10 @@ the routed databases have not been timed flat yet.
        the ``SE`` pins of the reorder buffer's write-pointer synchronizer on the shader side,
        under the crossing bound of 888 ps. About 70 s a session.
    * - Figures
-     - SLVT 3.8% of the slice's 64,707 cells, 1.7% of the top's 29,025 and 3.6% of the whole
-       design. Slice utilization 49.9% at the floorplan (50.4% with taps) and 53.9% after global
-       routing. Channels 11.88 um, all four. Hit latency 12 to 18 cycles, fill latency 3.
+     - Runs 12 and 13: SLVT 2.9% of the routed slice's 70,698 cells, 3.1% of the top's 41,589
+       after its tree and 2.9% of the whole design. Slice utilization 50.6% at the floorplan
+       (51.1% with taps), a miss, and 55.8% routed. Channels 11.88 um, all four. Hit latency 12
+       to 18 cycles, fill latency 3.
 
 Each script was seen to fail on a bad input.
 
