@@ -307,6 +307,28 @@ them. Records are beside this table.
      - 402,290 at the first pass
      -
      - 41,589
+   * - 14
+     - 12-20 22:18
+     - 18fb92f
+     - top
+     - placed, M7 open over the slices
+     - -135.8
+     - -924.7
+     -
+     -
+     -
+     - 27,459
+   * - 14
+     - 12-20 22:43
+     - 18fb92f
+     - top
+     - clock tree, feed below the slices
+     - -160.1
+     - -18,132
+     - -34.8 (SS), -57.1 (FF)
+     -
+     -
+     - 42,166
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -77,7 +77,10 @@ Open:
   crossed `u_slice1` where no horizontal layer is left; the tree stage now routes it below the
   slices (9580afe). Both were tried on run 13's tree database, where the overflow after five
   iterations fell to 23,671 and then stalled, in the band, its west column and on the north
-  slices' nets to the back column. The front still packs the band's west end, and
+  slices' nets to the back column. Run 14 built the top again with both: M7 is open in the
+  router's table, but its global route was still in overflow iterations when this pass ended,
+  and its two separate feed detours added about 180 ps of clock latency. The front still packs
+  the band's west end, and
   clock-gate enables in the descriptor cache and the collector miss by about 240 ps after the
   tree, since each gate is clocked 168 ps ahead of its registers and adds 50 to 60 ps of
   setup. So the top has no GDS or sign-off run yet.
