@@ -192,8 +192,18 @@ the top's registers, so that the slices' registers and the top's are clocked tog
 slices on the clock net, the builder had delayed every top register by a chain of 35 buffers to
 meet them. The builder puts the tree's root in the middle of the sinks, in the channel between
 the south slices, and strings its feed from the east pin on a straight line, which crosses
-``u_slice1``. The feed is therefore routed below the slices, along the band, with a buffer every
-80 um (run 13).
+``u_slice1``. The whole feed is therefore built again as one chain from the pin to the root,
+below the slices and along the band, with a buffer every 80 um (runs 13 to 15). ``clk_smp`` is
+the lowest of the east pins, so that the chain starts near the band.
+
+Unlike the slice, the top first let the builder grow a tree of two buffer levels under every
+clock gate copy. That clocked each gate about 168 ps ahead of its registers, so that a gate's
+enable lost a third of the cycle, and it cost 2,193 buffers (run 14). The top's tree is now
+built on the clock ports' nets alone, and each gate copy drives its registers directly, as in
+the slice. The top's SRAMs are clocked 40 ps ahead of the registers, each from a chain of its
+own tapped like a slice's, because their data inputs need 50 ps of hold. With their clock at the
+registers' arrival, every data bit of the descriptor and staging SRAMs took two or three hold
+buffers (run 14). Their read paths gain the same 40 ps.
 
 Scan chains are stitched by location after global placement, each a column of flops walked up
 one half and down the other. Once the tree is built, every chain is reordered to visit its flops

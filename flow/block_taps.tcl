@@ -106,9 +106,12 @@ proc chain_points {from to count outlines} {
 
 # A chain of buffers from a tree buffer's output to a block's clock pin; returns its instances
 proc build_chain {tap iterm name points buffer_master} {
+  return [build_chain_from_net [[$tap findITerm Y] getNet] $iterm $name $points $buffer_master]
+}
+
+proc build_chain_from_net {net iterm name points buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
-  set net [[$tap findITerm Y] getNet]
   set created {}
   set index 0
   foreach point $points {
@@ -138,8 +141,10 @@ proc remove_chain {created iterm} {
 
 # Each detached block clock pin on a chain of its own. The chain's delay per buffer starts at
 # a guess and is measured after each try; a block is retried until its pin lands within the
-# tolerance of its target or the tries run out.
-proc tap_block_clock_pins {detached buffer_master spacing_um tolerance_ps tries} {
+# tolerance of its target or the tries run out. An SRAM has no clock-tree arc, so its caller
+# gives the insertion delay instead: a positive one clocks the pin that much ahead of the
+# registers.
+proc tap_block_clock_pins {detached buffer_master spacing_um tolerance_ps tries {insertion_ps ""} {prefix clkbuf_block_}} {
   global block_libraries
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -165,13 +170,20 @@ proc tap_block_clock_pins {detached buffer_master spacing_um tolerance_ps tries}
     }
     set registers [lsort -real [dict values [dict get $latencies $clock registers]]]
     set median [lindex $registers [expr {[llength $registers] / 2}]]
-    set insertion [liberty_clock_tree_delay [lindex [dict get $block_libraries SS] 0] $pin_name]
-    if {$insertion == {}} {
-      error "Block taps: no clock-tree arc for $pin_name"
+    if {$insertion_ps == ""} {
+      set insertion [liberty_clock_tree_delay [lindex [dict get $block_libraries SS] 0] $pin_name]
+      if {$insertion == {}} {
+        error "Block taps: no clock-tree arc for $pin_name"
+      }
+      set target [expr {$median - ([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+    } else {
+      set target [expr {$median - $insertion_ps}]
     }
-    set target [expr {$median - ([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set name clkbuf_block_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set name $prefix[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    if {$prefix != "clkbuf_block_"} {
+      append name _$pin_name
+    }
     set stage_ps 30.0
     for {set try 1} {$try <= $tries} {incr try} {
       set best ""
@@ -191,8 +203,8 @@ proc tap_block_clock_pins {detached buffer_master spacing_um tolerance_ps tries}
       set created [build_chain $tap $iterm $name $points $buffer_master]
       estimate_parasitics -placement
       set reached [pin_clock_arrival [get_pins [$inst getName]/$pin_name]]
-      puts [format "Block taps: %s try %d, from %s at %.1f ps, %d buffers, pin at %.1f ps for %.1f" \
-        [$inst getName] $try [$tap getName] $arrival $count $reached $target]
+      puts [format "Block taps: %s/%s try %d, from %s at %.1f ps, %d buffers, pin at %.1f ps for %.1f" \
+        [$inst getName] $pin_name $try [$tap getName] $arrival $count $reached $target]
       if {abs($reached - $target) <= $tolerance_ps || $try == $tries} {
         break
       }
@@ -229,11 +241,12 @@ proc segment_blocked {x0 y0 x1 y1 outlines} {
   return 0
 }
 
-# The feed of each clock port, from the port through single buffers to the tree's root. A net of
-# it that no L can route outside the blocks is routed instead down to a line below every block,
-# along it and back up, with a buffer every spacing_um. The tree builder strings the feed's
-# buffers on the straight line from the port to the root, and at the top that line ran across a
-# slice, where no horizontal layer is left (run 13).
+# The feed of each clock port: the single buffers from the port to the tree's root buffer. Where
+# no L from the port to the root stays outside the blocks, the whole feed is built again as one
+# chain, down to a line below every block, along it and back up, with a buffer every
+# spacing_um. The tree builder strings the feed on the straight line from the port to the root,
+# and at the top that line ran across a slice, where no horizontal layer is left (run 13). Each
+# crossing net detoured on its own went down and up twice and added 180 ps (run 14).
 proc route_clock_feeds_around_blocks {ports masters buffer_master spacing_um clearance_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -247,7 +260,12 @@ proc route_clock_feeds_around_blocks {ports masters buffer_master spacing_um cle
   }
   set detours 0
   foreach port $ports {
-    set net [[$block findBTerm $port] getNet]
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+
+    # Feed buffers up to the root, which drives more than one load
+    set feed {}
+    set net $port_net
     for {set depth 0} {$depth < 64} {incr depth} {
       set loads {}
       foreach iterm [$net getITerms] {
@@ -255,57 +273,69 @@ proc route_clock_feeds_around_blocks {ports masters buffer_master spacing_um cle
           lappend loads $iterm
         }
       }
-      if {[llength $loads] != 1} {
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
         break
       }
-      set load [lindex $loads 0]
-      set load_inst [$load getInst]
+      set load_inst [[lindex $loads 0] getInst]
       if {![string match BUF* [[$load_inst getMaster] getName]]} {
         break
       }
-      set driver [$net getFirstOutput]
-      set next [[$load_inst findITerm Y] getNet]
-      if {$driver != "NULL"} {
-        lassign [$driver getAvgXY] found x0 y0
-        lassign [$load getAvgXY] found x1 y1
-        set open 0
-        foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-          lassign $corner xc yc
-          if {![segment_blocked $x0 $y0 $xc $yc $outlines] && ![segment_blocked $xc $yc $x1 $y1 $outlines]} {
-            set open 1
-          }
-        }
-        if {!$open} {
-          # Down, along and up, with the buffers spread over the whole way
-          set legs [list [list $x0 $y0 $x0 $below] [list $x0 $below $x1 $below] [list $x1 $below $x1 $y1]]
-          set length [expr {abs($y0 - $below) + abs($x1 - $x0) + abs($y1 - $below)}]
-          set count [expr {max(1, int(ceil($length / ($spacing_um * $dbu))))}]
-          set points {}
-          for {set i 1} {$i <= $count} {incr i} {
-            set distance [expr {$length * ($i - 0.5) / $count}]
-            foreach leg $legs {
-              lassign $leg ax ay bx by
-              set leg_length [expr {abs($bx - $ax) + abs($by - $ay)}]
-              if {$distance <= $leg_length} {
-                set fraction [expr {$leg_length > 0 ? $distance / double($leg_length) : 0.0}]
-                lappend points [list [expr {round($ax + ($bx - $ax) * $fraction)}] \
-                  [expr {round($ay + ($by - $ay) * $fraction)}]]
-                break
-              }
-              set distance [expr {$distance - $leg_length}]
-            }
-          }
-          $load disconnect
-          set name clkbuf_detour_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
-          build_chain [$driver getInst] $load $name $points $buffer_master
-          puts [format "Clock detour: %s from %s to %s, %.0f um below the blocks, %d buffers" \
-            [$net getName] [[$driver getInst] getName] [$load_inst getName] \
-            [expr {$length / double($dbu)}] $count]
-          incr detours
-        }
-      }
-      set net $next
+      lappend feed $load_inst
+      set net [[$load_inst findITerm Y] getNet]
     }
+    if {[llength $feed] == 0} {
+      continue
+    }
+    set root [lindex $feed end]
+    set root_input [$root findITerm A]
+
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x0 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y0 [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$root_input getAvgXY] found x1 y1
+    set open 0
+    foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+      lassign $corner xc yc
+      if {![segment_blocked $x0 $y0 $xc $yc $outlines] && ![segment_blocked $xc $yc $x1 $y1 $outlines]} {
+        set open 1
+      }
+    }
+    if {$open} {
+      continue
+    }
+
+    # The old feed buffers out, the root straight on the port's net
+    foreach buffer [lrange $feed 0 end-1] {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    $root_input connect $port_net
+
+    # Down, along and up, with the buffers spread over the whole way
+    set legs [list [list $x0 $y0 $x0 $below] [list $x0 $below $x1 $below] [list $x1 $below $x1 $y1]]
+    set length [expr {abs($y0 - $below) + abs($x1 - $x0) + abs($y1 - $below)}]
+    set count [expr {max(1, int(ceil($length / ($spacing_um * $dbu))))}]
+    set points {}
+    for {set i 1} {$i <= $count} {incr i} {
+      set distance [expr {$length * ($i - 0.5) / $count}]
+      foreach leg $legs {
+        lassign $leg ax ay bx by
+        set leg_length [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$distance <= $leg_length} {
+          set fraction [expr {$leg_length > 0 ? $distance / double($leg_length) : 0.0}]
+          lappend points [list [expr {round($ax + ($bx - $ax) * $fraction)}] \
+            [expr {round($ay + ($by - $ay) * $fraction)}]]
+          break
+        }
+        set distance [expr {$distance - $leg_length}]
+      }
+    }
+    $root_input disconnect
+    build_chain_from_net $port_net $root_input clkbuf_detour_$port $points $buffer_master
+    puts [format "Clock detour: %s to %s, %d feed buffers replaced, %.0f um below the blocks, %d buffers" \
+      $port [$root getName] [expr {[llength $feed] - 1}] [expr {$length / double($dbu)}] $count]
+    incr detours
   }
-  puts "Clock detour: $detours feed nets routed around the blocks"
+  puts "Clock detour: $detours feeds routed around the blocks"
 }

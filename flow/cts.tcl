@@ -81,6 +81,14 @@ foreach net [$block getNets] {
 # Each SRAM gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer
 # of its clock and fed from the same net, so that it reaches the SRAM when the leaf reaches
 # its registers. On a leaf net itself the SRAM's 25 fF slowed that leaf's registers by 80 ps.
+# A level that sets sram_clock_early_ps instead taps each SRAM clock pin like a block's, that
+# much ahead of the registers: the SRAM's 50 ps hold on its data inputs cost two to three
+# hold buffers on every data bit at the top (run 14).
+if {[info exists sram_clock_early_ps]} {
+  tap_block_clock_pins $detached $block_tap_buffer $block_tap_spacing_um $block_tap_tolerance_ps 3 \
+    $sram_clock_early_ps clkbuf_sram_
+  set detached {}
+}
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $detached {
   lassign $entry inst iterm root_name

@@ -95,9 +95,10 @@ set min_clock_layer M4
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# No -clk_nets: with it, a gated net gets no tree of its own, and the gates' registers reached
-# 1,568 ps with the gates unsplit
-set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets}
+# With -clk_nets a gated net gets no tree of its own, as in the slice. Each gate copy drives
+# at most 16 registers beside it, and the two buffer levels that the builder put under each
+# copy (2,193 buffers) clocked the gates 168 ps ahead of their registers (run 14).
+set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets -clk_nets {clk_smp clk_shd}}
 # Clock gates split as in the slice; the fences are released after placement, so the copies fit
 set clock_gate_group_size 16
 set clock_gate_group_span 20.0
@@ -111,6 +112,8 @@ set block_tap_spacing_um 80.0
 set block_tap_tolerance_ps 10.0
 # The reorder buffer has a write and a read clock
 set macro_clock_pins {clk wclk rclk}
+# SRAM clock pins on taps of their own, 40 ps ahead of the registers, for their 50 ps data hold
+set sram_clock_early_ps 40.0
 set block_clock_pins {clk_smp}
 
 # Registers on an early tap of a clock port's net, named by the output ports they drive: none.

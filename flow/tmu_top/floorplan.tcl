@@ -153,8 +153,9 @@ set column_bottom [lindex [dict get $slice_places u_slice0] 1]
 place_edge_pins [with_clock [concat [ports_matching shd_req_*] [ports_matching shd_rsp_*]] clk_shd] \
   left $column_bottom [expr {$die_height - $core_margin}] $pin_layer_horizontal
 
-# L2 ports beside the back column, below the notch, clk_smp among them
-place_edge_pins [with_clock [concat [ports_matching l2_req_*] [ports_matching l2_fill_*]] clk_smp] \
+# L2 ports beside the back column, below the notch. clk_smp is the lowest, nearest the band,
+# where most of its registers are.
+place_edge_pins [concat clk_smp [ports_matching l2_req_*] [ports_matching l2_fill_*]] \
   right [expr {$floor + $core_margin}] [expr {$notch_y - $core_margin}] $pin_layer_horizontal
 
 # Scan and resets on the south edge, under the band
