@@ -329,6 +329,39 @@ them. Records are beside this table.
      -
      -
      - 42,166
+   * - 15
+     - 12-21 00:00
+     - 18fb92f
+     - top
+     - placed, clk_smp lowest east pin
+     - -153.8
+     - -1,195
+     -
+     -
+     -
+     - 27,458
+   * - 15
+     - 12-21 00:23
+     - 18fb92f
+     - top
+     - clock tree on the port nets, early SRAM taps, one feed chain
+     - -78.7
+     - -4,112
+     - +18.6 (SS), -13.3 (FF)
+     -
+     -
+     - 35,666
+   * - 15
+     - 12-21 01:37
+     - 18fb92f
+     - top
+     - global route, stopped after 22 overflow iterations
+     -
+     -
+     -
+     - 37,826 after 2 iterations (side route)
+     -
+     - 35,666
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
