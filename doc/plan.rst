@@ -378,6 +378,12 @@ The four slices stand R0 in a 2x2 grid: ``u_slice0`` south-west, ``u_slice1`` so
 south edge. A 50 um band along the die's south edge holds the sampler side of the front logic
 (request FIFO read side, descriptor cache and SRAM, dispatch, collector, reorder buffer), with
 its SRAMs at the west end, and carries the dispatch, result and fill buses east and west. The
+descriptor SRAM (33.25 x 46.8 um) spans the band's height, and its top layer of obstruction is
+M4, so that everything crossing it runs on M6. Both SRAMs at the west end are therefore mirrored
+(MY), with their pins facing the front logic east of them, and only the shader side's request
+and response data cross the descriptor SRAM. At R0 its 521 pins faced west and their nets came
+back over it as well, and the band's west end held half of the top's global-route overflow
+(run 15). The staging SRAMs stay R0, with their pins facing the back column's logic. The
 front's fence spans the band from the west column to the back column, because a fence on the
 band's west half alone was packed solid once the top's tree and hold buffers were added (run
 11). A 24 um column along the

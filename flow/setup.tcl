@@ -121,6 +121,7 @@ proc report_stage {name} {
 
 # Macros placed, inside the core, on the grid, apart and in the planned orientation
 proc check_macros {orient_by_master} {
+  # Planned orientation by instance name, or else by master
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set boxes {}
@@ -137,7 +138,11 @@ proc check_macros {orient_by_master} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       error "Macro $name lies outside the core"
     }
-    set orient [dict get $orient_by_master [$master getName]]
+    if {[dict exists $orient_by_master $name]} {
+      set orient [dict get $orient_by_master $name]
+    } else {
+      set orient [dict get $orient_by_master [$master getName]]
+    }
     if {[$inst getOrient] != $orient} {
       error "Macro $name is [$inst getOrient], planned $orient"
     }

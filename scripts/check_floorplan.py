@@ -10,6 +10,13 @@ SPEC = {
     "tmu_slice": {"route_layer": "M6", "supply_layer": "M6", "chains": range(0, 10), "macro_orient": "R0"},
     "tmu_top": {"route_layer": "M7", "supply_layer": "M9", "chains": range(40, 56), "macro_orient": "R0"},
 }
+# Top SRAMs by instance, mirrored where their pins must face east
+SRAM_ORIENT = {
+    "u_front.u_collector.u_rob_ram.u_ram": "MY",
+    "u_front.u_descriptor_cache.u_descriptor_ram.u_ram": "MY",
+    "u_l2_side.u_staging.u_staging_low.u_ram": "R0",
+    "u_l2_side.u_staging.u_staging_high.u_ram": "R0",
+}
 CHAIN_LIMIT = 1000
 PIN_FLOOR = 0.12
 CHANNEL_LIMIT = 12.0
@@ -121,14 +128,25 @@ def check(design, settings_path, layout_path):
         failures.append(f"{layout['halo_intrusions']} cells inside a macro keep-out")
     elif layout["stage"] not in ("placed", "global"):
         failures.append(f"layout report of stage {layout['stage']}")
-    orient_settings = ["bank_orient", "tag_orient"] if design == "tmu_slice" else ["slice_orient", "sram_orient"]
+    orient_settings = ["bank_orient", "tag_orient"] if design == "tmu_slice" else ["slice_orient"]
     for name in orient_settings:
         value = setting(settings, name)
         if value != spec["macro_orient"]:
             failures.append(f"setting {name} is {value}, the floorplan needs {spec['macro_orient']}")
+    planned = {}
+    if design == "tmu_top":
+        places = settings.splitlist(setting(settings, "sram_places"))
+        for name, place in zip(places[0::2], places[1::2]):
+            orient = settings.splitlist(place)[2]
+            planned[name] = orient
+            if orient != SRAM_ORIENT.get(name):
+                failures.append(f"setting for {name} is {orient}, the floorplan needs {SRAM_ORIENT.get(name)}")
+        if sorted(planned) != sorted(SRAM_ORIENT):
+            failures.append(f"SRAMs in the settings: {sorted(planned)}")
     for macro in layout["macros"]:
-        if macro["orient"] != spec["macro_orient"]:
-            failures.append(f"macro {macro['name']} placed {macro['orient']}")
+        needed = SRAM_ORIENT.get(macro["name"], spec["macro_orient"]) if design == "tmu_top" else spec["macro_orient"]
+        if macro["orient"] != needed:
+            failures.append(f"macro {macro['name']} placed {macro['orient']}, the floorplan needs {needed}")
     print(f"macros {len(layout['macros'])}, keep-out {halo:g} um, rows in it {layout['halo_rows']}, "
           f"cells over it {layout['halo_intrusions']} (at the {layout['stage']} stage)")
 

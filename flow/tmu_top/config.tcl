@@ -36,16 +36,22 @@ set slice_master tmu_slice
 set slice_orient R0
 set slice_places {u_slice0 {24.192 49.680} u_slice1 {201.312 49.680} u_slice2 {24.192 231.120} u_slice3 {201.312 231.120}}
 
-# SRAMs: reorder buffer and descriptor table at the band's west end, staging in the back column
-set sram_orient R0
+# SRAMs: reorder buffer and descriptor table at the band's west end, staging in the back column.
+# Every pin of these SRAMs is on one edge, west at R0. The two at the band's west end are
+# mirrored so that their pins face the front logic east of them: R0, the descriptor SRAM's 521
+# pins escaped west and came back over it on M6, the only layer across it, together with the
+# shader side's request data, and the band's west end held half the overflow (run 15).
 set sram_places {
-  u_front.u_collector.u_rob_ram.u_ram {3.456 8.640}
-  u_front.u_descriptor_cache.u_descriptor_ram.u_ram {25.920 2.160}
-  u_l2_side.u_staging.u_staging_low.u_ram {397.872 58.320}
-  u_l2_side.u_staging.u_staging_high.u_ram {397.872 112.320}
+  u_front.u_collector.u_rob_ram.u_ram {3.456 8.640 MY}
+  u_front.u_descriptor_cache.u_descriptor_ram.u_ram {25.920 2.160 MY}
+  u_l2_side.u_staging.u_staging_low.u_ram {397.872 58.320 R0}
+  u_l2_side.u_staging.u_staging_high.u_ram {397.872 112.320 R0}
 }
 set macro_halo 2.0
-set macro_orientations [dict create $slice_master $slice_orient fakeram7_64x256 $sram_orient fakeregfile_64x64 $sram_orient]
+set macro_orientations [dict create $slice_master $slice_orient]
+foreach {name place} $sram_places {
+  dict set macro_orientations $name [lindex $place 2]
+}
 
 # Fences by module instance: x0 y0 x1 y1. The west column holds the shader partition, the
 # whole band the front, and the back column below the notch the L2 partition. A front fence
@@ -133,6 +139,15 @@ set eco_slew_margin_pct 5
 
 # Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The channel between the slice rows is 11.88 um tall and holds the north slices' 1,700 pins.
+# Its horizontal layers are kept for reaching those pins, so that a long net to a north slice
+# runs along the band and up on M7 over a south slice: the dispatch registers of u_slice3 sit
+# at the foot of the channel between the south slices, and their nets went up that channel and
+# east along this one, which overflowed and spilt over the slices (run 15).
+set route_region_adjustments {}
+foreach layer {M2 M4 M6} {
+  lappend route_region_adjustments $layer {24.192 219.240 366.552 231.120} 0.8
+}
 set diode_cell ""
 set route_end_iteration 64
 

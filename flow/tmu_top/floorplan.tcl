@@ -40,7 +40,7 @@ foreach {name place} $slice_places {
   place_fixed $name {*}$place $slice_orient
 }
 foreach {name place} $sram_places {
-  place_fixed $name {*}$place $sram_orient
+  place_fixed $name {*}$place
 }
 check_macros $macro_orientations
 
