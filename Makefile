@@ -91,7 +91,8 @@ $(BUILD)/%/layout_global.json: $(BUILD)/%/place_global.odb
 
 # Repair of the global placement
 $(BUILD)/%/place_repaired.inputs: $(BUILD)/%/place_global.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_repair.tcl $(wildcard flow/$*/clear_macros.tcl))
+	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_repair.tcl $(wildcard flow/$*/clear_macros.tcl) \
+	  $(wildcard flow/$*/slice_registers.tcl))
 
 $(BUILD)/%/place_repaired.odb: $(BUILD)/%/place_repaired.inputs
 	$(call openroad_stage,$*,flow/place_repair.tcl,place_repaired)

@@ -383,7 +383,16 @@ M4, so that everything crossing it runs on M6. Both SRAMs at the west end are th
 (MY), with their pins facing the front logic east of them, and only the shader side's request
 and response data cross the descriptor SRAM. At R0 its 521 pins faced west and their nets came
 back over it as well, and the band's west end held half of the top's global-route overflow
-(run 15). The staging SRAMs stay R0, with their pins facing the back column's logic. The
+(run 15). The staging SRAMs stay R0, with their pins facing the back column's logic.
+
+A north slice is reached on M7 over the south slice below it, and M7 runs north and south, so a
+net to a north slice should run along the band to the pin's x and then straight up. Placement
+by wire length alone does not see this. It had put ``u_slice3``'s dispatch registers at the
+foot of the channel between the south slices, and their nets went up that channel and along
+the channel between the slice rows, which is 11.88 um tall and holds the north slices' pins.
+After global placement, every register on a slice pin's net (with the buffers or inverters
+between them) is therefore moved along the band to the pin's x, before the legalizer runs. The
+fill bus, one net to four slices, is left where the placer put it. The
 front's fence spans the band from the west column to the back column, because a fence on the
 band's west half alone was packed solid once the top's tree and hold buffers were added (run
 11). A 24 um column along the

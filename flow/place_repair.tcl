@@ -2,6 +2,9 @@
 source flow/setup.tcl
 open_stage $build_dir/place_global.odb
 set_routing_layers -signal $min_route_layer-$max_route_layer
+if {[info exists place_slice_registers]} {
+  source $place_slice_registers
+}
 estimate_parasitics -placement
 
 # A buffer at every port, then slew, capacitance and fanout

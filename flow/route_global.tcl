@@ -6,11 +6,6 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[info exists route_region_adjustments]} {
-  foreach {layer box adjustment} $route_region_adjustments {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-  }
-}
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 pin_access
 

@@ -83,6 +83,12 @@ set place_routability 0
 # every cell on a macro is mirrored off it, by at most 8 um, before each legalization.
 set place_keep_resize_below_overflow 0
 set place_clear_macros flow/tmu_top/clear_macros.tcl
+# Registers on a slice pin's net stand under the pin after global placement, so that a north
+# slice's net runs along the band and straight up on M7 over the south slice. Placed by wire
+# length alone, u_slice3's dispatch registers sat at the foot of the channel between the south
+# slices, and their nets went up that channel and along the 11.88 um channel between the slice
+# rows, which overflowed and spilt over the slices (run 15).
+set place_slice_registers flow/tmu_top/slice_registers.tcl
 set place_clear_spread 8.0
 set tree_ports {scan_en}
 set tree_group_size 24
@@ -139,15 +145,6 @@ set eco_slew_margin_pct 5
 
 # Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-# The channel between the slice rows is 11.88 um tall and holds the north slices' 1,700 pins.
-# Its horizontal layers are kept for reaching those pins, so that a long net to a north slice
-# runs along the band and up on M7 over a south slice: the dispatch registers of u_slice3 sit
-# at the foot of the channel between the south slices, and their nets went up that channel and
-# east along this one, which overflowed and spilt over the slices (run 15).
-set route_region_adjustments {}
-foreach layer {M2 M4 M6} {
-  lappend route_region_adjustments $layer {24.192 219.240 366.552 231.120} 0.8
-}
 set diode_cell ""
 set route_end_iteration 64
 
