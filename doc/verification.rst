@@ -383,3 +383,7 @@ Each script was seen to fail on a bad input.
    * - Figures
      - A latency run with a one-line target of 11 cycles, and a starting limit of 49%: both were
        reported and the script failed.
+   * - Floorplan check
+     - The top's SRAM orientations (run 16): a copy of the placed layout report with the
+       descriptor SRAM at R0, and a copy of the settings with it at R0. Each failed with one
+       violation ("placed R0, the floorplan needs MY" and "setting ... is R0").
