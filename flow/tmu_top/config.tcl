@@ -89,6 +89,8 @@ set place_clear_macros flow/tmu_top/clear_macros.tcl
 # slices, and their nets went up that channel and along the 11.88 um channel between the slice
 # rows, which overflowed and spilt over the slices (run 15).
 set place_slice_registers flow/tmu_top/slice_registers.tcl
+set north_pin_buffer BUFx4f_ASAP7_75t_L
+set north_pin_reach_um 100.0
 set place_clear_spread 8.0
 set tree_ports {scan_en}
 set tree_group_size 24
@@ -144,7 +146,9 @@ set eco_setup_margin_ps 10
 set eco_slew_margin_pct 5
 
 # Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M6 and M7 keep 10%: M6 is the only layer across the descriptor SRAM, which spans the band,
+# and the shader side's request data must cross it (run 16)
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 set diode_cell ""
 set route_end_iteration 64
 

@@ -82,3 +82,65 @@ foreach slice [$block getInsts] {
   }
 }
 puts "Slice registers: $moved cells moved under $pins slice pins"
+
+# A north slice's pin gets a buffer of its own in the band under it when its net also reaches
+# the other north slice or ends more than north_pin_reach_um away along the band. Without it the
+# router ran the fill bus between the two north slices, and u_slice2's miss requests to the
+# back column, along the channel between the slice rows (run 16).
+set master [[ord::get_db] findMaster $north_pin_buffer]
+set north_y [expr {round([lindex [dict get $slice_places u_slice2] 1] * $dbu)}]
+set buffer_y [expr {$band_top - round(3.0 * $dbu)}]
+set reach [expr {round($north_pin_reach_um * $dbu)}]
+set buffered 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] != $slice_master} {
+    continue
+  }
+  lassign [$slice getLocation] slice_x slice_y
+  if {$slice_y < $north_y} {
+    continue
+  }
+  foreach pin [$slice getITerms] {
+    set net [$pin getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set far 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst == $slice} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {[[$inst getMaster] getName] == $slice_master && $y >= $north_y} {
+        set far 1
+      }
+      if {abs($x - $pin_x) > $reach} {
+        set far 1
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set far 1
+    }
+    if {!$far} {
+      continue
+    }
+    set name northbuf_[regsub -all {[^A-Za-z0-9]+} "[$slice getName]_[[$pin getMTerm] getName]" _]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $pin disconnect
+    if {[$pin isOutputSignal]} {
+      [$buffer findITerm A] connect $branch
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+    }
+    $pin connect $branch
+    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$buffer_y}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+}
+puts "Slice registers: $buffered north slice pins on a buffer of their own in the band"
