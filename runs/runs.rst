@@ -362,6 +362,39 @@ them. Records are beside this table.
      - 37,826 after 2 iterations (side route)
      -
      - 35,666
+   * - 16
+     - 12-21 01:59
+     - 18fb92f
+     - top
+     - placed, west-end SRAMs mirrored, slice registers under their pins
+     - -112.2
+     - -525
+     -
+     -
+     -
+     - 27,477
+   * - 16
+     - 12-21 02:16
+     - 18fb92f
+     - top
+     - clock tree
+     - -77.4
+     - -1,102
+     - -47.2 (SS), -81.7 (FF)
+     -
+     -
+     - 33,742
+   * - 16
+     - 12-21 02:23
+     - 18fb92f
+     - top
+     - global route, side route of two iterations
+     -
+     -
+     -
+     - 24,671
+     -
+     - 33,742
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
