@@ -102,7 +102,7 @@ foreach slice [$block getInsts] {
   }
   foreach pin [$slice getITerms] {
     set net [$pin getNet]
-    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [[$pin getMTerm] getName] in $block_clock_pins} {
       continue
     }
     lassign [$pin getAvgXY] found pin_x pin_y
