@@ -395,12 +395,47 @@ them. Records are beside this table.
      - 24,671
      -
      - 33,742
+   * - 17
+     - 12-21 02:38
+     - 18fb92f
+     - top
+     - placed, north slice pins buffered in the band
+     - -32.9
+     - -35
+     -
+     -
+     -
+     - 28,989
+   * - 17
+     - 12-21 03:20
+     - 18fb92f
+     - top
+     - clock tree
+     - -128.9
+     - -3,460
+     - +16.5 (SS), -13.1 (FF)
+     -
+     -
+     - 37,071
+   * - 17
+     - 12-21 03:26
+     - 18fb92f
+     - top
+     - global route, side route of two iterations
+     -
+     -
+     -
+     - 7,285
+     -
+     - 37,071
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
 (run 4, global placement, before repair), ``tmu_top_placed.png`` (run 5, placed),
 ``tmu_top_cts.png`` (run 11, after the tree stage with the slices on their own chains) and
-``tmu_top_cts_13.png`` (run 13, after the tree stage, with the front's fence over the whole band).
+``tmu_top_cts_13.png`` (run 13, after the tree stage, with the front's fence over the whole band)
+and ``tmu_top_cts_17.png`` (run 17, after the tree stage, with the slice registers and the north
+slices' band buffers under their pins along the band's top row).
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed

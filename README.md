@@ -12,8 +12,8 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
 `tmu_slice` routed on floorplan A (run 12 in runs/, RTL of e21d3f4), drawn by `flow/picture.py`
 from its final DEF: 165.2 x 169.6 um, the four 256x128 texel banks in a row near the south edge
-with their lanes to the west of each, the four tag SRAMs above them. The placed top, 440.9 x
-401.8 um with its notch, is runs/tmu_top_placed.png (run 5).
+with their lanes to the west of each, the four tag SRAMs above them. The top after its tree stage, 440.9 x
+401.8 um with its notch, is runs/tmu_top_cts_17.png (run 17).
 
 ## Targets and results
 
@@ -25,11 +25,11 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | met at sign-off: WNS +10.0 ps at SS (`px_ref[16]` into the address stage on its 500 ps port budget), +4.336 ns in scan shift | run 12 |
-| Sampler clock, `tmu_top` | 888 ps | WNS -131.0 ps at placement on the routed slice's views; -137.2 ps after the tree and repair (228 endpoints), on clock-gate enables of the descriptor cache and the collector and the fill bus into `u_slice2` | run 13 |
+| Sampler clock, `tmu_top` | 888 ps | WNS -32.9 ps at placement on the routed slice's views; -128.9 ps after the tree and repair (171 endpoints), estimated wires, not routed | run 17 |
 | Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
-| Hold, top | met at SS and FF | after the tree stage's 9,462 hold buffers: -7.5 ps SS, -37.5 ps FF | run 13 |
+| Hold, top | met at SS and FF | after the tree stage's hold repair: +16.5 ps SS, -13.1 ps FF (215 endpoints) | run 17 |
 | Slew, capacitance | Liberty limits | slice: met at sign-off; top: not routed | run 12 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: global route does not converge (402,290 overflow at the first pass, 45,155 after ten iterations once M7 over the slices is open) | runs 12 and 13 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: global route does not converge yet (7,285 overflow after two iterations, against 37,826 in run 15) | runs 12 and 17 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
@@ -37,7 +37,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% at the top after its tree, 2.9% for the design | runs 12 and 13, `scripts/figures.py` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW, an estimate on typical-only SRAM views; top not analysed | run 12 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 41,589 at the top after its tree | runs 10, 12 and 13 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 37,071 at the top after its tree | runs 10, 12 and 17 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top not run, as it has no routed database | run 12 |
@@ -69,21 +69,20 @@ Closed:
 Open:
 - The slice starts at 50.6% against 50% (signoff/pending), from the scan flops and the input
   buffer change after the core was sized. Fixing it means a new slice floorplan.
-- The top is not routed (run 13). Its tree stage now ends at setup -137.2 ps and hold -37.5 ps
-  with 9,462 hold buffers, but global route does not converge. Two causes are known. The router
-  closed M7 over every slice, because it also closes the layer above a macro's topmost
-  obstruction; the flow now moves the slice's M6 obstruction into the top's floorplan
-  (cdda3ab), which reopens M7. And the clock's feed from the east pin to the tree's root
-  crossed `u_slice1` where no horizontal layer is left; the tree stage now routes it below the
-  slices (9580afe). Both were tried on run 13's tree database, where the overflow after five
-  iterations fell to 23,671 and then stalled, in the band, its west column and on the north
-  slices' nets to the back column. Run 14 built the top again with both: M7 is open in the
-  router's table, but its global route was still in overflow iterations when this pass ended,
-  and its two separate feed detours added about 180 ps of clock latency. The front still packs
-  the band's west end, and
-  clock-gate enables in the descriptor cache and the collector miss by about 240 ps after the
-  tree, since each gate is clocked 168 ps ahead of its registers and adds 50 to 60 ps of
-  setup. So the top has no GDS or sign-off run yet.
+- The top is not routed. Runs 15 to 17 rebuilt its clock tree and took its global route
+  overflow after two iterations from 37,826 to 7,285 (runs/015 to 017). The tree is now built
+  on the clock ports' nets, so each clock gate copy drives its registers directly, the SRAMs are
+  clocked 40 ps ahead of the registers, and the feed runs below the slices as one chain; the
+  tree stage ends at setup -128.9 ps and hold -13.1 ps at FF with about 4,300 hold buffers,
+  against -160.1 ps, -57.1 ps and about 9,900 in run 14. The SRAMs at the band's west end are
+  mirrored, the registers on slice pins stand under their pins, and far north slice pins get a
+  buffer of their own in the band, which cleared the channel between the slice rows. Two causes
+  are left. About 700 nets cross the descriptor SRAM, which spans the band's height, on M6, the
+  only layer across it, where about 630 tracks exist, so the band needs more height at its west
+  end or the SRAM another place. And the placement's repair strings long-wire buffers on the
+  straight line between a net's ends, so a few nets from the back column run straight across
+  `u_slice1`. The sampler registers still arrive over about 350 ps at SS, and `u_slice2`'s clock
+  pin 87 ps after its target. So the top has no GDS or sign-off run yet.
 - Flat timing with parasitics needs the routed top; floorplan B is not started. The design is
   not signed off.
 
