@@ -8,7 +8,7 @@ doc/interface.rst and the floorplan in doc/plan.rst.
 Outline and pins
 ----------------
 
-The block is a notched rectangle of 440.856 x 401.760 um with a 61.992 x 169.830 um notch at its
+The block is a notched rectangle of 440.856 x 408.240 um with a 61.992 x 169.830 um notch at its
 north-east corner, left for the shader core's L1 data macros. The notch holds no cells, wires,
 pins or supply of the block. The shader channel and ``clk_shd`` are on the west edge, the L2
 ports and ``clk_smp`` on the east edge below the notch, and scan, ``scan_en``, ``scan_mode`` and

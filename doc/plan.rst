@@ -356,12 +356,12 @@ Floorplan A
    * - Slice
      - 165.240 x 169.560 um, 49.9% starting utilization
    * - Die bounding box
-     - 440.856 x 401.760 um, 177,118 um2: 24.2 + 165.2 + 11.9 + 165.2 + 74.3 across and
-       49.7 + 169.6 + 11.9 + 169.6 + 1.1 up
+     - 440.856 x 408.240 um, 179,975 um2: 24.2 + 165.2 + 11.9 + 165.2 + 74.3 across and
+       56.2 + 169.6 + 11.9 + 169.6 + 1.1 up
    * - Die area without the notch
-     - 166,590 um2
+     - 169,447 um2
    * - Notch
-     - 61.992 x 169.830 um at the north-east corner, from (378.864, 231.930)
+     - 61.992 x 169.830 um at the north-east corner, from (378.864, 238.410)
    * - Channels between slices
      - 11.88 um
 
@@ -375,7 +375,7 @@ slices; the band, the columns, the channels and the notch's width keep their siz
 
 The four slices stand R0 in a 2x2 grid: ``u_slice0`` south-west, ``u_slice1`` south-east,
 ``u_slice2`` north-west and ``u_slice3`` north-east. Each slice has its interface pins on its
-south edge. A 50 um band along the die's south edge holds the sampler side of the front logic
+south edge. A band along the die's south edge, 54.54 um of core height, holds the sampler side of the front logic
 (request FIFO read side, descriptor cache and SRAM, dispatch, collector, reorder buffer), with
 its SRAMs at the west end, and carries the dispatch, result and fill buses east and west. The
 descriptor SRAM (33.25 x 46.8 um) spans the band's height, and its top layer of obstruction is
@@ -383,7 +383,10 @@ M4, so that everything crossing it runs on M6. Both SRAMs at the west end are th
 (MY), with their pins facing the front logic east of them, and only the shader side's request
 and response data cross the descriptor SRAM. At R0 its 521 pins faced west and their nets came
 back over it as well, and the band's west end held half of the top's global-route overflow
-(run 15). The staging SRAMs stay R0, with their pins facing the back column's logic.
+(run 15). Even so, about 700 nets cross the SRAM's span, against about 630 M6 tracks over it,
+so the band was made 6.48 um taller than the SRAM needs, which gives about 300 more tracks on
+M2, M4 and M6 above it (runs 17 and 18). The staging SRAMs stay R0, with their pins facing the
+back column's logic.
 
 A north slice is reached on M7 over the south slice below it, and M7 runs north and south, so a
 net to a north slice should run along the band to the pin's x and then straight up. Placement
@@ -407,9 +410,10 @@ M6 over each slice itself, which leaves M7 open (run 13). The notch holds no cel
 or supply.
 
 The shader channel has 449 pins (``shd_*`` and ``clk_shd``). They sit on the west edge beside
-the west column, between 12% of the die height (48.2 um) and the top, 353 um of edge. The L2
-ports have 562 pins on the east edge beside the back column, between 48.2 um and the notch at
-231.9 um, and ``clk_smp`` joins them there above the 12% line (563 pins). Scan pins and the
+the west column, between its foot at 56.2 um, above 12% of the die height (49.0 um), and the
+top, 351 um of edge. The L2 ports have 562 pins on the east edge beside the back column,
+between 49.0 um and the notch at 238.4 um, and ``clk_smp`` joins them there as the lowest, above
+the 12% line (563 pins). Scan pins and the
 resets sit on the south edge. Keeping every east and west pin above the
 12% line lets floorplan B keep them where they are.
 
