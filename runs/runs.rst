@@ -428,6 +428,39 @@ them. Records are beside this table.
      - 7,285
      -
      - 37,071
+   * - 18
+     - 12-21 04:00
+     - 18fb92f
+     - top
+     - placed, band 6.48 um taller
+     - -142.2
+     - -204
+     -
+     -
+     -
+     - 29,158
+   * - 18
+     - 12-21 04:17
+     - 18fb92f
+     - top
+     - clock tree
+     - -137.4
+     - -2,493
+     - -75.9 (SS), -108.8 (FF)
+     -
+     -
+     - 35,584
+   * - 18
+     - 12-21 04:20
+     - 18fb92f
+     - top
+     - global route, side route of two iterations
+     -
+     -
+     -
+     - 3,982
+     -
+     - 35,584
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -12,8 +12,9 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
 `tmu_slice` routed on floorplan A (run 12 in runs/, RTL of e21d3f4), drawn by `flow/picture.py`
 from its final DEF: 165.2 x 169.6 um, the four 256x128 texel banks in a row near the south edge
-with their lanes to the west of each, the four tag SRAMs above them. The top after its tree stage, 440.9 x
-401.8 um with its notch, is runs/tmu_top_cts_17.png (run 17).
+with their lanes to the west of each, the four tag SRAMs above them. The top after its tree stage,
+440.9 x 401.8 um with its notch, is runs/tmu_top_cts_17.png (run 17); run 18 made its band
+6.48 um taller.
 
 ## Targets and results
 
@@ -25,11 +26,11 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | met at sign-off: WNS +10.0 ps at SS (`px_ref[16]` into the address stage on its 500 ps port budget), +4.336 ns in scan shift | run 12 |
-| Sampler clock, `tmu_top` | 888 ps | WNS -32.9 ps at placement on the routed slice's views; -128.9 ps after the tree and repair (171 endpoints), estimated wires, not routed | run 17 |
+| Sampler clock, `tmu_top` | 888 ps | WNS -142.2 ps at placement on the routed slice's views; -137.4 ps after the tree and repair (39 endpoints), estimated wires, not routed | run 18 |
 | Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
-| Hold, top | met at SS and FF | after the tree stage's hold repair: +16.5 ps SS, -13.1 ps FF (215 endpoints) | run 17 |
+| Hold, top | met at SS and FF | after the tree stage's hold repair, which stopped at its buffer limit: -75.9 ps SS, -108.8 ps FF (470 endpoints, most on `l2_fill_data`) | run 18 |
 | Slew, capacitance | Liberty limits | slice: met at sign-off; top: not routed | run 12 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: global route does not converge yet (7,285 overflow after two iterations, against 37,826 in run 15) | runs 12 and 17 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: not converged yet (3,982 overflow after two iterations, against 37,826 in run 15) | runs 12 and 18 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
@@ -37,7 +38,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% at the top after its tree, 2.9% for the design | runs 12 and 13, `scripts/figures.py` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW, an estimate on typical-only SRAM views; top not analysed | run 12 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 37,071 at the top after its tree | runs 10, 12 and 17 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 35,584 at the top after its tree | runs 10, 12 and 18 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top not run, as it has no routed database | run 12 |
@@ -69,19 +70,19 @@ Closed:
 Open:
 - The slice starts at 50.6% against 50% (signoff/pending), from the scan flops and the input
   buffer change after the core was sized. Fixing it means a new slice floorplan.
-- The top is not routed. Runs 15 to 17 rebuilt its clock tree and took its global route
-  overflow after two iterations from 37,826 to 7,285 (runs/015 to 017). The tree is now built
+- The top is not routed. Runs 15 to 18 rebuilt its clock tree and took its global route
+  overflow after two iterations from 37,826 to 3,982 (runs/015 to 018). The tree is now built
   on the clock ports' nets, so each clock gate copy drives its registers directly, the SRAMs are
   clocked 40 ps ahead of the registers, and the feed runs below the slices as one chain; the
-  tree stage ends at setup -128.9 ps and hold -13.1 ps at FF with about 4,300 hold buffers,
-  against -160.1 ps, -57.1 ps and about 9,900 in run 14. The SRAMs at the band's west end are
+  tree stage of run 17 ended at setup -128.9 ps and hold -13.1 ps at FF with about 4,300 hold
+  buffers, against -160.1 ps, -57.1 ps and about 9,900 in run 14. The SRAMs at the band's west end are
   mirrored, the registers on slice pins stand under their pins, and far north slice pins get a
-  buffer of their own in the band, which cleared the channel between the slice rows. Two causes
-  are left. About 700 nets cross the descriptor SRAM, which spans the band's height, on M6, the
-  only layer across it, where about 630 tracks exist, so the band needs more height at its west
-  end or the SRAM another place. And the placement's repair strings long-wire buffers on the
-  straight line between a net's ends, so a few nets from the back column run straight across
-  `u_slice1`. The sampler registers still arrive over about 350 ps at SS, and `u_slice2`'s clock
+  buffer of their own in the band, which cleared the channel between the slice rows. About 700
+  nets cross the descriptor SRAM, which spans the band's height, where only M6 with about 630
+  tracks is left, so run 18 made the band 6.48 um taller (die 440.856 x 408.240 um). What is
+  left after two iterations is single nets over `u_slice0` and three nets that the placement's
+  repair strung with long-wire buffers straight across `u_slice1`, from the channel between the
+  south slices to the back column. The sampler registers still arrive over about 350 ps at SS, and `u_slice2`'s clock
   pin 87 ps after its target. So the top has no GDS or sign-off run yet.
 - Flat timing with parasitics needs the routed top; floorplan B is not started. The design is
   not signed off.
