@@ -75,15 +75,17 @@ Open:
   on the clock ports' nets, so each clock gate copy drives its registers directly, the SRAMs are
   clocked 40 ps ahead of the registers, and the feed runs below the slices as one chain; the
   tree stage of run 17 ended at setup -128.9 ps and hold -13.1 ps at FF with about 4,300 hold
-  buffers, against -160.1 ps, -57.1 ps and about 9,900 in run 14. The SRAMs at the band's west end are
-  mirrored, the registers on slice pins stand under their pins, and far north slice pins get a
+  buffers, against -160.1 ps, -57.1 ps and about 9,900 in run 14. The SRAMs at the band's
+  west end are mirrored, the registers on slice pins stand under their pins, and far north slice pins get a
   buffer of their own in the band, which cleared the channel between the slice rows. About 700
   nets cross the descriptor SRAM, which spans the band's height, where only M6 with about 630
   tracks is left, so run 18 made the band 6.48 um taller (die 440.856 x 408.240 um). What is
   left after two iterations is single nets over `u_slice0` and three nets that the placement's
   repair strung with long-wire buffers straight across `u_slice1`, from the channel between the
-  south slices to the back column. The sampler registers still arrive over about 350 ps at SS, and `u_slice2`'s clock
-  pin 87 ps after its target. So the top has no GDS or sign-off run yet.
+  south slices to the back column. The sampler registers still arrive over about 350 ps at SS,
+  `u_slice2`'s clock pin 72 to 87 ps after its target, and the tree stage's hold repair stops
+  at its buffer limit with the `l2_fill_data` inputs open, whose registers are clocked about
+  120 ps after the mean. So the top has no GDS or sign-off run yet.
 - Flat timing with parasitics needs the routed top; floorplan B is not started. The design is
   not signed off.
 
