@@ -49,5 +49,24 @@ slices, as the clock feed is.
 The tree stage's hold repair again stopped at its buffer limit with 470 endpoints open, most on
 ``l2_fill_data`` inputs, and ``u_slice2``'s clock pin is again 72 ps after its target.
 
-The flow's own global route of this database (up to 100 overflow iterations) was started at
-04:21 and its result is given below.
+Global route
+------------
+
+The flow's own global route of this database converged: no overflow after 17 extra iterations,
+in 14 min 39 s at 14 threads, the first time for the top.
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             1240980        259558           20.92%             0 /  0 /  0
+   M7             3619097        506772           14.00%             0 /  0 /  0
+   Total         11076603       2150696           19.42%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1330636 um
+
+On the global route's parasitics the top stands at setup WNS -295.8 ps at SS (1,107 endpoints)
+and -70.5 ps at FF, hold -38.2 ps SS and -83.0 ps FF (627 endpoints), with 1,583 slew
+violations: the long nets to the north slices and the back column were estimated on placement
+before. The stage's repair on those parasitics, and its second global route, were still running
+when this pass ended, so there is no detailed route yet. Timing is far from "nearly met", and
+the repair's result decides whether detailed route can start.

@@ -461,6 +461,17 @@ them. Records are beside this table.
      - 3,982
      -
      - 35,584
+   * - 18
+     - 12-21 04:40
+     - 18fb92f
+     - top
+     - global route, first pass of the flow's stage
+     - -295.8
+     - -76,187
+     - -38.2 (SS), -83.0 (FF)
+     - 0 after 17 iterations
+     -
+     - 35,584
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -26,11 +26,11 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | met at sign-off: WNS +10.0 ps at SS (`px_ref[16]` into the address stage on its 500 ps port budget), +4.336 ns in scan shift | run 12 |
-| Sampler clock, `tmu_top` | 888 ps | WNS -142.2 ps at placement on the routed slice's views; -137.4 ps after the tree and repair (39 endpoints), estimated wires, not routed | run 18 |
+| Sampler clock, `tmu_top` | 888 ps | WNS -142.2 ps at placement on the routed slice's views; -137.4 ps after the tree and repair (39 endpoints) on placement parasitics; -295.8 ps (1,107 endpoints) on global-route parasitics before their repair; not detailed-routed | run 18 |
 | Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
 | Hold, top | met at SS and FF | after the tree stage's hold repair, which stopped at its buffer limit: -75.9 ps SS, -108.8 ps FF (470 endpoints, most on `l2_fill_data`) | run 18 |
 | Slew, capacitance | Liberty limits | slice: met at sign-off; top: not routed | run 12 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: not converged yet (3,982 overflow after two iterations, against 37,826 in run 15) | runs 12 and 18 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: global route converges with no overflow after 17 iterations, not yet detailed-routed | runs 12 and 18 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
@@ -70,8 +70,10 @@ Closed:
 Open:
 - The slice starts at 50.6% against 50% (signoff/pending), from the scan flops and the input
   buffer change after the core was sized. Fixing it means a new slice floorplan.
-- The top is not routed. Runs 15 to 18 rebuilt its clock tree and took its global route
-  overflow after two iterations from 37,826 to 3,982 (runs/015 to 018). The tree is now built
+- The top is not detailed-routed. Runs 15 to 18 rebuilt its clock tree and its floorplan's west
+  end, and its global route now converges with no overflow (run 18), against 37,826 after two
+  iterations in run 15 (runs/015 to 018). On the global route's parasitics it stands at setup
+  -295.8 ps and hold -83.0 ps at FF before the stage's repair. The tree is now built
   on the clock ports' nets, so each clock gate copy drives its registers directly, the SRAMs are
   clocked 40 ps ahead of the registers, and the feed runs below the slices as one chain; the
   tree stage of run 17 ended at setup -128.9 ps and hold -13.1 ps at FF with about 4,300 hold
@@ -79,10 +81,9 @@ Open:
   west end are mirrored, the registers on slice pins stand under their pins, and far north slice pins get a
   buffer of their own in the band, which cleared the channel between the slice rows. About 700
   nets cross the descriptor SRAM, which spans the band's height, where only M6 with about 630
-  tracks is left, so run 18 made the band 6.48 um taller (die 440.856 x 408.240 um). What is
-  left after two iterations is single nets over `u_slice0` and three nets that the placement's
-  repair strung with long-wire buffers straight across `u_slice1`, from the channel between the
-  south slices to the back column. The sampler registers still arrive over about 350 ps at SS,
+  tracks is left, so run 18 made the band 6.48 um taller (die 440.856 x 408.240 um). Three nets
+  that the placement's repair strings with long-wire buffers straight across `u_slice1` are
+  routed around it only in the router's later iterations. The sampler registers still arrive over about 350 ps at SS,
   `u_slice2`'s clock pin 72 to 87 ps after its target, and the tree stage's hold repair stops
   at its buffer limit with the `l2_fill_data` inputs open, whose registers are clocked about
   120 ps after the mean. So the top has no GDS or sign-off run yet.
