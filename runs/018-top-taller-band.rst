@@ -67,6 +67,9 @@ in 14 min 39 s at 14 threads, the first time for the top.
 On the global route's parasitics the top stands at setup WNS -295.8 ps at SS (1,107 endpoints)
 and -70.5 ps at FF, hold -38.2 ps SS and -83.0 ps FF (627 endpoints), with 1,583 slew
 violations: the long nets to the north slices and the back column were estimated on placement
-before. The stage's repair on those parasitics, and its second global route, were still running
-when this pass ended, so there is no detailed route yet. Timing is far from "nearly met", and
-the repair's result decides whether detailed route can start.
+before. The stage's electrical repair then inserted 769 buffers in 516 nets, and its setup
+repair started from -264.5 ps (796 endpoints, the worst on the collector's gate enables for
+``u_slice2``'s entries, whose slice is clocked 72 ps late). That repair, the hold repair and the
+stage's second global route were still running when this pass ended, so there is no detailed
+route yet. Timing is far from "nearly met", and the repair's result decides whether detailed
+route can start.
