@@ -69,7 +69,13 @@ and -70.5 ps at FF, hold -38.2 ps SS and -83.0 ps FF (627 endpoints), with 1,583
 violations: the long nets to the north slices and the back column were estimated on placement
 before. The stage's electrical repair then inserted 769 buffers in 516 nets, and its setup
 repair started from -264.5 ps (796 endpoints, the worst on the collector's gate enables for
-``u_slice2``'s entries, whose slice is clocked 72 ps late). That repair, the hold repair and the
-stage's second global route were still running when this pass ended, so there is no detailed
-route yet. Timing is far from "nearly met", and the repair's result decides whether detailed
-route can start.
+``u_slice2``'s entries, whose slice is clocked 72 ps late) and ended at -103.1 ps with 28
+endpoints and -594.3 ps TNS, the worst on ``scan_out[27]``:
+
+::
+
+   final |  122 | 1130 |  160 |  1 |  72 | +0.0% | -103.105 | -97.5 | -594.3 | 28 | scan_out[27]
+
+Its hold repair (from -83.0 ps at FF, on ``l2_fill_data`` inputs) and the stage's second global
+route were still running when this pass ended, so there is no detailed route yet, and no
+figure after hold repair.

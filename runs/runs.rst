@@ -472,6 +472,17 @@ them. Records are beside this table.
      - 0 after 17 iterations
      -
      - 35,584
+   * - 18
+     - 12-21 05:04
+     - 18fb92f
+     - top
+     - global route, setup repair on its parasitics (stage not finished)
+     - -103.1
+     - -594
+     - -83.0 (FF) before hold repair
+     - 0
+     -
+     - 36,392
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -26,7 +26,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | met at sign-off: WNS +10.0 ps at SS (`px_ref[16]` into the address stage on its 500 ps port budget), +4.336 ns in scan shift | run 12 |
-| Sampler clock, `tmu_top` | 888 ps | WNS -142.2 ps at placement on the routed slice's views; -137.4 ps after the tree and repair (39 endpoints) on placement parasitics; -295.8 ps (1,107 endpoints) on global-route parasitics before their repair; not detailed-routed | run 18 |
+| Sampler clock, `tmu_top` | 888 ps | WNS -142.2 ps at placement on the routed slice's views; -137.4 ps after the tree and repair (39 endpoints) on placement parasitics; -295.8 ps on global-route parasitics, -103.1 ps (28 endpoints) after their setup repair; not detailed-routed | run 18 |
 | Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
 | Hold, top | met at SS and FF | after the tree stage's hold repair, which stopped at its buffer limit: -75.9 ps SS, -108.8 ps FF (470 endpoints, most on `l2_fill_data`) | run 18 |
 | Slew, capacitance | Liberty limits | slice: met at sign-off; top: not routed | run 12 |
@@ -72,8 +72,9 @@ Open:
   buffer change after the core was sized. Fixing it means a new slice floorplan.
 - The top is not detailed-routed. Runs 15 to 18 rebuilt its clock tree and its floorplan's west
   end, and its global route now converges with no overflow (run 18), against 37,826 after two
-  iterations in run 15 (runs/015 to 018). On the global route's parasitics it stands at setup
-  -295.8 ps and hold -83.0 ps at FF before the stage's repair. The tree is now built
+  iterations in run 15 (runs/015 to 018). On the global route's parasitics it stood at setup
+  -295.8 ps and hold -83.0 ps at FF, and the stage's setup repair took setup to -103.1 ps (28
+  endpoints); its hold repair and second global route had not finished. The tree is now built
   on the clock ports' nets, so each clock gate copy drives its registers directly, the SRAMs are
   clocked 40 ps ahead of the registers, and the feed runs below the slices as one chain; the
   tree stage of run 17 ended at setup -128.9 ps and hold -13.1 ps at FF with about 4,300 hold
