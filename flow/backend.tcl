@@ -173,6 +173,61 @@ proc changed_cells {before} {
   return $changed
 }
 
+# Pins of every signal net, to find the nets that a repair reconnected
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Signal nets that are new, whose pins changed, or that reach a new or resized cell
+proc changed_nets {pins_before cells_before} {
+  set nets [dict create]
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins} {
+      dict set nets $name 1
+    }
+  }
+  foreach inst [changed_cells $cells_before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set found {}
+  foreach name [dict keys $nets] {
+    lappend found [$block findNet $name]
+  }
+  return $found
+}
+
+# Remove the routed wires of signal nets; returns how many had one
+proc remove_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Parasitics of a stage's routed wires, one SPEF for each corner as flow/extract.tcl wrote them
 proc read_stage_parasitics {stage} {
   global build_dir backend_corners

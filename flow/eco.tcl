@@ -17,6 +17,7 @@ report_backend_stage eco_before
 # margins because the reroute below moves every wire: with none, run 10's slice came out of it
 # 5.7 ps short of setup and 1.3 ps over the slew limit.
 set before [netlist_signature]
+set pins_before [net_pins]
 global_route -start_incremental
 repair_design_all_modes -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps
@@ -27,21 +28,32 @@ if {$after == $before} {
   global_route -end_incremental
   puts "ECO: nothing to repair"
 } else {
-  # New and resized cells legalized around the rest, then routed again. On top of the old wires
-  # the router stopped twice with DRT-1231 (a pin without access point) on nets that the repair
-  # had not touched, even with the wires of every cell within 1 um of a change removed. Every
-  # signal wire is therefore removed, and the guides of the global route kept.
   place_changed_cells $before
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-  set nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
+
+  # New and resized cells legalized around the rest, then routed again. On top of the old wires
+  # the slice's router stopped twice with DRT-1231 (a pin without access point) on nets that the
+  # repair had not touched, even with the wires of every cell within 1 um of a change removed.
+  # There every signal wire is removed and the guides of the global route kept. A level that
+  # sets eco_reroute to changed removes only the wires of nets whose pins changed, and falls back
+  # to every wire if the router stops.
+  set reroute all
+  if {[info exists eco_reroute]} {
+    set reroute $eco_reroute
+  }
+  if {$reroute == "changed"} {
+    set nets [remove_wires [changed_nets $pins_before $before]]
+    puts "ECO: [llength [changed_cells $before]] new or resized cells, $nets nets routed again"
+    if {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+      puts "ECO: detailed route stopped ($message), every signal wire routed again"
+      set reroute all
     }
   }
-  puts "ECO: [llength [changed_cells $before]] new or resized cells, $nets nets routed again"
-  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  if {$reroute == "all"} {
+    set nets [remove_wires [$block getNets]]
+    puts "ECO: [llength [changed_cells $before]] new or resized cells, $nets nets routed again"
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  }
   check_placement -verbose
   puts "ECO: [drt::detailed_route_num_drvs] route violations"
 }
