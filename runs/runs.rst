@@ -483,6 +483,28 @@ them. Records are beside this table.
      - 0
      -
      - 36,392
+   * - 19
+     - 12-21 07:04
+     - 18fb92f
+     - top
+     - global route, stage run to its end: hold repair (3 buffers), second whole route
+     - -243.9
+     - -46,368
+     - -76.0 (SS), -117.5 (FF)
+     - 0
+     -
+     - 38,695
+   * - 19
+     - 12-21 10:18
+     - 18fb92f
+     - top
+     - detailed route, extracted parasitics
+     - -363.2
+     - -136,352
+     - -111.7 (SS), -151.3 (FF)
+     - 0
+     - 2
+     - 38,695
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
@@ -490,7 +512,8 @@ from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_g
 ``tmu_top_cts.png`` (run 11, after the tree stage with the slices on their own chains) and
 ``tmu_top_cts_13.png`` (run 13, after the tree stage, with the front's fence over the whole band)
 and ``tmu_top_cts_17.png`` (run 17, after the tree stage, with the slice registers and the north
-slices' band buffers under their pins along the band's top row).
+slices' band buffers under their pins along the band's top row) and ``tmu_top_routed_19.png``
+(run 19, detailed-routed, cell outlines only).
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed

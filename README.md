@@ -12,25 +12,24 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
 `tmu_slice` routed on floorplan A (run 12 in runs/, RTL of e21d3f4), drawn by `flow/picture.py`
 from its final DEF: 165.2 x 169.6 um, the four 256x128 texel banks in a row near the south edge
-with their lanes to the west of each, the four tag SRAMs above them. The top after its tree stage,
-440.9 x 401.8 um with its notch, is runs/tmu_top_cts_17.png (run 17); run 18 made its band
-6.48 um taller.
+with their lanes to the west of each, the four tag SRAMs above them. The top after its detailed
+route, 440.9 x 408.2 um with its notch, is runs/tmu_top_routed_19.png (run 19).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
 100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. The
-top has not been routed, so its figures come from placement parasitics after its tree stage.
+top's figures come from the extracted wires of its detailed route, before any ECO.
 SRAM figures rest on typical-only Liberty, so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | met at sign-off: WNS +10.0 ps at SS (`px_ref[16]` into the address stage on its 500 ps port budget), +4.336 ns in scan shift | run 12 |
-| Sampler clock, `tmu_top` | 888 ps | WNS -142.2 ps at placement on the routed slice's views; -137.4 ps after the tree and repair (39 endpoints) on placement parasitics; -295.8 ps on global-route parasitics, -103.1 ps (28 endpoints) after their setup repair; not detailed-routed | run 18 |
+| Sampler clock, `tmu_top` | 888 ps | WNS -363.2 ps (1,489 endpoints) on the extracted wires of the detailed route, worst inside the front's collector; -243.9 ps on the global route's estimate; -137.4 ps after the tree on placement parasitics | runs 18 and 19 |
 | Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
-| Hold, top | met at SS and FF | after the tree stage's hold repair, which stopped at its buffer limit: -75.9 ps SS, -108.8 ps FF (470 endpoints, most on `l2_fill_data`) | run 18 |
+| Hold, top | met at SS and FF | -111.7 ps SS, -151.3 ps FF (595 endpoints) on the extracted wires, worst from `u_slice0` into the collector and on the L2 fill inputs | run 19 |
 | Slew, capacitance | Liberty limits | slice: met at sign-off; top: not routed | run 12 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: global route converges with no overflow after 17 iterations, not yet detailed-routed | runs 12 and 18 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net | runs 12 and 19 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
@@ -38,10 +37,10 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% at the top after its tree, 2.9% for the design | runs 12 and 13, `scripts/figures.py` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW, an estimate on typical-only SRAM views; top not analysed | run 12 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 35,584 at the top after its tree | runs 10, 12 and 18 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 38,695 in the routed top | runs 10, 12 and 19 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top not run, as it has no routed database | run 12 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top not run, as it has no final database or GDS | runs 12 and 19 |
 
 ## Status
 
@@ -70,25 +69,20 @@ Closed:
 Open:
 - The slice starts at 50.6% against 50% (signoff/pending), from the scan flops and the input
   buffer change after the core was sized. Fixing it means a new slice floorplan.
-- The top is not detailed-routed. Runs 15 to 18 rebuilt its clock tree and its floorplan's west
-  end, and its global route now converges with no overflow (run 18), against 37,826 after two
-  iterations in run 15 (runs/015 to 018). On the global route's parasitics it stood at setup
-  -295.8 ps and hold -83.0 ps at FF, and the stage's setup repair took setup to -103.1 ps (28
-  endpoints); its hold repair and second global route had not finished. The tree is now built
-  on the clock ports' nets, so each clock gate copy drives its registers directly, the SRAMs are
-  clocked 40 ps ahead of the registers, and the feed runs below the slices as one chain; the
-  tree stage of run 17 ended at setup -128.9 ps and hold -13.1 ps at FF with about 4,300 hold
-  buffers, against -160.1 ps, -57.1 ps and about 9,900 in run 14. The SRAMs at the band's
-  west end are mirrored, the registers on slice pins stand under their pins, and far north slice pins get a
-  buffer of their own in the band, which cleared the channel between the slice rows. About 700
-  nets cross the descriptor SRAM, which spans the band's height, where only M6 with about 630
-  tracks is left, so run 18 made the band 6.48 um taller (die 440.856 x 408.240 um). Three nets
-  that the placement's repair strings with long-wire buffers straight across `u_slice1` are
-  routed around it only in the router's later iterations. The sampler registers still arrive over about 350 ps at SS,
-  `u_slice2`'s clock pin 72 to 87 ps after its target, and the tree stage's hold repair stops
-  at its buffer limit with the `l2_fill_data` inputs open, whose registers are clocked about
-  120 ps after the mean. So the top has no GDS or sign-off run yet.
-- Flat timing with parasitics needs the routed top; floorplan B is not started. The design is
+- The top is detailed-routed (run 19) with no overflow and 2 violations, M6 shorts with
+  `u_slice1`'s obstruction at its east edge, but has no ECO, final database, GDS or sign-off run
+  yet. On its extracted wires it stands at setup -363.2 ps (1,489 endpoints) and hold -151.3 ps
+  at FF (595), with 990 slew violations. The worst setup paths lie inside the front in the
+  band's congested middle (the collector, the reorder buffer's write pointer and the dispatch
+  registers), which gained about 250 ps between placement and routing; then come the fill bus
+  into `u_slice2` and the north slices' `scan_out` ports, which carry a chain's last flop
+  unregistered to the south edge. Hold misses are on `u_slice0`'s results into the collector
+  and on the L2 fill inputs, whose registers are clocked about 120 ps after the mean. The tree
+  is built on the clock ports' nets, each clock gate copy drives its registers directly, the
+  SRAMs are clocked 40 ps ahead of the registers, and the feed runs below the slices as one
+  chain, but the sampler registers still arrive over about 350 ps at SS and `u_slice2`'s
+  clock pin 72 to 87 ps after its target (runs 15 to 19).
+- Flat timing with parasitics needs the top's final database; floorplan B is not started. The design is
   not signed off.
 
 ## Tools
