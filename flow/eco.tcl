@@ -42,8 +42,9 @@ if {$after == $before} {
     set reroute $eco_reroute
   }
   if {$reroute == "changed"} {
+    # The incremental global route has already removed the wires of the nets it rerouted
     set nets [remove_wires [changed_nets $pins_before $before]]
-    puts "ECO: [llength [changed_cells $before]] new or resized cells, $nets nets routed again"
+    puts "ECO: [llength [changed_cells $before]] new or resized cells, wires removed from $nets more nets"
     if {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
       puts "ECO: detailed route stopped ($message), every signal wire routed again"
       set reroute all

@@ -131,16 +131,65 @@ ECO
 ---
 
 The ECO stage was started on this database with the changed-nets reroute
-(``eco_reroute changed``). Its electrical repair took setup to -334.5 ps (1,394 endpoints),
-and its setup repair was still running when this pass ended, so there is no ECO, final
-database, GDS or sign-off run of the top yet.
+(``eco_reroute changed``). On the extracted parasitics its electrical repair took setup to
+-334.5 ps (1,394 endpoints), and its setup repair, mostly by sizing and threshold swaps, to
+-81.3 ps with 24 endpoints, the worst on ``u_slice2``'s fill bus. That figure is optimistic,
+since the changed nets have no parasitics until they are routed and extracted again
+(``EST-0027``). Hold repair then stopped after 2 buffers:
+
+::
+
+   final | 0 | 2032 | 1 | 15 | 132 | +0.0% | -81.279 | -318.4 | -530.7 | 24 | u_slice2/fill_data[38]
+   [INFO RSZ-0051] Resized 2032 instances: 748 up, 0 up match, 0 down, 1284 VT
+   [INFO RSZ-0046] Found 760 endpoints with hold violations.
+       0 | 0 | 0 | 0 | +0.0% | -154.210 | -32749.273 | u_l2_side.u_staging.u_fill_in_gate.u_icg_group33/ENA
+   final | 0 | 2 | 0 | +0.1% | -127.900 | -24311.402 | u_l2_side.u_staging.u_fill_in_gate.u_icg_group29/ENA
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+As in the global-route stage, the hold repair gives up at the staging clock gates' enables,
+which miss setup and hold at once from ``l2_fill_valid``, and leaves the other endpoints as
+they were. Those gates need their clock moved, not buffers. The 3,029 new or resized cells
+were legalized, and the incremental global route had already removed the wires of every net
+that it rerouted (the project's own count found no wire left to remove on the changed nets).
+Its detailed route was at 10% of the first iteration after 5.5 minutes with 11,265 violations
+when this pass ended, so there is no ECO database, final database, GDS or sign-off run of the
+top yet.
+
+Side run: a lower placement density
+-----------------------------------
+
+To check the cause of the band's congestion, the top was placed again from run 18's power grid
+with ``place_density`` 0.35 instead of 0.55, everything else as committed (12 threads). The
+front then fills the band's lowest rows too, its bins reach 57% at most (beside the
+descriptor SRAM) against 78%, and the collector's bins hold 20 to 47%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed stage
+     - Density 0.55 (run 18)
+     - Density 0.35
+   * - Setup WNS / TNS
+     - -142.2 / -204.4 ps
+     - -25.3 / -25.3 ps
+   * - Cells
+     - 29,158
+     - 29,330
+   * - Cell area
+     - 5,572.6 um2
+     - 5,581.0 um2
+
+The committed setting stays at 0.55 until a tree stage and a global route confirm it.
 
 Next
 ----
 
 - Congestion in the band's middle costs the front about 250 ps between placement and the
-  routed wires: spread the collector and dispatch logic (a lower density in the band, or the
-  collector's entries split along the band), and judge it on a detailed route of the band.
+  routed wires. Cell area in 10 um bins of the routed database shows why: the front's cells
+  fill 40 to 78% of the bins between x = 60 and 180 um and y = 20 and 50 um, while the band
+  east of x = 180 um below y = 40 um and the band's lowest 20 um hold almost none. Spread the
+  collector and dispatch logic (a lower placement density for the band, or the collector's
+  entries split along it), and judge it on a detailed route of the band.
 - ``scan_out`` of the north slices needs a register near the port in the top's scan
   stitching, so that the functional mode's quarter-period budget holds.
 - The fill bus to the far slices: the staging read reaches the farthest bank in 3 cycles
