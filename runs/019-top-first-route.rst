@@ -187,11 +187,12 @@ Next
 - Congestion in the band's middle costs the front about 250 ps between placement and the
   routed wires. Cell area in 10 um bins of the routed database shows why: the front's cells
   fill 40 to 78% of the bins between x = 60 and 180 um and y = 20 and 50 um, while the band
-  east of x = 180 um below y = 40 um and the band's lowest 20 um hold almost none. Spread the
-  collector and dispatch logic (a lower placement density for the band, or the collector's
-  entries split along it), and judge it on a detailed route of the band.
+  east of x = 180 um below y = 40 um and the band's lowest 20 um hold almost none. The side
+  run below spreads them at a placement density of 0.35; take it through the tree stage and
+  global route, and judge it on the band's detailed route.
 - ``scan_out`` of the north slices needs a register near the port in the top's scan
   stitching, so that the functional mode's quarter-period budget holds.
 - The fill bus to the far slices: the staging read reaches the farthest bank in 3 cycles
   against the 5 allowed, so it can take a pipeline register in the band.
-- Hold repair in the global-route stage on placement parasitics, as above.
+- Hold repair in the global-route stage on placement parasitics, as above, and the staging
+  clock gates' clock moved so that hold repair does not stop at them.

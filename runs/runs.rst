@@ -505,6 +505,17 @@ them. Records are beside this table.
      - 0
      - 2
      - 38,695
+   * - 19
+     - 12-21 10:46
+     - 18fb92f
+     - top
+     - placed, side run at placement density 0.35
+     - -25.3
+     - -25
+     -
+     -
+     -
+     - 29,330
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -74,16 +74,18 @@ Open:
   yet. On its extracted wires it stands at setup -363.2 ps (1,489 endpoints) and hold -151.3 ps
   at FF (595), with 990 slew violations. The worst setup paths lie inside the front in the
   band's congested middle (the collector, the reorder buffer's write pointer and the dispatch
-  registers), which gained about 250 ps between placement and routing; then come the fill bus
-  into `u_slice2` and the north slices' `scan_out` ports, which carry a chain's last flop
-  unregistered to the south edge. Hold misses are on `u_slice0`'s results into the collector
+  registers), which lost about 250 ps between placement and routing, as the placer packs the
+  front into the band's middle at up to 78% of a 10 um bin. A side placement at a density of
+  0.35 spreads it and takes the placed stage from -142.2 to -25.3 ps; it has not been taken
+  further. Then come the fill bus into `u_slice2` and the north slices' `scan_out` ports,
+  which carry a chain's last flop unregistered to the south edge. Hold misses are on `u_slice0`'s results into the collector
   and on the L2 fill inputs, whose registers are clocked about 120 ps after the mean. The tree
   is built on the clock ports' nets, each clock gate copy drives its registers directly, the
   SRAMs are clocked 40 ps ahead of the registers, and the feed runs below the slices as one
   chain, but the sampler registers still arrive over about 350 ps at SS and `u_slice2`'s
   clock pin 72 to 87 ps after its target (runs 15 to 19).
-- Flat timing with parasitics needs the top's final database; floorplan B is not started. The design is
-  not signed off.
+- Flat timing with parasitics needs the top's final database; floorplan B is not started. The
+  design is not signed off.
 
 ## Tools
 
