@@ -151,9 +151,9 @@ which miss setup and hold at once from ``l2_fill_valid``, and leaves the other e
 they were. Those gates need their clock moved, not buffers. The 3,029 new or resized cells
 were legalized, and the incremental global route had already removed the wires of every net
 that it rerouted (the project's own count found no wire left to remove on the changed nets).
-Its detailed route was at 10% of the first iteration after 5.5 minutes with 11,265 violations
-when this pass ended, so there is no ECO database, final database, GDS or sign-off run of the
-top yet.
+Its detailed route reached 10% of the first iteration in 5.5 minutes with 11,265 violations
+and was then stopped, since its first iteration alone would have outlasted this pass. So there
+is no ECO database, final database, GDS or sign-off run of the top yet.
 
 Side run: a lower placement density
 -----------------------------------
