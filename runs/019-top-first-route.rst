@@ -179,7 +179,31 @@ descriptor SRAM) against 78%, and the collector's bins hold 20 to 47%:
      - 5,572.6 um2
      - 5,581.0 um2
 
-The committed setting stays at 0.55 until a tree stage and a global route confirm it.
+Its tree stage (4 threads) then gave nearly run 18's figures. After the tree both are bound
+by the north slices' ``scan_out`` ports, which density does not touch, and the L2 fill inputs
+again stop the hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of the tree stage
+     - Density 0.55 (run 18)
+     - Density 0.35
+   * - Setup WNS / TNS
+     - -137.4 ps / -2,493 ps (39 endpoints)
+     - -135.9 ps / -3,092 ps (67 endpoints)
+   * - Worst setup endpoint after repair
+     - ``scan_out[27]``
+     - ``scan_out[29]``
+   * - Hold WNS, SS / FF
+     - -75.9 / -108.8 ps (470)
+     - -61.4 / -93.3 ps (453)
+   * - Cells
+     - 35,584
+     - 35,743
+
+What the lower density buys is in the band's routing, which only a global and detailed route
+of it can show. The committed setting stays at 0.55 until they do.
 
 Next
 ----

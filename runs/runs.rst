@@ -516,6 +516,17 @@ them. Records are beside this table.
      -
      -
      - 29,330
+   * - 19
+     - 12-21 11:06
+     - 18fb92f
+     - top
+     - clock tree, side run at placement density 0.35
+     - -135.9
+     - -3,092
+     - -61.4 (SS), -93.3 (FF)
+     -
+     -
+     - 35,743
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

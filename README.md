@@ -76,8 +76,9 @@ Open:
   band's congested middle (the collector, the reorder buffer's write pointer and the dispatch
   registers), which lost about 250 ps between placement and routing, as the placer packs the
   front into the band's middle at up to 78% of a 10 um bin. A side placement at a density of
-  0.35 spreads it and takes the placed stage from -142.2 to -25.3 ps; it has not been taken
-  further. Then come the fill bus into `u_slice2` and the north slices' `scan_out` ports,
+  0.35 spreads it and takes the placed stage from -142.2 to -25.3 ps, but after its tree the
+  north slices' `scan_out` ports bind as before (-135.9 against -137.4 ps); it has not been
+  routed. Then come the fill bus into `u_slice2` and the north slices' `scan_out` ports,
   which carry a chain's last flop unregistered to the south edge. Hold misses are on `u_slice0`'s results into the collector
   and on the L2 fill inputs, whose registers are clocked about 120 ps after the mean. The tree
   is built on the clock ports' nets, each clock gate copy drives its registers directly, the
