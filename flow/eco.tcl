@@ -30,6 +30,7 @@ if {$after == $before} {
 } else {
   place_changed_cells $before
   global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+  write_db $build_dir/eco_repaired.odb
 
   # New and resized cells legalized around the rest, then routed again. On top of the old wires
   # the slice's router stopped twice with DRT-1231 (a pin without access point) on nets that the

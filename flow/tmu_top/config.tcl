@@ -147,9 +147,10 @@ set hold_margin_early_ps 10
 # The ECO's setup margin in ps and slew and capacitance margin in percent
 set eco_setup_margin_ps 10
 set eco_slew_margin_pct 5
-# The ECO routes again only the nets that its repair changed. Routing every wire again took the
-# slice 64 minutes (run 12), and the top has three times its wire length.
-set eco_reroute changed
+# The ECO routes every signal wire again from the incremental global route's guides. With only
+# the changed nets' wires removed (3,029 cells changed), the router still assigned tracks to every
+# guide and met more violations in its first iteration than the first detailed route (run 19).
+set eco_reroute all
 
 # Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
 # M6 and M7 keep 10%: M6 is the only layer across the descriptor SRAM, which spans the band,
