@@ -46,14 +46,38 @@ set_input_delay {*}$shader -min 0 $shader_inputs
 set_output_delay {*}$shader -max 2500 $shader_outputs
 set_output_delay {*}$shader -min 0 $shader_outputs
 
-# L2 ports and scan. The scan enable and a chain of either clock take their budgets against
-# clk_smp, since both clocks are the one shift clock here.
-set sampler_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_data[*] scan_en scan_in[*]}]
-set sampler_outputs [get_ports {l2_req_valid l2_req_addr[*] l2_req_id[*] l2_fill_ready scan_out[*]}]
+# L2 ports and the scan enable
+set sampler_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_data[*] scan_en}]
+set sampler_outputs [get_ports {l2_req_valid l2_req_addr[*] l2_req_id[*] l2_fill_ready}]
 set_input_delay {*}$sampler -max 2500 $sampler_inputs
 set_input_delay {*}$sampler -min 0 $sampler_inputs
 set_output_delay {*}$sampler -max 2500 $sampler_outputs
 set_output_delay {*}$sampler -min 0 $sampler_outputs
+
+# Scan chains, each against its own clock port as in the functional mode: chains 0 to 49 on
+# clk_smp and 50 to 55 on clk_shd. The two ports carry one shift clock, but the crossing check
+# takes the two clocks apart, and a shader chain's scan_out against clk_smp read as a crossing.
+set sampler_scan_inputs {}
+set sampler_scan_outputs {}
+set shader_scan_inputs {}
+set shader_scan_outputs {}
+for {set chain 0} {$chain < 56} {incr chain} {
+  if {$chain < 50} {
+    lappend sampler_scan_inputs scan_in\[$chain\]
+    lappend sampler_scan_outputs scan_out\[$chain\]
+  } else {
+    lappend shader_scan_inputs scan_in\[$chain\]
+    lappend shader_scan_outputs scan_out\[$chain\]
+  }
+}
+set_input_delay {*}$sampler -max 2500 [get_ports $sampler_scan_inputs]
+set_input_delay {*}$sampler -min 0 [get_ports $sampler_scan_inputs]
+set_output_delay {*}$sampler -max 2500 [get_ports $sampler_scan_outputs]
+set_output_delay {*}$sampler -min 0 [get_ports $sampler_scan_outputs]
+set_input_delay {*}$shader -max 2500 [get_ports $shader_scan_inputs]
+set_input_delay {*}$shader -min 0 [get_ports $shader_scan_inputs]
+set_output_delay {*}$shader -max 2500 [get_ports $shader_scan_outputs]
+set_output_delay {*}$shader -min 0 [get_ports $shader_scan_outputs]
 
 # Resets
 # Both resets are asynchronous in every mode. scan_mode blocks them here, so these bounds only

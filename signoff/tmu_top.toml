@@ -58,7 +58,8 @@ reason = "asserted asynchronously; each reset reaches only the clear of a pulse 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*request_write_pointer_gray*", "*request_read_pointer_gray*", "*rob_write_pointer_gray*", "*rob_read_pointer_gray*"]
-reason = "Gray-coded pointers, one bit changing per step, each into a two-flop synchronizer"
+gated_by = ["sampler_rst_n*", "*u_reset_sampler.*", "*u_reset_shader.*", "*u_reset_shader_in_sampler.*", "*u_reset_sequence.*", "*sampler_running*"]
+reason = "Gray-coded pointers, one bit changing per step, each into a two-flop synchronizer; both stages clear synchronously with the receiving end's reset, which on the shader side includes the synchronized sampler_running flag"
 
 # Sampler running flag, from the reset sequence to the shader side
 [[crossing]]
