@@ -315,7 +315,11 @@ cells' Liberty of the corner and the SRAMs' typical view, both levels' ``final.v
 constraints with the clocks propagated. It gives the slices' SRAMs the derate that the slice's
 constraints give them. It reports setup at SS and hold at SS and FF (worst slack and total
 negative slack), and the ten worst paths through the slice instances' pins. It fails on negative
-slack, on a line of the parasitics that does not read and on a net without parasitics. With ``IDEAL=1`` it reads no parasitics and keeps the clocks
+slack, on a line of the parasitics that does not read and on a driver with a load but without
+parasitics. A driver with no load (the tree's dummy loads, SRAM outputs left open) has no wire to
+extract, and the script counts such drivers apart. On run 20's final top with ten nets taken out
+of its SPEF the script stopped with ``FLAT_TIMING FAIL: 10 drivers with loads without parasitics
+or with part of them``. With ``IDEAL=1`` it reads no parasitics and keeps the clocks
 ideal, so that it can be tried before routing. Such a run is labelled as an estimate on every line
 and always ends with ``FLAT_TIMING ESTIMATE`` and exit code 2.
 

@@ -97,20 +97,51 @@ foreach macro $macro_names {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-# Parasitics read onto every net
+# Parasitics read onto every net that has a load. A driver with no load (a CTS dummy load, an
+# SRAM output left open) has no wire, so the tool lists it as unannotated too.
 if {!$ideal} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     puts $annotation
     fail "the parasitic annotation report could not be read"
   }
-  if {$unannotated + $partial > 0} {
-    puts $annotation
-    fail "$unannotated drivers without parasitics and $partial partly without"
+  set missing {}
+  set open_drivers 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name == "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin == ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin == ""} {
+      fail "the parasitic annotation report names $name, which is no pin or port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net != "" && $net != "NULL"} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    }
+    if {$loads > 0} {
+      lappend missing $name
+    } else {
+      incr open_drivers
+    }
   }
+  if {[llength $missing] + $open_drivers != $unannotated + $partial} {
+    fail "the parasitic annotation report lists [expr {[llength $missing] + $open_drivers}] drivers, not [expr {$unannotated + $partial}]"
+  }
+  if {[llength $missing] > 0} {
+    puts [join [lrange $missing 0 9] "\n"]
+    fail "[llength $missing] drivers with loads without parasitics or with part of them"
+  }
+  puts "Parasitics: every driver with a load annotated; $open_drivers drivers without a load have none"
 }
 
 # Worst slack and total negative slack. Hold counts at both corners, setup at the slow one.
