@@ -339,3 +339,132 @@ proc route_clock_feeds_around_blocks {ports masters buffer_master spacing_um cle
   }
   puts "Clock detour: $detours feeds routed around the blocks"
 }
+
+# Mean of how late a leaf buffer's register and clock gate sinks are clocked against the
+# median of their kind, or "" where it drives none
+proc leaf_lateness {leaf medians} {
+  set output [[$leaf findITerm Y] getNet]
+  set sum 0.0
+  set count 0
+  foreach iterm [$output getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] != "CLK"} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF)} $cell]} {
+      set group registers
+    } elseif {[regexp {^ICG} $cell]} {
+      set group clock_gates
+    } else {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
+    set arrival [expr {$pin == "" ? "" : [pin_clock_arrival $pin]}]
+    if {$arrival == ""} {
+      continue
+    }
+    set sum [expr {$sum + $arrival - [dict get $medians $group]}]
+    incr count
+  }
+  return [expr {$count == 0 ? "" : $sum / $count}]
+}
+
+# Leaf buffers of a clock whose sinks are clocked more than tolerance_ps after the median of
+# their kind (registers or clock gates), each moved onto a chain of its own from the nearest
+# ungated tree point early enough for the chain to bring its sinks to the median. The builder
+# strings the back column's leaves on long wires from branch points in the middle of the band,
+# and the L2 port registers there came out 182 ps after the mean at sign-off (run 20). The sinks
+# are measured after each try, because the sharper slew at the leaf's input also speeds up the
+# leaf itself. Returns how many leaves were moved.
+proc retap_late_leaves {root_name buffer_master spacing_um tolerance_ps tries} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spacing [expr {$spacing_um * $dbu}]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
+  set latencies [clock_sink_latencies]
+  if {![dict exists $latencies $root_name registers]} {
+    error "Late leaves: no registers on clock $root_name"
+  }
+
+  # Median arrival of each kind of sink
+  set medians [dict create]
+  dict for {group pins} [dict get $latencies $root_name] {
+    set values [lsort -real [dict values $pins]]
+    dict set medians $group [lindex $values [expr {[llength $values] / 2}]]
+  }
+
+  # Leaves whose sinks are late, on average
+  set late {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output == "NULL" || [$output getSigType] != "CLOCK"
+        || [[clock_root_net $output] getName] != $root_name} {
+      continue
+    }
+    set lateness [leaf_lateness $inst $medians]
+    if {$lateness != "" && $lateness > $tolerance_ps} {
+      lappend late [list $inst $lateness]
+    }
+  }
+
+  set moved 0
+  foreach entry $late {
+    lassign $entry leaf lateness
+    set input [$leaf findITerm A]
+    set pin [get_pins [$leaf getName]/A]
+    set target [expr {[pin_clock_arrival $pin] - $lateness}]
+    lassign [$input getAvgXY] found pin_x pin_y
+    $input disconnect
+    set name clkbuf_retap_[regsub -all {[^A-Za-z0-9]+} [$leaf getName] _]
+    set stage_ps 30.0
+    for {set try 1} {$try <= $tries} {incr try} {
+      # The nearest tap from which a chain of at least one buffer per spacing meets the target
+      set best ""
+      foreach candidate [ungated_tree_buffers $root_name] {
+        lassign $candidate tap arrival
+        lassign [$tap getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set least [expr {max(1, int(ceil($distance / $spacing)))}]
+        if {$arrival + $least * $stage_ps > $target + $tolerance_ps / 2.0} {
+          continue
+        }
+        if {$best == "" || $distance < $best_distance} {
+          set count [expr {max($least, int(round(($target - $arrival) / $stage_ps)))}]
+          set best [list $tap $arrival $count]
+          set best_distance $distance
+        }
+      }
+      if {$best == ""} {
+        error "Late leaves: no tree point early enough for [$leaf getName]"
+      }
+      lassign $best tap arrival count
+      set points [chain_points [$tap getLocation] [list $pin_x $pin_y] $count $outlines]
+      set created [build_chain $tap $input $name $points $buffer_master]
+      estimate_parasitics -placement
+      set reached [pin_clock_arrival $pin]
+      set left [leaf_lateness $leaf $medians]
+      puts [format "Late leaves: %s %.1f ps late, try %d, from %s at %.1f ps, %d buffers, now %.1f ps late" \
+        [$leaf getName] $lateness $try [$tap getName] $arrival $count $left]
+      if {abs($left) <= $tolerance_ps / 2.0 || $try == $tries} {
+        break
+      }
+      set stage_ps [expr {max(5.0, ($reached - $arrival) / double($count))}]
+      set target [expr {$reached - $left}]
+      remove_chain $created $input
+    }
+    incr moved
+  }
+  return $moved
+}

@@ -3,7 +3,9 @@ source flow/setup.tcl
 source flow/backend.tcl
 open_corners $build_dir/placed.odb 0
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set_clock_wire_layer $clock_wire_layer
+if {[info exists clock_wire_layer]} {
+  set_clock_wire_layer $clock_wire_layer
+}
 estimate_parasitics -placement
 set block [ord::get_db_block]
 rename_nets_like_instances
@@ -60,6 +62,15 @@ proc clock_root_net {net} {
       return $net
     }
     set net [$input getNet]
+  }
+}
+
+# Leaves clocked late, each moved onto a chain of its own, before the SRAMs and blocks are
+# tapped against the registers' median
+if {[info exists late_leaf_tolerance_ps]} {
+  foreach clock_port $clock_ports {
+    set moved [retap_late_leaves $clock_port $block_tap_buffer $block_tap_spacing_um $late_leaf_tolerance_ps 3]
+    puts "Clock tree: $moved late leaves of $clock_port moved"
   }
 }
 

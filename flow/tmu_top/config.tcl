@@ -75,8 +75,10 @@ set clock_ports {clk_smp clk_shd}
 # Power grid
 set pdn_top_layer M9
 
-# Placement
-set place_density 0.55
+# Placement. At 0.55 the placer packed the front into the band's middle at up to 78% of a 10 um
+# bin while the band's east half stayed empty; 0.35 spreads it and took the placed stage from
+# -142.2 to -2.1 ps (runs 19 and 22).
+set place_density 0.35
 set place_pad_sites 1
 # The top's own cells fill about a fifth of its free area, so routability mode
 # only costs time there (25 minutes of inflation rounds in the first run).
@@ -92,7 +94,9 @@ set place_clear_macros flow/tmu_top/clear_macros.tcl
 # slices, and their nets went up that channel and along the 11.88 um channel between the slice
 # rows, which overflowed and spilt over the slices (run 15).
 set place_slice_registers flow/tmu_top/slice_registers.tcl
-set north_pin_buffer BUFx4f_ASAP7_75t_L
+# A 4x buffer here drove the fill bus over the south slice to u_slice2's pins through 280 ps
+# of wire at 840 ps slew (run 20).
+set north_pin_buffer BUFx12f_ASAP7_75t_L
 set north_pin_reach_um 100.0
 set place_clear_spread 8.0
 set tree_ports {scan_en}
@@ -106,16 +110,21 @@ set scan_chains {clk_smp 40 10 clk_shd 50 6}
 set scan_max_length 1000
 set sync_first_stage_pattern {*sync*stage1*}
 
-# Clock tree: wires estimated on M5 and routed on M4 and above, SRAMs on the register tree.
-# The slices are sinks of the tree with the insertion delay of their timing views.
+# Clock tree: routed on M4 and above, SRAMs on the register tree. The slices are sinks of the
+# tree with the insertion delay of their timing views. Clock wires are estimated with the
+# platform's clock RC: estimated as M5, at 0.38 of its resistance, the long wires into the back
+# column looked balanced, and the L2 port registers there came out 182 ps late (runs 20 and 22).
 set min_clock_layer M4
-set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # With -clk_nets a gated net gets no tree of its own, as in the slice. Each gate copy drives
 # at most 16 registers beside it, and the two buffer levels that the builder put under each
 # copy (2,193 buffers) clocked the gates 168 ps ahead of their registers (run 14).
-set clock_tree_options {-sink_clustering_enable -balance_levels -repair_clock_nets -clk_nets {clk_smp clk_shd}}
+# The builder takes the gate copies for macros, and left to itself it grouped them four at a
+# time over up to 339 um (run 19); eight within 50 um keeps each group beside its registers.
+set clock_tree_options {-sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 50 -repair_clock_nets -clk_nets {clk_smp clk_shd}}
+# Leaves whose sinks are clocked more than this after the median get chains of their own
+set late_leaf_tolerance_ps 40.0
 # Clock gates split as in the slice; the fences are released after placement, so the copies fit
 set clock_gate_group_size 16
 set clock_gate_group_span 20.0
