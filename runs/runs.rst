@@ -527,6 +527,83 @@ them. Records are beside this table.
      -
      -
      - 35,743
+   * - 20
+     - 12-21 11:44
+     - 18fb92f
+     - top
+     - final stage on run 19's detailed route, no ECO
+     - -363.2
+     - -136,352
+     - -111.7 (SS), -151.3 (FF)
+     - 0
+     - 2
+     - 38,695
+   * - 20
+     - 12-21 14:55
+     - 18fb92f
+     - top
+     - whole sign-off run on that database: SIGNOFF FAIL
+     - -363.2
+     - -136,900
+     - -111.7 (SS), -151.3 (FF)
+     - 0
+     - 2
+     - 38,695
+   * - 21
+     - 12-21 14:24
+     - 18fb92f
+     - top
+     - ECO, every wire routed again; router killed for memory in its fourth iteration
+     - -81.3 (repair's estimate)
+     -
+     -
+     - 0
+     - 12,126 at 80% of iteration 3
+     -
+   * - 22
+     - 12-21 12:34
+     - 18fb92f
+     - top
+     - placed at density 0.35, 12x north pin buffers
+     - -2.1
+     - -4
+     -
+     -
+     -
+     - 29,391
+   * - 22
+     - 12-21 12:58
+     - 18fb92f
+     - top
+     - clock tree, gate copies clustered within 50 um
+     - -105.8
+     - -3,843
+     - +11.9 (SS), -11.9 (FF)
+     -
+     -
+     - 38,088
+   * - 22
+     - 12-21 14:50
+     - 18fb92f
+     - top
+     - first global route of the stage
+     - -577.8
+     - -100,298
+     - -75.2 (SS), -84.9 (FF)
+     - 0
+     -
+     - 38,088
+   * - 22
+     - 12-21 15:25
+     - 18fb92f
+     - top
+     - clock tree trial on run 22's placement: platform clock RC, 44 late leaves moved
+     - -141.1
+     - -3,842
+     - +10.5 (SS), +7.3 (FF)
+     -
+     -
+     - 35,882
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

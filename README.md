@@ -13,34 +13,36 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 `tmu_slice` routed on floorplan A (run 12 in runs/, RTL of e21d3f4), drawn by `flow/picture.py`
 from its final DEF: 165.2 x 169.6 um, the four 256x128 texel banks in a row near the south edge
 with their lanes to the west of each, the four tag SRAMs above them. The top after its detailed
-route, 440.9 x 408.2 um with its notch, is runs/tmu_top_routed_19.png (run 19).
+route, 440.9 x 408.2 um with its notch, is runs/tmu_top_routed_19.png (run 19); the same route
+went through the final stage, GDS and a whole sign-off run in run 20.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
 100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. The
-top's figures come from the extracted wires of its detailed route, before any ECO.
+top's figures come from run 20: run 19's detailed route taken through the final stage, GDS and
+a whole sign-off run without its ECO.
 SRAM figures rest on typical-only Liberty, so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | met at sign-off: WNS +10.0 ps at SS (`px_ref[16]` into the address stage on its 500 ps port budget), +4.336 ns in scan shift | run 12 |
-| Sampler clock, `tmu_top` | 888 ps | WNS -363.2 ps (1,489 endpoints) on the extracted wires of the detailed route, worst inside the front's collector; -243.9 ps on the global route's estimate; -137.4 ps after the tree on placement parasitics | runs 18 and 19 |
+| Sampler clock, `tmu_top` | 888 ps | sign-off WNS -363.2 ps at SS (1,513 endpoints), worst inside the front's collector; flat with the slices' netlists -396.7 ps, on the fill bus into `u_slice2` | run 20 |
 | Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
-| Hold, top | met at SS and FF | -111.7 ps SS, -151.3 ps FF (595 endpoints) on the extracted wires, worst from `u_slice0` into the collector and on the L2 fill inputs | run 19 |
-| Slew, capacitance | Liberty limits | slice: met at sign-off; top: not routed | run 12 |
+| Hold, top | met at SS and FF | sign-off -111.7 ps SS, -151.3 ps FF (506 endpoints), worst from `u_slice0` into the collector; flat -117.1 ps SS, -154.5 ps FF | run 20 |
+| Slew, capacitance | Liberty limits | slice: met at sign-off; top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 12 and 20 |
 | Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net | runs 12 and 19 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
 | Slice starting utilization | 50% | 50.6%, a miss (55.8% after routing) | runs 10 and 12, `scripts/figures.py` |
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
-| SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% at the top after its tree, 2.9% for the design | runs 12 and 13, `scripts/figures.py` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW, an estimate on typical-only SRAM views; top not analysed | run 12 |
+| SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% of the final top's own cells, 2.9% for the design (321,487 cells) | runs 12 and 20, `scripts/figures.py` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 12 and 20 |
 | Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 38,695 in the routed top | runs 10, 12 and 19 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top not run, as it has no final database or GDS | runs 12 and 19 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top: SIGNOFF FAIL, failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction) and record | runs 12 and 20 |
 
 ## Status
 
@@ -63,30 +65,34 @@ Closed:
   checks pass, among them equivalence, gate-level simulation, crossings, slack, electrical,
   routing, DRC, LVS, power and static drop.
 - Our own checks: scan shift through all 10 chains of the final slice netlist and through all
-  56 chains of the top's tree-stage netlist with the final slices; the four-state run of the
-  top (in CI); the figures script, which reports the slice's starting utilization as a miss.
+  56 chains of the top's final netlist with the final slices (run 20); the four-state run of
+  the top (in CI); the figures script, which reports the slice's starting utilization as a
+  miss; flat timing of both final netlists with their SPEF, which runs and reports the misses
+  listed in signoff/pending (run 20).
 
 Open:
 - The slice starts at 50.6% against 50% (signoff/pending), from the scan flops and the input
   buffer change after the core was sized. Fixing it means a new slice floorplan.
-- The top is detailed-routed (run 19) with no overflow and 2 violations, M6 shorts with
-  `u_slice1`'s obstruction at its east edge, but has no ECO, final database, GDS or sign-off run
-  yet. On its extracted wires it stands at setup -363.2 ps (1,489 endpoints) and hold -151.3 ps
-  at FF (595), with 990 slew violations. The worst setup paths lie inside the front in the
-  band's congested middle (the collector, the reorder buffer's write pointer and the dispatch
-  registers), which lost about 250 ps between placement and routing, as the placer packs the
-  front into the band's middle at up to 78% of a 10 um bin. A side placement at a density of
-  0.35 spreads it and takes the placed stage from -142.2 to -25.3 ps, but after its tree the
-  north slices' `scan_out` ports bind as before (-135.9 against -137.4 ps); it has not been
-  routed. Then come the fill bus into `u_slice2` and the north slices' `scan_out` ports,
-  which carry a chain's last flop unregistered to the south edge. Hold misses are on `u_slice0`'s results into the collector
-  and on the L2 fill inputs, whose registers are clocked about 120 ps after the mean. The tree
-  is built on the clock ports' nets, each clock gate copy drives its registers directly, the
-  SRAMs are clocked 40 ps ahead of the registers, and the feed runs below the slices as one
-  chain, but the sampler registers still arrive over about 350 ps at SS and `u_slice2`'s
-  clock pin 72 to 87 ps after its target (runs 15 to 19).
-- Flat timing with parasitics needs the top's final database; floorplan B is not started. The
-  design is not signed off.
+- The top is detailed-routed (run 19) and went through the final stage, GDS and a whole
+  `signoff run` (run 20), on a database that skipped the ECO, so `make` does not build it. It
+  fails slack (setup -363.2 ps at SS, hold -151.3 ps at FF), electrical (990 slew violations),
+  clocks (the L2 port registers 182.3 ps from the mean against 44.4 ps), static drop (VDD 2.32%
+  against the top's 2%), routing (the 2 M6 shorts at `u_slice1`'s east edge), macros (the
+  slice's LEF read without its M6 obstruction, which the top places as its own blockage) and
+  record; the crossing misses of that run are mended. Bench, coverage, mutants, equivalence,
+  gate-level simulation, LVS, power and the grid pass. Flat timing and the scan shift ran on
+  its final netlist: flat setup -396.7 ps and hold -154.5 ps; all 56 chains shift. Every miss
+  is in signoff/pending.
+- The ECO of run 19's placement, with every wire routed again, converged worse than the first
+  route (18,813 violations after three iterations against 8,708) and was killed for memory in
+  its fourth (run 21).
+- The next placement and tree are committed (run 22): density 0.35 (placed -2.1 ps), 12x band
+  buffers for the north slices, and a tree estimated with the platform's clock RC whose late
+  leaves get chains of their own. On run 22's placement that tree puts 5,091 of 5,363 sampler
+  registers within 100 ps and meets hold at both corners after its repair, at -141.1 ps setup.
+  It has not been routed; the clock estimate that it rests on still has to be checked against
+  extraction.
+- Floorplan B is not started. The design is not signed off.
 
 ## Tools
 
