@@ -17,10 +17,19 @@ leaves only the SRAMs as black boxes. Extraction wrote the three corners' SPEF.
 Sign-off
 --------
 
-``signoff run signoff/tmu_top.toml -j 4`` (signoff 1.6d, whole, no ``--only``) took 2 h 30 min.
-The bench, coverage, mutants, equivalence, gate-level simulation, power, the grid, LVS,
-parasitics, corners, exceptions, the SDC checks and placement pass. LVS found no short and no
-open among 40,719 nets, and every one of the 1,130 ports is labelled on its pin. The failures:
+``signoff run signoff/tmu_top.toml -j 4`` (signoff 1.6d, whole, no ``--only``) took 3 h 48 min,
+of which DRC took the last 69 minutes, and ended:
+
+::
+
+   SIGNOFF FAIL tmu_top (not signed off): 21 passed; failed: crossings, macros, routing, ir,
+   slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The bench, coverage, mutants, equivalence, gate-level simulation, power (40.1 mW at TT on the
+workload), the grid, LVS, DRC, parasitics, corners, exceptions, the SDC checks and placement
+pass. LVS found no short and no open among 40,719 nets, and every one of the 1,130 ports is
+labelled on its pin. DRC ran its 258 rules on 369 of the die's 1,845 windows and found nothing
+beyond the rules that stock blocks break too. The failures:
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +71,15 @@ open among 40,719 nets, and every one of the 1,130 ports is labelled on its pin.
      - the top reads the slice's LEF without its M6 obstruction and puts the same shapes back as
        its own routing blockage over each slice, because global route closes M7 above a macro's
        topmost obstruction (run 13)
+   * - routing
+     - 2 M6 shorts with ``u_slice1``'s obstruction, at (365.9, 63.2) and (365.9, 71.8) um
+     - run 19's detailed route left them; no ECO has rerouted them
+   * - levels
+     - no run of the slice's own has judged its GDS
+     - this run's build folder held no slice run; run 12's lies under the main build folder
+   * - record
+     - ``runs/signoff.csv`` has no row for the top
+     - no run was recorded, since this database is outside the make chain
 
 Flat timing
 -----------

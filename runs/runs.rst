@@ -539,7 +539,7 @@ them. Records are beside this table.
      - 2
      - 38,695
    * - 20
-     - 12-21 14:55
+     - 12-21 15:43
      - 18fb92f
      - top
      - whole sign-off run on that database: SIGNOFF FAIL

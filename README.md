@@ -31,7 +31,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
 | Hold, top | met at SS and FF | sign-off -111.7 ps SS, -151.3 ps FF (506 endpoints), worst from `u_slice0` into the collector; flat -117.1 ps SS, -154.5 ps FF | run 20 |
 | Slew, capacitance | Liberty limits | slice: met at sign-off; top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 12 and 20 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net | runs 12 and 19 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 12, 19 and 20 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
@@ -42,7 +42,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 38,695 in the routed top | runs 10, 12 and 19 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top: SIGNOFF FAIL, failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction) and record | runs 12 and 20 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 12 and 20 |
 
 ## Status
 
@@ -79,8 +79,9 @@ Open:
   clocks (the L2 port registers 182.3 ps from the mean against 44.4 ps), static drop (VDD 2.32%
   against the top's 2%), routing (the 2 M6 shorts at `u_slice1`'s east edge), macros (the
   slice's LEF read without its M6 obstruction, which the top places as its own blockage) and
-  record; the crossing misses of that run are mended. Bench, coverage, mutants, equivalence,
-  gate-level simulation, LVS, power and the grid pass. Flat timing and the scan shift ran on
+  record; the crossing misses of that run are mended, and its levels miss comes from a build
+  folder that held no slice run. Bench, coverage, mutants, equivalence, gate-level simulation,
+  LVS, DRC, power and the grid pass. Flat timing and the scan shift ran on
   its final netlist: flat setup -396.7 ps and hold -154.5 ps; all 56 chains shift. Every miss
   is in signoff/pending.
 - The ECO of run 19's placement, with every wire routed again, converged worse than the first
