@@ -112,8 +112,14 @@ met hold at both corners, where run 22's 6,230 had left -11.9 ps at FF:
      - 38,088
      - 35,882
 
-The two setup figures rest on different clock estimates, so they are not compared. The trial's
-global-route stage was started at 15:27 at 8 threads.
+The two setup figures rest on different clock estimates, so they are not compared.
+
+The trial's global-route stage was started at 15:27 at 8 threads. Its first route converged
+with no overflow after 20 extra iterations (1,337,310 um). On its parasitics setup stands at
+-281.9 ps (1,821 endpoints) with 1,118 slew violations, against -577.8 ps on run 22's own tree
+and -295.8 ps on run 19's first route, and hold at -3.9 ps SS and -12.5 ps FF (47 endpoints)
+against -38.2 and -83.0 ps in run 19. The stage's repair and second route were still running
+when this record was written.
 
 Not done
 --------

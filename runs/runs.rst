@@ -604,6 +604,17 @@ them. Records are beside this table.
      -
      -
      - 35,882
+   * - 22
+     - 12-21 15:40
+     - 18fb92f
+     - top
+     - that tree trial's first global route (no overflow after 20 extra iterations)
+     - -281.9
+     - -106,070
+     - -3.9 (SS), -12.5 (FF)
+     - 0
+     -
+     - 35,882
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
