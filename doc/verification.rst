@@ -336,7 +336,9 @@ synthesis and after global routing and on the top's after detailed placement, th
 on the RTL of commit 4c6970d, and the figures on the slice after global routing. The flat timing
 ran on the placed netlists of both levels with ideal wires and clocks, and with the constraints
 of commit fc5b499, which the placed netlists match. Its figures are estimates and judge nothing;
-the routed databases have not been timed flat yet.
+the routed databases have not been timed flat yet. Run 20 then ran the scan shift, the flat
+timing and the figures on the top's final database (run 19's route through the final stage,
+without its ECO) and the slice of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +349,8 @@ the routed databases have not been timed flat yet.
    * - Scan shift
      - Slice, run 12's final netlist: 10 chains pass. Top, run 13's netlist after the tree, whose
        chains are reordered by leaf net, with run 12's slices: 56 chains (the slices' 40 and the
-       top's 16 of 536 and 537 flops) pass.
+       top's 16 of 536 and 537 flops) pass. Top, run 20's final netlist: 56 chains, 8,583 of the
+       top's scan flops, 1,041 shift cycles, pass.
    * - Four-state
      - Pass: 2,910 port checks, 17 packets, 14 responses, 83 line requests, in 20 s.
    * - Flat timing, estimate
@@ -355,11 +358,18 @@ the routed databases have not been timed flat yet.
        repair before the clock tree. ``scan_shift``: setup -1,845.8 ps at SS, from ``scan_en`` to
        the ``SE`` pins of the reorder buffer's write-pointer synchronizer on the shader side,
        under the crossing bound of 888 ps. About 70 s a session.
+   * - Flat timing, routed
+     - Run 20, both final netlists with their SPEF: ``func`` setup -396.7 ps at SS, from
+       ``u_l2_side.fill_data[38]`` to ``u_slice2``'s bank write register, hold -117.1 ps at SS
+       and -154.5 ps at FF, from ``u_slice0``'s results into the collector; ``scan_shift``
+       setup +400.0 ps, hold as in ``func``. Every session fails on negative slack. About 8
+       minutes a session.
    * - Figures
      - Runs 12 and 13: SLVT 2.9% of the routed slice's 70,698 cells, 3.1% of the top's 41,589
        after its tree and 2.9% of the whole design. Slice utilization 50.6% at the floorplan
        (51.1% with taps), a miss, and 55.8% routed. Channels 11.88 um, all four. Hit latency 12
-       to 18 cycles, fill latency 3.
+       to 18 cycles, fill latency 3. Run 20: SLVT 3.1% of the final top's own 38,695 cells and
+       2.9% of the design's 321,487; the rest unchanged.
 
 Each script was seen to fail on a bad input.
 
