@@ -39,8 +39,8 @@ Placement and tree
      - 35,584
      - 38,088
 
-The hold repair got through this time and put in 6,230 buffers, where run 18's stopped at
-6. The first global route of the stage converged with no overflow after 29 extra iterations, but
+The hold repair got through this time and put in 6,230 buffers, where run 18's stopped after
+81 and run 19's side run at density 0.35 after 6. The first global route of the stage converged with no overflow after 29 extra iterations, but
 on its parasitics the top reads -577.8 ps (1,478 endpoints) with 1,084 slew violations; the
 stage's repair was still running when this record was written.
 
