@@ -118,8 +118,33 @@ The trial's global-route stage was started at 15:27 at 8 threads. Its first rout
 with no overflow after 20 extra iterations (1,337,310 um). On its parasitics setup stands at
 -281.9 ps (1,821 endpoints) with 1,118 slew violations, against -577.8 ps on run 22's own tree
 and -295.8 ps on run 19's first route, and hold at -3.9 ps SS and -12.5 ps FF (47 endpoints)
-against -38.2 and -83.0 ps in run 19. The stage's repair and second route were still running
-when this record was written.
+against -38.2 and -83.0 ps in run 19. The stage then ran to its end in 57 minutes. Its setup
+repair took -253.6 to -44.5 ps, and its hold repair met its margin with 255 buffers in a few
+minutes, where run 19's took 47 minutes for 3. The second whole route converged too (no
+overflow after 18 extra iterations, 1,336,559 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of the global-route stage
+     - Run 19
+     - Tree trial on run 22's placement
+   * - Setup WNS, SS
+     - -243.9 ps (869 endpoints)
+     - -225.2 ps (327 endpoints, TNS -11.6 ns)
+   * - Hold SS / FF
+     - -76.0 / -117.5 ps (443 endpoints)
+     - +6.5 / -17.8 ps (6 endpoints, TNS -36.9 ps)
+   * - Slew violations
+     - 304
+     - 229
+   * - Cells
+     - 38,695
+     - 36,908
+
+Its database was written by this session's trial flow, whose files differ from the committed
+ones only in comments; a later run may take it on from here or place again from the committed
+settings.
 
 Not done
 --------

@@ -615,6 +615,17 @@ them. Records are beside this table.
      - 0
      -
      - 35,882
+   * - 22
+     - 12-21 16:24
+     - 18fb92f
+     - top
+     - that trial's global-route stage to its end: repair, second whole route
+     - -225.2
+     - -11,622
+     - +6.5 (SS), -17.8 (FF)
+     - 0
+     -
+     - 36,908
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -91,7 +91,9 @@ Open:
   buffers for the north slices, and a tree estimated with the platform's clock RC whose late
   leaves get chains of their own. On run 22's placement that tree puts 5,091 of 5,363 sampler
   registers within 100 ps and meets hold at both corners after its repair, at -141.1 ps setup.
-  It has not been routed; the clock estimate that it rests on still has to be checked against
+  Through its global-route stage it ends at setup -225.2 ps (327 endpoints) and hold -17.8 ps at
+  FF (6 endpoints), against run 19's -243.9 ps (869) and -117.5 ps (443). It has not been
+  detailed-routed; the clock estimate that it rests on still has to be checked against
   extraction.
 - Floorplan B is not started. The design is not signed off.
 
