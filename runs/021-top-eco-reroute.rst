@@ -42,7 +42,7 @@ than the first route on the same placement:
      - 12,126 at 80%, then stopped
 
 In its fourth iteration, at 14:24, the kernel killed the router for memory (22.1 GB resident),
-while side runs of this session were sharing the machine. No ECO database was written. The
+while side runs (runs 20 and 22) were sharing the machine. No ECO database was written. The
 repair's cells (364 buffers from the electrical repair alone, 2,032 cells resized) fill the
 band's congested middle further, and the router needs more passes there than it had on the
 first route.

@@ -142,7 +142,7 @@ overflow after 18 extra iterations, 1,336,559 um):
      - 38,695
      - 36,908
 
-Its database was written by this session's trial flow, whose files differ from the committed
+Its database was written by the trial's flow files, which differ from the committed
 ones only in comments; a later run may take it on from here or place again from the committed
 settings.
 
