@@ -30,9 +30,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name slices -macro -cells $slice_master -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: M5 straps across their M4 rails
+# SRAMs: M5 straps across their M4 rails. The core straps stop 1 um from an SRAM, inside its
+# 2 um keep-out: at 2 um they ended 18 nm short of the first rail above the descriptor SRAM,
+# which then had no via to M5 over 37 um and dropped 2.3% (run 20).
+set sram_grid_halo 1.0
 define_pdn_grid -name srams -macro -cells {fakeram7_64x256 fakeregfile_64x64} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.300
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
