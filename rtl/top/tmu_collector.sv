@@ -3,6 +3,10 @@
 // the heads of all four queues, the input register standing in for an empty FIFO, hold the results
 // of the oldest quad, its row is written into the reorder buffer at edge 12 and a credit goes back
 // to every slice. The write pointer goes to the shader side in Gray code.
+// Whether a queue's head belongs to the oldest quad is kept in a register per slice, worked out a
+// cycle ahead for both outcomes of the row write, so that the row write is only an AND of four
+// flops. Decided from the heads themselves, it was a loop through the head mux and the row compare
+// across the band and missed setup by 363 ps (run 20).
 module tmu_collector (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,12 +27,12 @@ module tmu_collector (
   localparam int DEPTH = tmu_pkg::RES_CREDITS;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [3:0]  head_valid;
-  logic [3:0]  head_current;
+  logic [3:0]  head_ready;
   logic [63:0] head_data;
   logic        write;
   logic [6:0]  write_pointer;
   logic [6:0]  write_pointer_next;
+  logic [5:0]  write_row_after;
 
   // per-slice input register and result FIFO
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -43,6 +47,13 @@ module tmu_collector (
     logic                    push;
     logic                    pop;
     logic [21:0]             head;
+    logic [21:0]             after_head;
+    logic [5:0]              row_if_held;
+    logic                    valid_if_held;
+    logic [5:0]              row_if_written;
+    logic                    valid_if_written;
+    logic                    several;
+    logic                    input_next;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -60,9 +71,29 @@ module tmu_collector (
     // the input register is the head while the FIFO is empty
     assign empty = count == 0;
     assign head = empty ? {in_row, in_data} : entry[read_address];
-    assign head_valid[s] = !empty | in_valid;
-    assign head_current[s] = head[21:16] == write_pointer[5:0];
     assign head_data[16*s +: 16] = head[15:0];
+
+    // next cycle's head when no row is written
+    assign row_if_held = (!empty || in_valid) ? head[21:16] : res_row[6*s +: 6];
+    assign valid_if_held = !empty || in_valid || res_valid[s];
+
+    // next cycle's head when this cycle's row is written, which pops the head
+    assign after_head = entry[read_address + POINTER_BITS'(1)];
+
+    assign several = count > (POINTER_BITS+1)'(1);
+    assign input_next = !empty && in_valid;
+    assign row_if_written = several ? after_head[21:16] : input_next ? in_row : res_row[6*s +: 6];
+    assign valid_if_written = several || input_next || res_valid[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_ready[s] <= 1'b0;
+      end else if (write) begin
+        head_ready[s] <= valid_if_written && row_if_written == write_row_after;
+      end else begin
+        head_ready[s] <= valid_if_held && row_if_held == write_pointer[5:0];
+      end
+    end
 
     assign pop = write & !empty;
     assign push = in_valid & !(write & empty);
@@ -101,8 +132,9 @@ module tmu_collector (
   end
 
   // row write once all four results of the oldest quad are in
-  assign write = (&head_valid) & (&head_current);
+  assign write = &head_ready;
   assign write_pointer_next = write_pointer + 7'(write);
+  assign write_row_after = write_pointer[5:0] + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
