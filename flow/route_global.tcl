@@ -34,6 +34,22 @@ if {[netlist_signature] != $before} {
   route_or_stop
 }
 
+# The whole route takes its own detours, and at the top the stage ended 180 ps worse than its
+# repair had left it (run 22). A second round repairs on the final routes, and only the nets
+# that legalization touches are routed again.
+estimate_parasitics -global_routing
+set before [netlist_signature]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+repair_hold $hold_margin_early_ps 20
+if {[netlist_signature] != $before} {
+  global_route -start_incremental
+  clear_macros_then_legalize
+  if {[catch {global_route -end_incremental -congestion_report_file $build_dir/congestion_incremental.rpt} message]} {
+    puts "Global route: incremental route failed ($message), routed again whole"
+    route_or_stop
+  }
+}
+
 # Antennas: diodes where a net breaks the rule on its global route. A kit without antenna
 # rules names no diode cell, and the routed check after detailed route stands alone.
 if {$diode_cell != ""} {
