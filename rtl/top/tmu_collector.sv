@@ -7,6 +7,10 @@
 // cycle ahead for both outcomes of the row write, so that the row write is only an AND of four
 // flops. Decided from the heads themselves, it was a loop through the head mux and the row compare
 // across the band and missed setup by 363 ps (run 20).
+// The same look-ahead returns the credits at the edge that writes the row. A cycle later, the
+// slice's round trip took nine cycles against its eight credits, and each slice gave eight results
+// in nine cycles. A slice's next result reaches the input register at least five cycles after it
+// sees the credit, long after the row write has freed the entry.
 module tmu_collector (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +32,8 @@ module tmu_collector (
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [3:0]  head_ready;
+  logic [3:0]  head_ready_next;
+  logic        write_next;
   logic [63:0] head_data;
   logic        write;
   logic [6:0]  write_pointer;
@@ -85,13 +91,14 @@ module tmu_collector (
     assign row_if_written = several ? after_head[21:16] : input_next ? in_row : res_row[6*s +: 6];
     assign valid_if_written = several || input_next || res_valid[s];
 
+    assign head_ready_next[s] = write ? valid_if_written && row_if_written == write_row_after
+                                      : valid_if_held && row_if_held == write_pointer[5:0];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_ready[s] <= 1'b0;
-      end else if (write) begin
-        head_ready[s] <= valid_if_written && row_if_written == write_row_after;
       end else begin
-        head_ready[s] <= valid_if_held && row_if_held == write_pointer[5:0];
+        head_ready[s] <= head_ready_next[s];
       end
     end
 
@@ -126,13 +133,14 @@ module tmu_collector (
         write_address <= write_address + POINTER_BITS'(push);
         read_address <= read_address + POINTER_BITS'(pop);
         count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
-        res_credit[s] <= write;
+        res_credit[s] <= write_next;
       end
     end
   end
 
   // row write once all four results of the oldest quad are in
   assign write = &head_ready;
+  assign write_next = &head_ready_next;
   assign write_pointer_next = write_pointer + 7'(write);
   assign write_row_after = write_pointer[5:0] + 6'd1;
 
