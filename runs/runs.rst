@@ -626,6 +626,28 @@ them. Records are beside this table.
      - 0
      -
      - 36,908
+   * - 23
+     - 12-21 18:22
+     - 18fb92f
+     - top
+     - run 22's tree trial through the global-route stage with a second repair on the whole route
+     - -79.6
+     - -1,717
+     - +11.6 (SS), +10.0 (FF)
+     - 0
+     -
+     - 36,996
+   * - 24
+     - 12-21 19:26
+     - 18fb92f
+     - top
+     - run 22's global-route stage detailed-routed (1 M6 short), extracted
+     - -222.6
+     - -31,463
+     - -1.7 (SS), -6.2 (FF)
+     - 0
+     - 1
+     - 36,908
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
