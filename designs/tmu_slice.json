@@ -70,9 +70,9 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
+      "+test=drain",
       "+test=misses",
-      "+test=formats",
-      "+test=clamp",
+      "+test=formats +then=clamp",
       "+test=footprints",
       "+test=descriptors",
       "+test=backpressure",

@@ -81,9 +81,9 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=drain",
       "+test=misses",
-      "+test=formats",
-      "+test=clamp",
+      "+test=formats +then=clamp",
       "+test=footprints",
       "+test=descriptors",
       "+test=backpressure",

@@ -568,7 +568,11 @@ adds nothing to this latency, since the quad waits for it before it leaves the r
 staging SRAM read.
 
 A stream of one-line 2x2 or gather hits, with any mix of cached descriptor indices, returns one
-quad per shader cycle while ``shd_rsp_ready`` is high.
+quad per shader cycle while ``shd_rsp_ready`` is high. On the sampler side such a stream writes
+one reorder-buffer row per sampler cycle, also once slices that had drifted apart by up to their
+eight result credits are back in step: the collector then writes the waiting rows one per cycle
+as the last slice's results arrive. The shader side, at 1.0 GHz, reads fewer rows than that, so
+this rate shows at the ports only with a faster ``clk_shd``.
 
 Slice ports
 -----------

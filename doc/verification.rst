@@ -51,13 +51,22 @@ ports have dropped.
    * - ``workload``
      - 2,048 measured quads of one-line 2x2 and gather hits with mixed descriptor indices;
        prints ``FIGURE quad_throughput_pct`` and fails below 99. It gives the activity for power.
+   * - ``drain``
+     - One pixel position misses at the start of each phase, in turn in every slice, so the
+       other three slices run ahead by their 8 result credits and their results wait in the
+       collector. Once the line is in, the rows of the phase must be written one per sampler
+       cycle, both the first 8 and the whole phase of 32. ``clk_shd`` runs at 600 ps in this
+       run, so that the response port reads rows faster than they are written. The run prints
+       each position's rates with ``FIGURE drain_throughput_pct`` (first 8 rows) and
+       ``FIGURE drain_phase_throughput_pct`` (whole phases). It fails when a position is below
+       95 rows per 100 sampler cycles over the first rows or below 97.87 over whole phases.
    * - ``misses``
      - Random L2 latency of 10 to 60 cycles, out-of-order fills, large pitches and strides.
-   * - ``formats``
+   * - ``formats`` then ``clamp``
      - Every format and compare function with NaN, infinities, denormals, signed zeros, ties,
-       overflow, cancellation and sums at the flush threshold.
-   * - ``clamp``
-     - Texture edges, one-texel-wide and one-texel-high textures.
+       overflow, cancellation and sums at the flush threshold. Then, after an invalidate, texture
+       edges and one-texel-wide and one-texel-high textures. The two cases share one run because
+       their settings are the same (``+then=clamp``).
    * - ``footprints``
      - Gather, 3x3 and 4x4 footprints on one, two and four lines.
    * - ``descriptors``
@@ -84,16 +93,27 @@ ports have dropped.
    * - ``scan_mode``
      - Both resets pulsed under ``scan_mode``, which holds the synchronizers released.
 
-Both levels pass every run (``signoff run --only design,bench``), in about 8 s of simulation.
-The slice's configuration takes the same bench, with the slice tested as ``dut.u_slice0`` to
-``dut.u_slice3``.
+The drain run's floors allow for the measurement and nothing else. The shader side sees a row
+at the first ``clk_shd`` edge after the write pointer has crossed, so a span between two rows can
+read up to one shader period (600 ps) longer than it was written. A phase of 32 rows written one
+per sampler cycle spans 31 cycles and reads no lower than 100 x 31 / (31 + 0.600 / 0.888) =
+97.87 rows per 100 sampler cycles, and a sum of such phases no lower either. The first 8 rows
+span only 7 cycles, so their floor of 95 relies on the errors of the 12 phases at each position
+averaging out. With the credits returned at the row write, the whole phases read 99.74 to 100.28
+at the four positions (100.01 in all) and the first rows 99.46 to 101.07. A probe on the row
+write in a scratch build saw every phase written in exactly 31 cycles.
+
+Both levels pass every run (``signoff run --only design,bench``), in about 9 s of simulation.
+The slice's configuration takes the same bench and the same twelve runs, with the slice tested as
+``dut.u_slice0`` to ``dut.u_slice3``.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL of commit
 4c6970d the top catches 28 of 30 (the bar is 26; one drawn mutant was proved equivalent and
-replaced) and 19 of 20 (bar 14). The slice's configuration draws its own mutants within
+replaced) and 19 of 20 (bar 14). With the collector of run 23 and the ``drain`` run it catches 29
+of 30 and 19 of 20. The slice's configuration draws its own mutants within
 ``dut.u_slice0``. On the RTL of commit def933b, with the leading-zero part of the formats case, it
 catches 30 of 30 (one drawn mutant was set aside by rule and replaced) and 18 of 20 (one drawn
 mutant was proved equivalent).
@@ -125,6 +145,14 @@ random. Four gather quads on each texture compare every slice's four lanes with 
 exact converted texel, so a wrong count in any lane changes a pass bit. The mutant failed the
 ``formats`` run with eight wrong responses, and the run grew from 5 to 6 us.
 
+The new collector's first survivor held bit 16 of the entry behind slice 2's head at one. The
+flag that says whether slice 2's next head belongs to the next row then reads false on every
+other row whenever slice 2 holds two results or more, and that row is written a cycle late. No
+case measured the rate at which rows are written while slices have drifted apart, and the
+shader side at 1.0 GHz reads fewer rows than the sampler can write. The ``drain`` run measures
+that rate at the response port with the shader side clocked faster, and the mutant failed it at
+67.47 rows per 100 sampler cycles.
+
 The other survivors change nothing at the ports:
 
 .. list-table::
@@ -140,13 +168,6 @@ The other survivors change nothing at the ports:
        credit of its request comes back. With 16 staging entries at most 14 requests wait, so
        the place at the write pointer is always empty, and entry 8 is loaded by its own push
        before it is read.
-   * - collector ``head_current[0]`` stuck at 1
-     - Every quad puts one pixel in each slice, each slice returns its results in order, and
-       each row write pops one result from every slice. Whenever all four heads are valid they
-       hold the oldest unwritten quad, whose row is the write pointer. A reset of either domain
-       clears the collector and the dispatch's row count together, and the slices stay in reset
-       or flushed at least until the collector leaves reset, so no result from before the reset
-       arrives afterwards.
    * - staging read with ``|request_pending`` stuck at 1
      - With no fill request pending, the staging SRAMs are read at the row of the last request
        served and the line goes out again to that slice, which costs power only. A slice takes
@@ -265,6 +286,13 @@ once on a bad input. Broken RTL was built only in a scratch folder.
        run, found no request at the L2 port and failed as untested.
    * - Latency with four descriptors not cached
      - The RTL of commit fc5b499: 22 cycles against 18.
+   * - Whole phases in the ``drain`` run
+     - The collector of commit 4165af2, which returns the result credits a cycle after the row
+       write: 91.15 rows per 100 sampler cycles at every position (34 cycles a phase, with 8 rows
+       in every 9 cycles after the first 8), while the first rows still read 99.46 to 100.26. A
+       collector with bit 16 of the entry behind the head of slice 2's queue forced high, so
+       that its row reads as odd: 67.47 at positions 0, 1 and 3 and 70.24 over their first rows,
+       with position 2 at 100.10. Both runs failed.
 
 Protocol models
 ---------------

@@ -457,6 +457,80 @@ def make_workload(folder):
     return builder.finish(folder)
 
 
+# drain: one pixel position misses while the other three run ahead
+DRAIN_INDICES = (4, 9)
+DRAIN_MISS_INDEX = 14
+DRAIN_PHASES = 48
+# must match DRAIN_PHASE_QUADS in tb/tmu_tb_pkg.sv
+DRAIN_PHASE_QUADS = 32
+
+
+def tile_pixel(builder, index, x, y):
+    """A pixel whose 2x2 footprint lies inside the tile whose first texel is (x, y)."""
+    rng = builder.rng
+    tile_width = builder.textures[index].tile_width
+    return builder.pixel(index, x + rng.randrange(tile_width - 1), y + rng.randrange(3), 0)
+
+
+def texture_tiles(texture):
+    """First texel of every tile of layer 0."""
+    return [(x, y) for y in range(0, texture.height_m1 + 1, 4)
+            for x in range(0, texture.width_m1 + 1, texture.tile_width)]
+
+
+def make_drain(folder):
+    builder = Builder("drain", 12012)
+    rng = builder.rng
+
+    # two small textures that stay resident in every slice
+    builder.write(DRAIN_INDICES[0], builder.texture(FORMAT_D16, 16, 16), fp32.LESS_EQUAL,
+                  builder.random_bias())
+    builder.write(DRAIN_INDICES[1], builder.texture(FORMAT_D32F, 8, 8), fp32.GREATER,
+                  builder.random_bias())
+    resident = [(index, x, y) for index in DRAIN_INDICES
+                for x, y in texture_tiles(builder.textures[index])]
+    resident_lines = {line_address(builder.table[index], x, y, 0) for index, x, y in resident}
+    taken = {set_index(address) for address in resident_lines}
+    if len(taken) != len(resident):
+        raise ModelError("drain: two resident lines share a set")
+
+    # a large texture for the lines that miss, one new line in a new set per phase
+    builder.write(DRAIN_MISS_INDEX, builder.texture(FORMAT_D32F, 1024, 1024), fp32.LESS,
+                  builder.random_bias())
+    miss_tiles = []
+    while len(miss_tiles) < DRAIN_PHASES:
+        x = 4 * rng.randrange(256)
+        y = 4 * rng.randrange(256)
+        address = line_address(builder.table[DRAIN_MISS_INDEX], x, y, 0)
+        if set_index(address) not in taken:
+            taken.add(set_index(address))
+            miss_tiles.append((x, y, address))
+
+    # warm-up: each resident line in all four slices
+    for index, x, y in resident:
+        builder.quad(MODE_PCF2, [tile_pixel(builder, index, x, y) for _ in range(4)])
+    builder.warmup = builder.quads
+    builder.event()
+
+    # Each phase starts with a quad whose pixel at one position misses in its slice. Later pixels
+    # at that position hit, some of them on the new line, and wait behind the miss.
+    for phase in range(DRAIN_PHASES):
+        position = phase % 4
+        x, y, address = miss_tiles[phase]
+        for number in range(DRAIN_PHASE_QUADS):
+            mode = rng.choice((MODE_PCF2, MODE_GATHER))
+            pixels = [one_line_pixel(builder, rng.choice(DRAIN_INDICES)) for _ in range(4)]
+            if number == 0 or rng.random() < 0.3:
+                pixels[position] = tile_pixel(builder, DRAIN_MISS_INDEX, x, y)
+            for slot, pixel in enumerate(pixels):
+                lines = builder.lines_of(mode, pixel)
+                wanted = address if pixel.desc == DRAIN_MISS_INDEX else None
+                if len(lines) != 1 or (lines[0] != wanted and lines[0] not in resident_lines):
+                    raise ModelError("drain: pixel %d of a quad needs lines %s" % (slot, lines))
+            builder.quad(mode, pixels, specials=0.02)
+    return builder.finish(folder)
+
+
 # misses: most pixels miss, all modes
 def make_misses(folder):
     builder = Builder("misses", 3003)
@@ -1396,6 +1470,7 @@ def make_reset_after(folder):
 
 CASES = {
     "workload": make_workload,
+    "drain": make_drain,
     "misses": make_misses,
     "formats": make_formats,
     "clamp": make_clamp,

@@ -75,9 +75,29 @@ On the top's RTL bench the new collector passes all twelve cases, coverage, and 
 19 of 20 in control), and the four-state run passes. One new survivor sits in the new logic: bit 16
 of slice 2's next-head mux stuck at 1. It makes the flop false for one cycle on some rows, so a
 row is written a cycle late when slice 2's queue holds two or more results, which the cases never
-measure at the ports. A bench case that measures the rate at which rows drain after a slice falls
-behind is the test it calls for; until it lands the survivor stays listed in
-``doc/verification.rst``.
+measure at the ports. The ``drain`` bench case now measures the rate at which rows are written after a slice falls
+behind, and fails that mutant at 67.47 rows per 100 sampler cycles.
+
+Result credits
+--------------
+
+A bench case written for that survivor (one slice missing while the other three run ahead, with
+the shader side clocked faster than the sampler so that the response port shows the sampler's
+rate) found that rows came at only 8 per 9 sampler cycles in a plain stream of hits, before and
+after the change above. A slice spends a result credit at issue and got it back nine cycles
+later, one pulse register at the top and one at the slice's input after the row write, against
+its eight credits. The requirement's quad per sampler clock was hidden from the ``workload`` run
+because the shader side, at 1.0 GHz, reads fewer rows than 8 of 9 sampler cycles give (1.0 against
+1.001 per nanosecond).
+
+The row write's look-ahead now also gives the credits: each slice's credit pulse is registered
+from the next cycle's row write, so it leaves at the edge that writes the row, one cycle earlier.
+A slice's next result reaches the collector's input register at least five cycles after it sees
+the credit, so the freed entry is always there. The round trip is then eight cycles. The top's
+bench, coverage and mutants pass with it (28 of 30, 19 of 20 in control, the same survivors), and
+the previous comparison differs from it only in the credit pulses, one cycle earlier, and at 6
+reset edges, where a credit for a row written in the last cycle before the reset is no longer
+lost in the reset (the slice's own reset or flush then resets its count).
 
 Drop above the descriptor SRAM
 ------------------------------
@@ -95,5 +115,5 @@ The drop itself is measured again by the next sign-off run.
 Not done
 --------
 
-None of the three changes has been through detailed route. The collector change and the power
-grid reach the make chain with the next run of the top; the new bench case is not written yet.
+None of the changes has been through detailed route. The collector changes, the second repair and
+the power grid reach the make chain with the next run of the top.

@@ -42,6 +42,8 @@ module tmu_l2_model
 
   string test;
   settings_t settings;
+  string next_name;
+  logic last_after_phase;
   int fixed_latency;
   int stall_every;
   int stall_length;
@@ -397,10 +399,14 @@ module tmu_l2_model
     random_state = name_seed(test);
     void'($value$plusargs("seed=%d", random_state));
     random_state = next_random(random_state ^ 32'hc2b2_ae35);
+    next_name = then_name();
+    last_after_phase = 1'b0;
     if (settings.known) begin
       load_lines(first_case(test), 1'b0);
       if (settings.reset_kind != 2'(RESET_NONE)) begin
         load_lines(second_case(), 1'b1);
+      end else if (next_name != "") begin
+        load_lines({case_root(), "/", next_name}, 1'b1);
       end
     end
   end
@@ -414,6 +420,13 @@ module tmu_l2_model
     if (!after_phase) begin
       before_epoch = epoch;
     end
+
+    // Every line request of the first case was served before the next case starts, and every one
+    // of the next case comes after the bench's invalidate, so the refetch check starts afresh.
+    if (after_phase && !last_after_phase && next_name != "") begin
+      forget_lines();
+    end
+    last_after_phase = after_phase;
 
     // The block's ports are low from the specification's edge after rst_smp_n falls and while it
     // stays asserted. l2_fill_ready is high again one edge after the sampler runs again.

@@ -35,6 +35,7 @@ module tmu_shader_agent
     DRAIN,
     FINISH,
     IN_RESET,
+    CLEAR,
     DONE
   } state_t;
 
@@ -42,6 +43,7 @@ module tmu_shader_agent
   localparam int STALL_LIMIT = 20000;
 
   string test;
+  string next_name;
   settings_t settings;
   logic [31:0] random_state;
 
@@ -67,6 +69,14 @@ module tmu_shader_agent
   longint start_cycle;
   longint first_measured_cycle;
   longint last_measured_cycle;
+
+  // drain run: time spans at the response port by missing pixel position
+  real smp_period_ns;
+  real phase_start_ns;
+  real drain_span_ns [4];
+  int drain_steps [4];
+  real phase_span_ns [4];
+  int phase_steps [4];
 
   // response channel as seen at the previous edge
   logic last_rsp_valid;
@@ -115,7 +125,18 @@ module tmu_shader_agent
   end
 
   function automatic string case_name();
-    return after_phase ? "after" : "first";
+    if (!after_phase) begin
+      return "first";
+    end
+    return (next_name != "") ? next_name : "after";
+  endfunction
+
+  // a case's draws start from +seed=N, else from its name, as in a run of its own
+  function automatic logic [31:0] first_random(input string name);
+    logic [31:0] seed;
+    seed = name_seed(name);
+    void'($value$plusargs("seed=%d", seed));
+    return next_random(seed ^ 32'h5bd1_e995);
   endfunction
 
   task automatic report_error(input string message);
@@ -286,6 +307,24 @@ module tmu_shader_agent
     state = IN_RESET;
   endtask
 
+  // The next case of a +then run starts behind an invalidate that the bench adds, so that no line
+  // of the first case stays in a slice, and the L2 model serves the next case's memory from here.
+  task automatic enter_next_case();
+    load_case({case_root(), "/", next_name});
+    after_phase = 1'b1;
+    invalidate_seen = 1'b0;
+    epoch = 0;
+    packet_index = 0;
+    event_index = 0;
+    quads_sent = 0;
+    responses_taken = 0;
+    gap_left = 0;
+    random_state = first_random(next_name);
+    req_valid_q = 1'b1;
+    req_data_q = {2'b10, 378'd0};
+    state = CLEAR;
+  endtask
+
   task automatic step_send(input logic accepted);
     if (accepted) begin
       if (req_data_q[379:378] == 2'b00) begin
@@ -323,7 +362,83 @@ module tmu_shader_agent
         end
       end
     end
+    if (settings.measure_drain) begin
+      report_drain();
+    end
     $display("FIGURE cycles %0d", cycle - start_cycle);
+  endtask
+
+  // Each phase starts with a quad whose pixel at position phase mod 4 misses in its slice. While
+  // that slice waits for the line, the other three spend their result credits, so their results
+  // for the phase's first DRAIN_ROWS quads wait in the collector. The slice that missed still has
+  // all its credits and returns its own results for those quads one per sampler cycle, so their
+  // rows must be written one per cycle. The faster shader side takes each row as it comes.
+  task automatic record_drain(input int number);
+    int phase;
+    int place;
+    phase = (number - warmup_count) / DRAIN_PHASE_QUADS;
+    place = (number - warmup_count) % DRAIN_PHASE_QUADS;
+    if (place == 0) begin
+      phase_start_ns = $realtime;
+    end
+    if (place == DRAIN_ROWS - 1) begin
+      drain_span_ns[phase % 4] += $realtime - phase_start_ns;
+      drain_steps[phase % 4] += DRAIN_ROWS - 1;
+    end
+    if (place == DRAIN_PHASE_QUADS - 1) begin
+      phase_span_ns[phase % 4] += $realtime - phase_start_ns;
+      phase_steps[phase % 4] += DRAIN_PHASE_QUADS - 1;
+    end
+  endtask
+
+  task automatic report_drain();
+    int measured;
+    int steps;
+    real span_ns;
+    real rate_pct;
+    real phase_floor_pct;
+    measured = response_count - warmup_count;
+    if (measured % DRAIN_PHASE_QUADS != 0 || measured < 16 * DRAIN_PHASE_QUADS) begin
+      report_error($sformatf("%0d quads after the warm-up, not whole phases of %0d, or fewer than 16",
+                             measured, DRAIN_PHASE_QUADS));
+      return;
+    end
+    steps = 0;
+    span_ns = 0.0;
+    for (int position = 0; position < 4; position++) begin
+      rate_pct = 100.0 * real'(drain_steps[position]) * smp_period_ns / drain_span_ns[position];
+      $display("first %0d rows, miss at pixel %0d: %0d row steps over %0.3f ns, %0.2f rows per 100 sampler cycles",
+               DRAIN_ROWS, position, drain_steps[position], drain_span_ns[position], rate_pct);
+      if (rate_pct < DRAIN_TARGET_PCT) begin
+        report_error($sformatf("rows after a miss at pixel %0d came at %0.2f per 100 sampler cycles, below %0.1f",
+                               position, rate_pct, DRAIN_TARGET_PCT));
+      end
+      steps += drain_steps[position];
+      span_ns += drain_span_ns[position];
+    end
+    $display("FIGURE drain_throughput_pct %0.2f", 100.0 * real'(steps) * smp_period_ns / span_ns);
+
+    // The rest of each phase is one-line hits, which must also give a row per sampler cycle. A
+    // span can read up to one shader period long, so a phase written at exactly one row per cycle
+    // reads no lower than this floor.
+    phase_floor_pct = 100.0 * real'(DRAIN_PHASE_QUADS - 1)
+                      / (real'(DRAIN_PHASE_QUADS - 1) + shader_period_ns(test) / smp_period_ns);
+    $display("whole phases: floor %0.2f rows per 100 sampler cycles, 100 x %0d / (%0d + %0.3f / %0.3f)",
+             phase_floor_pct, DRAIN_PHASE_QUADS - 1, DRAIN_PHASE_QUADS - 1, shader_period_ns(test), smp_period_ns);
+    steps = 0;
+    span_ns = 0.0;
+    for (int position = 0; position < 4; position++) begin
+      rate_pct = 100.0 * real'(phase_steps[position]) * smp_period_ns / phase_span_ns[position];
+      $display("whole phases, miss at pixel %0d: %0d row steps over %0.3f ns, %0.2f rows per 100 sampler cycles",
+               position, phase_steps[position], phase_span_ns[position], rate_pct);
+      if (rate_pct < phase_floor_pct) begin
+        report_error($sformatf("whole phases after a miss at pixel %0d came at %0.2f rows per 100 sampler cycles, below %0.2f",
+                               position, rate_pct, phase_floor_pct));
+      end
+      steps += phase_steps[position];
+      span_ns += phase_span_ns[position];
+    end
+    $display("FIGURE drain_phase_throughput_pct %0.2f", 100.0 * real'(steps) * smp_period_ns / span_ns);
   endtask
 
   task automatic draw_rsp_ready();
@@ -367,6 +482,15 @@ module tmu_shader_agent
     start_cycle = 0;
     first_measured_cycle = 0;
     last_measured_cycle = 0;
+    smp_period_ns = SMP_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", smp_period_ns));
+    phase_start_ns = 0.0;
+    foreach (drain_steps[i]) begin
+      drain_span_ns[i] = 0.0;
+      drain_steps[i] = 0;
+      phase_span_ns[i] = 0.0;
+      phase_steps[i] = 0;
+    end
     last_rsp_valid = 1'b0;
     last_rsp_ready = 1'b0;
     last_rsp_data = '0;
@@ -384,9 +508,12 @@ module tmu_shader_agent
     test = "";
     void'($value$plusargs("test=%s", test));
     settings = run_settings(test);
-    random_state = name_seed(test);
-    void'($value$plusargs("seed=%d", random_state));
-    random_state = next_random(random_state ^ 32'h5bd1_e995);
+    random_state = first_random(test);
+    next_name = then_name();
+    if (next_name != "" && (run_settings(next_name) != settings || settings.reset_kind != 2'(RESET_NONE))) begin
+      fail_now($sformatf("run %s cannot play case %s after its own: their settings differ, or the run has resets",
+                         test, next_name));
+    end
     if (settings.known) begin
       load_case(first_case(test));
       find_kept_writes();
@@ -433,6 +560,9 @@ module tmu_shader_agent
       end
       if (settings.measure && responses_taken >= warmup_count) begin
         last_measured_cycle = cycle;
+      end
+      if (settings.measure_drain && responses_taken >= warmup_count) begin
+        record_drain(responses_taken);
       end
       responses_taken++;
     end
@@ -503,7 +633,9 @@ module tmu_shader_agent
         end
         FINISH: begin
           if (responses_taken >= response_count) begin
-            if (!hold_finish && (settings.reset_kind == 2'(RESET_NONE) || settings.reset_kind == 2'(RESET_SCAN) || after_phase)) begin
+            if (next_name != "" && !after_phase) begin
+              enter_next_case();
+            end else if (!hold_finish && (settings.reset_kind == 2'(RESET_NONE) || settings.reset_kind == 2'(RESET_SCAN) || after_phase)) begin
               if (tail_left == 0) begin
                 state = DONE;
                 report_figures();
@@ -521,6 +653,13 @@ module tmu_shader_agent
             step_send(accepted);
           end
           stall_cycles = 0;
+        end
+        CLEAR: begin
+          if (accepted) begin
+            state = SEND;
+            skip_leading_events();
+            advance();
+          end
         end
         default: begin
           stall_cycles = 0;

@@ -54,6 +54,7 @@ module tmu_tb;
   string test;
   settings_t settings;
   real smp_period_ns;
+  real shd_period_ns;
 
   tmu_top dut (
     .clk_smp(clk_smp),
@@ -150,10 +151,14 @@ module tmu_tb;
   end
 
   initial begin
+    string run;
     clk_shd = 1'b0;
+    run = "";
+    void'($value$plusargs("test=%s", run));
+    shd_period_ns = shader_period_ns(run);
     #(SHD_OFFSET_NS);
     forever begin
-      #(SHD_PERIOD_NS / 2.0);
+      #(shd_period_ns / 2.0);
       clk_shd = ~clk_shd;
     end
   end
@@ -207,7 +212,7 @@ module tmu_tb;
     real t;
     t = $realtime + 0.137;
     while (edge_distance(t, SMP_OFFSET_NS, smp_period_ns / 2.0) < 0.080
-           || edge_distance(t, SHD_OFFSET_NS, SHD_PERIOD_NS / 2.0) < 0.080) begin
+           || edge_distance(t, SHD_OFFSET_NS, shd_period_ns / 2.0) < 0.080) begin
       t = t + 0.013;
     end
     #(t - $realtime);
@@ -342,7 +347,7 @@ module tmu_tb;
           report_error("no miss request waits for L2 at the reset, so the case tests nothing");
         end
       end else if (kind == RESET_SMP && number <= 1) begin
-        wait_before_edge(SHD_EDGE_LEAD_NS, SHD_OFFSET_NS, SHD_PERIOD_NS);
+        wait_before_edge(SHD_EDGE_LEAD_NS, SHD_OFFSET_NS, shd_period_ns);
       end else if (kind == RESET_SMP && number == 2) begin
         wait_before_edge(SHORT_PULSE_NS / 2.0, SMP_OFFSET_NS, smp_period_ns);
       end else begin

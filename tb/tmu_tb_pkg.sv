@@ -51,6 +51,18 @@ package tmu_tb_pkg;
   // throughput of the workload run, in quads per 100 shader cycles
   localparam real THROUGHPUT_TARGET_PCT = 99.0;
 
+  // The drain run clocks the shader side faster than the sampler, so that the response port reads
+  // rows faster than the collector writes them and the rate it sees is the sampler's. The clocks are
+  // asynchronous, so any ratio must work. The half period keeps the edges apart as above.
+  localparam real DRAIN_SHD_PERIOD_NS = 0.600;
+  // quads per phase of the drain case, as model/gen_cases.py writes them
+  localparam int DRAIN_PHASE_QUADS = 32;
+  // A phase's first rows, as many as a slice has result credits, must be written one per sampler
+  // cycle. The target is in rows per 100 sampler cycles. Each phase's span is seen at the shader
+  // side to within one shader period, and these errors average out over the phases.
+  localparam int DRAIN_ROWS = 8;
+  localparam real DRAIN_TARGET_PCT = 95.0;
+
   typedef struct packed {
     logic        known;
     logic [7:0]  gap_pct;
@@ -64,6 +76,7 @@ package tmu_tb_pkg;
     logic        random_order;
     logic [1:0]  reset_kind;
     logic        measure;
+    logic        measure_drain;
   } settings_t;
 
   function automatic settings_t run_settings(input string test);
@@ -71,10 +84,15 @@ package tmu_tb_pkg;
     settings = '{known: 1'b1, gap_pct: 8'd0, rsp_ready_pct: 8'd100, l2_ready_pct: 8'd100,
                  stall_every: 16'd0, stall_length: 8'd0,
                  latency_min: 8'd20, latency_max: 8'd20, random_order: 1'b0,
-                 reset_kind: 2'(RESET_NONE), measure: 1'b0};
+                 reset_kind: 2'(RESET_NONE), measure: 1'b0, measure_drain: 1'b0};
     case (test)
       "workload": begin
         settings.measure = 1'b1;
+      end
+      "drain": begin
+        settings.latency_min = 8'd40;
+        settings.latency_max = 8'd40;
+        settings.measure_drain = 1'b1;
       end
       "misses": begin
         settings.latency_min = 8'd10;
@@ -141,8 +159,12 @@ package tmu_tb_pkg;
     return settings;
   endfunction
 
-  // case folders of a run, the second one only for reset runs; +cases=FOLDER moves their root
-  // and +case=NAME picks another first case
+  function automatic real shader_period_ns(input string test);
+    return (test == "drain") ? DRAIN_SHD_PERIOD_NS : SHD_PERIOD_NS;
+  endfunction
+
+  // case folders of a run, the second one for reset runs and +then=NAME; +cases=FOLDER moves
+  // their root and +case=NAME picks another first case
   function automatic string case_root();
     string root;
     root = "tests/cases";
@@ -166,6 +188,14 @@ package tmu_tb_pkg;
 
   function automatic string second_case();
     return {case_root(), "/reset_after"};
+  endfunction
+
+  // +then=NAME plays case NAME after the first one, in the same run and under the same settings
+  function automatic string then_name();
+    string name;
+    name = "";
+    void'($value$plusargs("then=%s", name));
+    return name;
   endfunction
 
   // run seed: +seed=N, else one drawn from the test name
