@@ -33,6 +33,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Slew, capacitance | Liberty limits | slice: met at sign-off; top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 12 and 20 |
 | Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 12, 19 and 20 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
+| Sampler rate, a quad per sampler clock | one row per sampler cycle, also after slices drift apart | 100.01 rows per 100 sampler cycles over whole phases, 100.06 over the first 8 rows after a miss (floors 97.87 and 95, from the measurement error); 91.15 before the credit change | bench `drain` at 372f7f5 |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
 | Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
 | Slice starting utilization | 50% | 50.6%, a miss (55.8% after routing) | runs 10 and 12, `scripts/figures.py` |
@@ -41,7 +42,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 12 and 20 |
 | Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 38,695 in the routed top | runs 10, 12 and 19 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, slice 30 and 18 | eafca56 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 19 (28 and 19 at eafca56), slice 30 and 18 | top 6fc5d0d, slice eafca56 |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 12 and 20 |
 
 ## Status
@@ -52,6 +53,10 @@ followed, each for a timing report, all in clock-gate enables: the slice input b
 longer take `px_valid` (run 8), the top's request FIFO entries no longer take `shd_req_valid`
 (run 11), and the descriptor cache registers a fill's victim in the read cycle (run 11). The
 slice of runs 10 and 12 holds the first (e21d3f4); the top of run 13 holds all three (18fb92f).
+Two more changes are in the top's collector (run 23): its row write is an AND of four registered
+flags, for run 20's -363.2 ps there, and its result credits leave at the edge that writes the
+row, for the `drain` bench case, which measured rows at 8 per 9 sampler cycles. No routed top
+holds them yet.
 
 Closed:
 - Specification, plan with floorplan A's outline, the review tables (DR-1 to DR-17), both
@@ -87,14 +92,17 @@ Open:
 - The ECO of run 19's placement, with every wire routed again, converged worse than the first
   route (18,813 violations after three iterations against 8,708) and was killed for memory in
   its fourth (run 21).
-- The next placement and tree are committed (run 22): density 0.35 (placed -2.1 ps), 12x band
-  buffers for the north slices, and a tree estimated with the platform's clock RC whose late
-  leaves get chains of their own. On run 22's placement that tree puts 5,091 of 5,363 sampler
-  registers within 100 ps and meets hold at both corners after its repair, at -141.1 ps setup.
-  Through its global-route stage it ends at setup -225.2 ps (327 endpoints) and hold -17.8 ps at
-  FF (6 endpoints), against run 19's -243.9 ps (869) and -117.5 ps (443). It has not been
-  detailed-routed; the clock estimate that it rests on still has to be checked against
-  extraction.
+- The next placement and tree are committed (run 22): density 0.35, 12x band buffers for the north
+  slices, and a tree estimated with the platform's clock RC whose late leaves get chains of their
+  own. Detailed-routed and extracted without an ECO (run 24), that tree clocks 5,181 of 5,363
+  sampler registers within 550 to 650 ps and misses hold by only 6.2 ps at FF, against run 20's
+  151.3 ps. Setup misses by 222.6 ps (626 endpoints), worst on the fill bus into `u_slice2`,
+  whose last 180 um run over `u_slice0` where no buffer can stand; 816 pins are over the slew
+  limit, and one M6 short came back at `u_slice1`'s east edge.
+- The global-route stage now repairs a second time on its whole route (run 23): on the same tree
+  it ends at -79.6 ps (97 endpoints) instead of -225.2 ps. The top's power grid now gives the rail
+  above the descriptor SRAM its vias (run 20's 2.32% drop sat on that rail). A make run of the
+  top with these changes and the new collector is under way; none of it is routed yet.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
