@@ -48,6 +48,7 @@
       "rtl/top/tmu_collector.sv",
       "rtl/top/tmu_descriptor_cache.sv",
       "rtl/top/tmu_dispatch.sv",
+      "rtl/top/tmu_fill_relay.sv",
       "rtl/top/tmu_fill_staging.sv",
       "rtl/top/tmu_front.sv",
       "rtl/top/tmu_l2_side.sv",

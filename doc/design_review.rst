@@ -224,3 +224,74 @@ through the design as it then stood, and each held.
      - serious
      - See DR-9.
      - See DR-9.
+
+Review of the fill relays
+-------------------------
+
+Run 24 found the fill bus into the north-west slice 222.6 ps short, on a wire that climbs 180 um
+over the south slice where no cell can stand. The plan then gave each north slice a relay
+register under its pins (the plan, "Floorplan A"), and a reviewer who had only the
+requirements and that plan reviewed the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The landed notices still climbed to the north slices unrelayed: 90 ps + about 170 ps
+       along the band + 318 ps up + 20 ps = 598 ps against the 540 ps budget.
+     - serious
+     - The relay carries the landed notices too. A shader-domain reset drops the relay's line
+       in flight, as at the staging, but never a landed notice, whose staging entry the slice
+       must still free.
+     - Bench reset runs (``reset_shd`` in mid-traffic), latency script, sign-off timing.
+   * - DR-19
+     - ``u_slice0``'s fill pins lie at the same x as ``u_slice2``'s. With run 24's 450 ps along
+       the band, 90 + 450 + 20 = 560 ps against 540 ps.
+     - serious
+     - None in the RTL: run 24's extracted route met ``u_slice0``'s fill pins, which the
+       estimate does not show, since the band path there is short of the climb's detours. Relays
+       for both slices of a column would give every slice the same 5-cycle fill latency, at the
+       price of changing the placement of slice registers, and stay the fallback.
+     - Sign-off timing and flat timing of the next routed top.
+   * - DR-20
+     - The plan's run 24 figures do not add up (958 ps read as an arrival), and the new path
+       from the bus register to a relay had no budget.
+     - moderate
+     - 958 ps is the slew at the pin, now said so. The bus register to a relay is an internal
+       path of the top with the whole 861 ps; the plan gives its estimate.
+     - Sign-off timing.
+   * - DR-21
+     - The other north-slice ports rest on a repeated wire that cannot exist over a slice. With
+       318 ps for the climb, pixels in have 72 ps to spare and outputs 82 ps, and a register
+       with logic before the pin stays where it is. ``u_slice2/miss_credit`` missed by 98.2 ps
+       in run 24.
+     - moderate
+     - The plan's budget reasons now count the climb. Those ports keep their registers under
+       the pins and are not relayed; the miss credit is left to the routed ECO and stays listed
+       until a sign-off run passes it.
+     - Sign-off timing of the next routed top.
+   * - DR-22
+     - A shader reset with a line in a relay: a flushed relay loses the line, and the tag valid
+       bits would then name a line that never arrived.
+     - moderate
+     - Found sound in the design: the flush clears the slice's tag valid bits (the interface
+       specification, "Resets") and the slice drops every fill while flushed, so a lost line is
+       never read. The relay is flushed with the bus, as the staging is.
+     - Bench run ``reset_shd``.
+
+Three minor findings were settled without a change. The north fill budget stays 540 ps in,
+although 430 ps on the top's side against 80 ps on the slice's is not an even split, because the
+slice is signed off with it. The bus register drives pins of two slices and is left where the
+placer put it, and the relays are the level's own logic, so they join the band's fence and are
+moved under their slice's pins like every other slice register. The relays add 1,044 flops, their
+data gated by the slice's fill valid, and are scanned like the rest; the next synthesis gives the
+sizes. The reviewer found sound: the fill latency of 5 cycles against the limit of 5, the hit
+latency, a fill arriving a cycle later, the order of fills to one slice, a sampler reset with a
+line in a relay, the order between slices, landed notices against the relayed bus, the staging
+read and arbitration, and hold on the relay's paths.

@@ -658,8 +658,9 @@ Slice *s* owns staging IDs ``16s`` to ``16s + 15`` and can have all sixteen outs
 fill request and fill in the slice, frees the staging entries whose line has landed, and clears
 the tag valid bits. An entry that still waits for L2 stays allocated, its request is still sent
 on the miss channel, and it is freed without a bank write when its ``fill_landed_valid``
-arrives. The top flushes its fill requests and the fill bus at the same time, so no line asked
-for before a flush reaches a slice after it.
+arrives. The top flushes its fill requests, the fill bus and the north slices' fill relays at the
+same time, so no line asked for before a flush reaches a slice after it. A north slice receives
+its fills and landed notices one cycle later than a south slice, through its relay.
 
 Scan
 ----

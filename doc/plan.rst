@@ -157,7 +157,9 @@ FIFO's eight entries. A stream of one-line hits still leaves the slot at every s
 a quad behind it, since the slot refills at the edge at which its quad leaves.
 
 A staged line takes one cycle in the staging SRAM, one to the bus pipeline register, one to the
-slice's fill register and one to the bank write: 4 cycles against the limit of 5.
+slice's fill register and one to the bank write: 4 cycles against the limit of 5. A line for a
+north slice passes one more register, a relay in the band under that slice's pins (see
+`Floorplan A`_), and takes 5 cycles.
 
 Clocks
 ------
@@ -395,7 +397,15 @@ foot of the channel between the south slices, and their nets went up that channe
 the channel between the slice rows, which is 11.88 um tall and holds the north slices' pins.
 After global placement, every register on a slice pin's net (with the buffers or inverters
 between them) is therefore moved along the band to the pin's x, before the legalizer runs. The
-fill bus, one net to four slices, is left where the placer put it. The
+fill bus and the landed notices reach each north slice through a relay of its own
+(``u_fill_relay2`` and ``u_fill_relay3``), whose registers drive only that slice's pins and so
+are moved under them too. The wire up over the south slice then has a cycle to itself. In run 24,
+without the relays, that wire took 318 ps, with a slew of 958 ps at ``u_slice2``'s pin, after
+450 ps along the band from the bus register. The bus register's branches to the south slices and
+to the relays are left where the placer put them. The path from the bus register to a relay is
+the top's own and has the whole 861 ps: about 90 + 450 + 30 = 570 ps on run 24's figures. The
+other north-slice ports are not relayed. Their registers stand under the pins, and the climb
+leaves them less margin than the budget table assumes (design review DR-21). The
 front's fence spans the band from the west column to the back column, because a fence on the
 band's west half alone was packed solid once the top's tree and hold buffers were added (run
 11). A 24 um column along the
@@ -474,9 +484,11 @@ confirm them.
        ``fill_landed_*``)
      - 540
      - --
-     - One register in the east column drives all four slices, up to 400 um away. Top side:
-       90 + 200 + 20 + 20 for the branches = 330 ps. Slice side: about 80 ps, since the fill
-       register sits beside its pins.
+     - One register in the east column drives the south slices, up to 400 um away. Top side:
+       90 + 200 + 20 + 20 for the branches = 330 ps. A north slice's bus and notices come from
+       its relay in the band under its pins, 180 um of M7 below them: 90 + 320 (run 24's routed
+       wire, with its detours on M2 to M4) + 20 = 430 ps. Slice side: about 80 ps, since the
+       fill register sits beside its pins.
    * - Reset (``rst_smp_n``)
      - 420
      - --

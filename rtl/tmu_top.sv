@@ -74,6 +74,11 @@ module tmu_top (
   logic [3:0]   fill_valid;
   logic [3:0]   fill_entry;
   logic [511:0] fill_data;
+  logic [3:2]   relay_landed_valid;
+  logic [7:0]   relay_landed_entry;
+  logic [3:2]   relay_fill_valid;
+  logic [7:0]   relay_fill_entry;
+  logic [1023:0] relay_fill_data;
 
   // Sampler-domain resets, in the south band. Nothing else in the sampler domain sees either reset
   // port: sampler_rst_n resets it and sampler_shader_rst_n flushes it.
@@ -273,6 +278,41 @@ module tmu_top (
     .scan_out(scan_out[19:10])
   );
 
+  // North slices take the fill bus and the landed notices through a relay each
+  tmu_fill_relay u_fill_relay2 (
+    .clk(clk_smp),
+    .sampler_rst_n(sampler_rst_n),
+    .rst_n(sampler_rst_n & sampler_shader_rst_n),
+    .scan_en(scan_en),
+    .in_landed_valid(fill_landed_valid[2]),
+    .in_landed_entry(fill_landed_entry),
+    .in_valid(fill_valid[2]),
+    .in_entry(fill_entry),
+    .in_data(fill_data),
+    .out_landed_valid(relay_landed_valid[2]),
+    .out_landed_entry(relay_landed_entry[3:0]),
+    .out_valid(relay_fill_valid[2]),
+    .out_entry(relay_fill_entry[3:0]),
+    .out_data(relay_fill_data[511:0])
+  );
+
+  tmu_fill_relay u_fill_relay3 (
+    .clk(clk_smp),
+    .sampler_rst_n(sampler_rst_n),
+    .rst_n(sampler_rst_n & sampler_shader_rst_n),
+    .scan_en(scan_en),
+    .in_landed_valid(fill_landed_valid[3]),
+    .in_landed_entry(fill_landed_entry),
+    .in_valid(fill_valid[3]),
+    .in_entry(fill_entry),
+    .in_data(fill_data),
+    .out_landed_valid(relay_landed_valid[3]),
+    .out_landed_entry(relay_landed_entry[7:4]),
+    .out_valid(relay_fill_valid[3]),
+    .out_entry(relay_fill_entry[7:4]),
+    .out_data(relay_fill_data[1023:512])
+  );
+
   tmu_slice u_slice2 (
     .clk_smp(clk_smp),
     .rst_smp_n(sampler_rst_n),
@@ -302,13 +342,13 @@ module tmu_top (
     .miss_addr(miss_addr[101:68]),
     .miss_entry(miss_entry[11:8]),
     .miss_credit(miss_credit[2]),
-    .fill_landed_valid(fill_landed_valid[2]),
-    .fill_landed_entry(fill_landed_entry),
+    .fill_landed_valid(relay_landed_valid[2]),
+    .fill_landed_entry(relay_landed_entry[3:0]),
     .fill_req_valid(fill_req_valid[2]),
     .fill_req_entry(fill_req_entry[11:8]),
-    .fill_valid(fill_valid[2]),
-    .fill_entry(fill_entry),
-    .fill_data(fill_data),
+    .fill_valid(relay_fill_valid[2]),
+    .fill_entry(relay_fill_entry[3:0]),
+    .fill_data(relay_fill_data[511:0]),
     .scan_en(scan_en),
     .scan_in(scan_in[29:20]),
     .scan_out(scan_out[29:20])
@@ -343,13 +383,13 @@ module tmu_top (
     .miss_addr(miss_addr[135:102]),
     .miss_entry(miss_entry[15:12]),
     .miss_credit(miss_credit[3]),
-    .fill_landed_valid(fill_landed_valid[3]),
-    .fill_landed_entry(fill_landed_entry),
+    .fill_landed_valid(relay_landed_valid[3]),
+    .fill_landed_entry(relay_landed_entry[7:4]),
     .fill_req_valid(fill_req_valid[3]),
     .fill_req_entry(fill_req_entry[15:12]),
-    .fill_valid(fill_valid[3]),
-    .fill_entry(fill_entry),
-    .fill_data(fill_data),
+    .fill_valid(relay_fill_valid[3]),
+    .fill_entry(relay_fill_entry[7:4]),
+    .fill_data(relay_fill_data[1023:512]),
     .scan_en(scan_en),
     .scan_in(scan_in[39:30]),
     .scan_out(scan_out[39:30])
