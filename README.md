@@ -34,8 +34,8 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 12, 19 and 20 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Sampler rate, a quad per sampler clock | one row per sampler cycle, also after slices drift apart | 100.01 rows per 100 sampler cycles over whole phases, 100.06 over the first 8 rows after a miss (floors 97.87 and 95, from the measurement error); 91.15 before the credit change | bench `drain` at 372f7f5 |
-| Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d |
-| Staging read to farthest bank write | at most 5 cycles | 3 | latency script at 4c6970d |
+| Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d and again at b2d9283 |
+| Staging read to farthest bank write | at most 5 cycles | 4 (north slices, through their relays), 3 (south slices) | latency script at b2d9283 |
 | Slice starting utilization | 50% | 50.6%, a miss (55.8% after routing) | runs 10 and 12, `scripts/figures.py` |
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% of the final top's own cells, 2.9% for the design (321,487 cells) | runs 12 and 20, `scripts/figures.py` |
@@ -55,8 +55,10 @@ longer take `px_valid` (run 8), the top's request FIFO entries no longer take `s
 slice of runs 10 and 12 holds the first (e21d3f4); the top of run 13 holds all three (18fb92f).
 Two more changes are in the top's collector (run 23): its row write is an AND of four registered
 flags, for run 20's -363.2 ps there, and its result credits leave at the edge that writes the
-row, for the `drain` bench case, which measured rows at 8 per 9 sampler cycles. No routed top
-holds them yet.
+row, for the `drain` bench case, which measured rows at 8 per 9 sampler cycles. The north slices
+take the fill bus and landed notices through a relay register each (run 25), for run 24's
+-222.6 ps on the 180 um climb over the south slice; their fills take 4 cycles against 5. No routed
+top holds these changes yet.
 
 Closed:
 - Specification, plan with floorplan A's outline, the review tables (DR-1 to DR-17), both
@@ -102,7 +104,8 @@ Open:
 - The global-route stage now repairs a second time on its whole route (run 23): on the same tree
   it ends at -79.6 ps (97 endpoints) instead of -225.2 ps. The top's power grid now gives the rail
   above the descriptor SRAM its vias (run 20's 2.32% drop sat on that rail). A make run of the
-  top with these changes and the new collector is under way; none of it is routed yet.
+  top with these changes, the new collector and the fill relays started at b2d9283 (run 25);
+  none of it is routed yet.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
