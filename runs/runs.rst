@@ -656,7 +656,8 @@ from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_g
 ``tmu_top_cts_13.png`` (run 13, after the tree stage, with the front's fence over the whole band)
 and ``tmu_top_cts_17.png`` (run 17, after the tree stage, with the slice registers and the north
 slices' band buffers under their pins along the band's top row) and ``tmu_top_routed_19.png``
-(run 19, detailed-routed, cell outlines only).
+(run 19, detailed-routed, cell outlines only) and ``tmu_top_routed_24.png`` (run 24, the same for
+run 22's tree trial).
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed

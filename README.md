@@ -13,8 +13,10 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 `tmu_slice` routed on floorplan A (run 12 in runs/, RTL of e21d3f4), drawn by `flow/picture.py`
 from its final DEF: 165.2 x 169.6 um, the four 256x128 texel banks in a row near the south edge
 with their lanes to the west of each, the four tag SRAMs above them. The top after its detailed
-route, 440.9 x 408.2 um with its notch, is runs/tmu_top_routed_19.png (run 19); the same route
-went through the final stage, GDS and a whole sign-off run in run 20.
+route, 440.9 x 408.2 um with its notch, is runs/tmu_top_routed_24.png (run 24, cell outlines
+only): the front logic in the band's west half, the west column, the staging SRAMs in the back
+column and the slices' interface registers along the band's top row. Run 19's route
+(runs/tmu_top_routed_19.png) went through the final stage, GDS and a whole sign-off run in run 20.
 
 ## Targets and results
 
