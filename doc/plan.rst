@@ -546,7 +546,9 @@ cycles the queue filled at depths 4 and 8 and peaked at 13 at depth 16 (run 1 in
 depth is 16, although no depth brings the slice near the estimate. Measured again on the final
 RTL with a larger miss workload, the queue reaches 16 but is full in only about 2% of the cycles,
 and a depth of 4 takes 12% longer. With it the slice synthesizes
-to 54,134 cells and the top's own logic to 25,467, about 242,000 in all. The outline of floorplan
+to 54,134 cells and the top's own logic to 25,467, about 242,000 in all. The collector's
+look-ahead and the north slices' fill relays (runs 23 and 25) later took the top's synthesized
+netlist from 23,664 to 26,164 cells. The outline of floorplan
 A was derived after the depth was set. Sizing a queue from its measured peak with headroom
 follows the reference document "Measured FIFO right-sizing and scanout write-port timing
 convergence", section "Request FIFO: 16K to 8K from measured occupancy".

@@ -42,7 +42,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% of the final top's own cells, 2.9% for the design (321,487 cells) | runs 12 and 20, `scripts/figures.py` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 12 and 20 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 23,664 at synthesis; 70,698 in the routed slice, 38,695 in the routed top | runs 10, 12 and 19 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 70,698 in the routed slice, 38,695 in run 19's routed top | runs 10, 12, 19 and 25 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 19 (28 and 19 at eafca56), slice 30 and 18 | top 6fc5d0d, slice eafca56 |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 12 and 20 |
