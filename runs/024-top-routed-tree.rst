@@ -131,7 +131,18 @@ It changes the plan's fill path and needs the plan's review first.
 
 The slew misses are nearly all data nets of the front, up to 598.9 ps at 320 ps (``u_front``'s
 head and descriptor write data), which repair on the global route did not see. They are the
-ECO's to fix.
+ECO's to fix, and so are the next two groups, whose worst paths are small cells on routed wires:
+
+.. code-block:: text
+
+     1   19.8  253.0  216.8  931.6 ^ u_front.cell27778/Y (OAI22x1_ASAP7_75t_SL)
+         (descriptor write index to a descriptor cache entry's clock-gate enable, -148.1 ps)
+     6   26.6  261.5  160.8  751.2 v u_front.u_descriptor_cache.g_lookup[0].head_select[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1   20.4  319.8  150.0 1444.6 ^ u_front.cell23492/Y (OR3x1_ASAP7_75t_R)
+         (descriptor cache lookup to px_descriptor[90], -108.3 ps)
+
+The clock-gate enable path also pays for its gate's early clock: the entry's gate is clocked at
+459.8 ps, the launching register at 619.4 ps.
 
 Not done
 --------
