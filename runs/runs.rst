@@ -648,6 +648,17 @@ them. Records are beside this table.
      - 0
      - 1
      - 36,908
+   * - 25
+     - 12-21 20:22
+     - b2d9283
+     - top
+     - make run from synthesis (fill relays, collector, second repair, power grid): placed
+     - -2.5
+     - -2.5
+     -
+     -
+     -
+     - 30,776
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
