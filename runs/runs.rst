@@ -659,6 +659,17 @@ them. Records are beside this table.
      -
      -
      - 30,776
+   * - 25
+     - 12-21 20:55
+     - b2d9283
+     - top
+     - that make run's tree stage (run 22's tree with the new netlist)
+     - -78.1
+     - -1,312
+     - +10.2 (SS), +9.6 (FF)
+     -
+     -
+     - 40,331
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
