@@ -68,6 +68,36 @@ The top was then rebuilt by ``make`` from synthesis at 8 threads in the main bui
 the slice's views of run 12 kept (``-o`` on the slice's netlist, LEF and Liberty). Its figures
 stand in the runs table as they come in.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 22's tree trial (18fb92f)
+     - Run 25 (b2d9283)
+   * - Synthesis, cells
+     - 23,664
+     - 26,164
+   * - Placed, setup WNS
+     - -2.1 ps
+     - -2.5 ps (30,776 cells)
+   * - Tree stage, setup WNS
+     - -141.1 ps (101 endpoints)
+     - -78.1 ps (55 endpoints)
+   * - Tree stage, hold SS / FF
+     - +10.5 / +7.3 ps
+     - +10.2 / +9.6 ps
+   * - Hold buffers of the tree stage
+     - 4,864
+     - 7,920
+   * - Cells after the tree stage
+     - 35,882
+     - 40,331
+
+The hold repair put in 3,056 more buffers than on run 22's netlist. Which paths took them was not
+looked into in this run; the relays' 1,044 registers are captured in the band from a bus register
+in the back column, whose clock arrived about 60 ps after the band's registers in run 24, so
+they are the first suspects.
+
 Not done
 --------
 
