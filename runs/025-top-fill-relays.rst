@@ -93,10 +93,10 @@ stand in the runs table as they come in.
      - 35,882
      - 40,331
 
-The hold repair put in 3,056 more buffers than on run 22's netlist. Which paths took them was not
-looked into in this run; the relays' 1,044 registers are captured in the band from a bus register
-in the back column, whose clock arrived about 60 ps after the band's registers in run 24, so
-they are the first suspects.
+The hold repair put in 3,056 more buffers than on run 22's netlist. Before it, 4,530 endpoints
+missed hold, the worst an L2 fill input register (-131.3 ps at
+``u_l2_side.u_staging.fill_in_data[297]``). Which paths took the extra buffers was not looked into
+in this run.
 
 Not done
 --------
