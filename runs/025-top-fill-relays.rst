@@ -95,8 +95,11 @@ stand in the runs table as they come in.
 
 The hold repair put in 3,056 more buffers than on run 22's netlist. Before it, 4,530 endpoints
 missed hold, the worst an L2 fill input register (-131.3 ps at
-``u_l2_side.u_staging.fill_in_data[297]``). Which paths took the extra buffers was not looked into
-in this run.
+``u_l2_side.u_staging.fill_in_data[297]``). Counted by the cell that each chain of hold buffers
+ends at, 3,880 of the 7,920 sit in the back column (2,014 before the staging's registers, 1,839
+before other cells of ``u_l2_side``, 27 at the miss arbiter), 752 at the shader side's request
+FIFO, about 600 in the front and 72 at the relays. Why the back column needs so many more than on
+run 22's netlist was not looked into in this run.
 
 Not done
 --------
