@@ -98,8 +98,13 @@ missed hold, the worst an L2 fill input register (-131.3 ps at
 ``u_l2_side.u_staging.fill_in_data[297]``). Counted by the cell that each chain of hold buffers
 ends at, 3,880 of the 7,920 sit in the back column (2,014 before the staging's registers, 1,839
 before other cells of ``u_l2_side``, 27 at the miss arbiter), 752 at the shader side's request
-FIFO, about 600 in the front and 72 at the relays. Why the back column needs so many more than on
-run 22's netlist was not looked into in this run.
+FIFO, about 600 in the front and 72 at the relays. The L2 ports' budgets count from the mean clock
+arrival at the top's registers, with a minimum input delay of 0, so an L2 input register that is
+clocked late needs that lateness as data delay: at -131.3 ps its clock is more than 100 ps after
+the mean on the tree stage's estimate, which the clock check's 44.4 ps limit for port registers
+will not pass either. The back column's port registers have to be clocked at the mean, not padded.
+Why this netlist's tree left them later than run 22's (3,949 endpoints, -136.7 ps, 4,864 buffers)
+was not looked into in this run.
 
 Not done
 --------
