@@ -1,5 +1,5 @@
 Run 25: fill relays for the north slices, and the top's make run with them
-========================================================================
+==========================================================================
 
 Reason
 ------
