@@ -106,8 +106,13 @@ will not pass either. The back column's port registers have to be clocked at the
 Why this netlist's tree left them later than run 22's (3,949 endpoints, -136.7 ps, 4,864 buffers)
 was not looked into in this run.
 
+The stage's first global route had not converged after 52 extra iterations at 21:48, where run
+22's tree trial converged after 20, and the landing stopped it. The hold buffers of the back
+column, a 74.3 um column that also holds the L2 pins and the staging SRAMs, are the first place
+to look for the added demand; the congestion report was not reached.
+
 Not done
 --------
 
-No detailed route of a top with the relays. The DR-19 fallback (relays for both slices of a
+No global or detailed route of a top with the relays. The DR-19 fallback (relays for both slices of a
 column) is not written.

@@ -106,8 +106,12 @@ Open:
 - The global-route stage now repairs a second time on its whole route (run 23): on the same tree
   it ends at -79.6 ps (97 endpoints) instead of -225.2 ps. The top's power grid now gives the rail
   above the descriptor SRAM its vias (run 20's 2.32% drop sat on that rail). A make run of the
-  top with these changes, the new collector and the fill relays started at b2d9283 (run 25);
-  none of it is routed yet.
+  top with these changes, the new collector and the fill relays (run 25, b2d9283) reached its
+  tree stage at -78.1 ps setup with hold met at both corners, but its hold repair put in 7,920
+  buffers, 3,880 of them in the back column, whose L2 input registers are clocked more than
+  100 ps after the mean arrival that the L2 budgets count from. Its first global route had not
+  converged after 52 extra iterations (run 22's took 20) when this landing stopped it; none of it
+  is routed yet.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
