@@ -341,11 +341,15 @@ proc route_clock_feeds_around_blocks {ports masters buffer_master spacing_um cle
 }
 
 # Mean of how late a leaf buffer's register and clock gate sinks are clocked against the
-# median of their kind, or "" where it drives none
-proc leaf_lateness {leaf medians} {
+# median of their kind, or "" where it drives none. A leaf that clocks port registers, directly
+# or through a clock gate, is judged by those registers alone, each against the registers'
+# median less its own lead (port_leads: instance name to lead in ps).
+proc leaf_lateness {leaf medians {port_leads {}}} {
   set output [[$leaf findITerm Y] getNet]
   set sum 0.0
   set count 0
+  set port_sum 0.0
+  set port_count 0
   foreach iterm [$output getITerms] {
     set cell [[[$iterm getInst] getMaster] getName]
     if {[[$iterm getMTerm] getName] != "CLK"} {
@@ -353,10 +357,31 @@ proc leaf_lateness {leaf medians} {
     }
     if {[regexp {^(DFF|SDF)} $cell]} {
       set group registers
+      set registers [list [$iterm getInst]]
     } elseif {[regexp {^ICG} $cell]} {
       set group clock_gates
+      set registers {}
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$gated != "NULL"} {
+        foreach sink [$gated getITerms] {
+          if {[[$sink getMTerm] getName] == "CLK" && [regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
+            lappend registers [$sink getInst]
+          }
+        }
+      }
     } else {
       continue
+    }
+    foreach register $registers {
+      set name [$register getName]
+      if {![dict exists $port_leads $name]} {
+        continue
+      }
+      set arrival [pin_clock_arrival [get_pins $name/CLK]]
+      if {$arrival != ""} {
+        set port_sum [expr {$port_sum + $arrival - [dict get $medians registers] + [dict get $port_leads $name]}]
+        incr port_count
+      }
     }
     set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
     set arrival [expr {$pin == "" ? "" : [pin_clock_arrival $pin]}]
@@ -366,7 +391,83 @@ proc leaf_lateness {leaf medians} {
     set sum [expr {$sum + $arrival - [dict get $medians $group]}]
     incr count
   }
+  if {$port_count > 0} {
+    return [expr {$port_sum / $port_count}]
+  }
   return [expr {$count == 0 ? "" : $sum / $count}]
+}
+
+# Registers behind the input ports and ahead of the output ports, through the ports' buffers
+# and inverters only, each with its lead on the registers' median in ps: lead_ps for those of
+# lead_ports, none for those of mean_ports
+proc port_register_leads {lead_ports lead_ps mean_ports} {
+  set block [ord::get_db_block]
+  set leads [dict create]
+  foreach {ports lead} [list $mean_ports 0.0 $lead_ports $lead_ps] {
+    foreach port [get_ports -quiet $ports] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      if {[$bterm getIoType] == "INPUT"} {
+        set nets [list [$bterm getNet]]
+        while {[llength $nets] > 0} {
+          set net [lindex $nets 0]
+          set nets [lrange $nets 1 end]
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $cell]} {
+              dict set leads [$inst getName] $lead
+            } elseif {[regexp {^(BUF|INV)} $cell]} {
+              lappend nets [[$inst findITerm Y] getNet]
+            }
+          }
+        }
+        continue
+      }
+      set net [$bterm getNet]
+      while {$net != "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $cell]} {
+          dict set leads [$inst getName] $lead
+          break
+        }
+        if {![regexp {^(BUF|INV)} $cell]} {
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return $leads
+}
+
+# Whether a leaf buffer clocks any port register, directly or through a clock gate
+proc leaf_clocks_ports {leaf port_leads} {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $port_leads [$inst getName]]} {
+      return 1
+    }
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated == "NULL"} {
+        continue
+      }
+      foreach sink [$gated getITerms] {
+        if {[dict exists $port_leads [[$sink getInst] getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Leaf buffers of a clock whose sinks are clocked more than tolerance_ps after the median of
@@ -375,8 +476,10 @@ proc leaf_lateness {leaf medians} {
 # strings the back column's leaves on long wires from branch points in the middle of the band,
 # and the L2 port registers there came out 182 ps after the mean at sign-off (run 20). The sinks
 # are measured after each try, because the sharper slew at the leaf's input also speeds up the
-# leaf itself. Returns how many leaves were moved.
-proc retap_late_leaves {root_name buffer_master spacing_um tolerance_ps tries} {
+# leaf itself. Leaves of port registers (port_leads, from port_register_leads) are held to a
+# quarter of the tolerance, because sign-off keeps those registers within 44.4 ps of the mean.
+# Returns how many leaves were moved.
+proc retap_late_leaves {root_name buffer_master spacing_um tolerance_ps tries {port_leads {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set spacing [expr {$spacing_um * $dbu}]
@@ -413,22 +516,29 @@ proc retap_late_leaves {root_name buffer_master spacing_um tolerance_ps tries} {
         || [[clock_root_net $output] getName] != $root_name} {
       continue
     }
-    set lateness [leaf_lateness $inst $medians]
-    if {$lateness != "" && $lateness > $tolerance_ps} {
-      lappend late [list $inst $lateness]
+    set lateness [leaf_lateness $inst $medians $port_leads]
+    set allowed $tolerance_ps
+    if {[leaf_clocks_ports $inst $port_leads]} {
+      set allowed [expr {$tolerance_ps / 4.0}]
+    }
+    if {$lateness != "" && $lateness > $allowed} {
+      lappend late [list $inst $lateness $allowed]
     }
   }
 
   set moved 0
   foreach entry $late {
-    lassign $entry leaf lateness
+    lassign $entry leaf lateness allowed
     set input [$leaf findITerm A]
     set pin [get_pins [$leaf getName]/A]
     set target [expr {[pin_clock_arrival $pin] - $lateness}]
     lassign [$input getAvgXY] found pin_x pin_y
+    set original [$input getNet]
     $input disconnect
     set name clkbuf_retap_[regsub -all {[^A-Za-z0-9]+} [$leaf getName] _]
     set stage_ps 30.0
+    set kept 0
+    set best_try ""
     for {set try 1} {$try <= $tries} {incr try} {
       # The nearest tap from which a chain of at least one buffer per spacing meets the target
       set best ""
@@ -437,7 +547,7 @@ proc retap_late_leaves {root_name buffer_master spacing_um tolerance_ps tries} {
         lassign [$tap getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         set least [expr {max(1, int(ceil($distance / $spacing)))}]
-        if {$arrival + $least * $stage_ps > $target + $tolerance_ps / 2.0} {
+        if {$arrival + $least * $stage_ps > $target + $allowed / 2.0} {
           continue
         }
         if {$best == "" || $distance < $best_distance} {
@@ -445,6 +555,13 @@ proc retap_late_leaves {root_name buffer_master spacing_um tolerance_ps tries} {
           set best [list $tap $arrival $count]
           set best_distance $distance
         }
+      }
+      # A port register's lead is a preference: where no tap is early enough, the leaf stays
+      if {$best == "" && $allowed < $tolerance_ps} {
+        puts "Late leaves: [$leaf getName] [format %.1f $lateness] ps late with its port registers' lead, no tree point early enough, left"
+        $input connect $original
+        set kept 1
+        break
       }
       if {$best == ""} {
         error "Late leaves: no tree point early enough for [$leaf getName]"
@@ -454,17 +571,32 @@ proc retap_late_leaves {root_name buffer_master spacing_um tolerance_ps tries} {
       set created [build_chain $tap $input $name $points $buffer_master]
       estimate_parasitics -placement
       set reached [pin_clock_arrival $pin]
-      set left [leaf_lateness $leaf $medians]
+      set left [leaf_lateness $leaf $medians $port_leads]
       puts [format "Late leaves: %s %.1f ps late, try %d, from %s at %.1f ps, %d buffers, now %.1f ps late" \
         [$leaf getName] $lateness $try [$tap getName] $arrival $count $left]
-      if {abs($left) <= $tolerance_ps / 2.0 || $try == $tries} {
+      if {$best_try == "" || abs($left) < abs([lindex $best_try 2])} {
+        set best_try [list $tap $count $left]
+      }
+      if {abs($left) <= $allowed / 2.0 || $try == $tries} {
         break
       }
       set stage_ps [expr {max(5.0, ($reached - $arrival) / double($count))}]
       set target [expr {$reached - $left}]
       remove_chain $created $input
     }
-    incr moved
+    # A later try can land further off than an earlier one, whose chain is then built again
+    if {!$kept && abs($left) > abs([lindex $best_try 2])} {
+      remove_chain $created $input
+      lassign $best_try tap count left
+      set points [chain_points [$tap getLocation] [list $pin_x $pin_y] $count $outlines]
+      build_chain $tap $input $name $points $buffer_master
+      estimate_parasitics -placement
+      puts [format "Late leaves: %s back to %d buffers from %s, %.1f ps late" [$leaf getName] $count [$tap getName] \
+        [leaf_lateness $leaf $medians $port_leads]]
+    }
+    if {!$kept} {
+      incr moved
+    }
   }
   return $moved
 }

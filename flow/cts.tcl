@@ -68,8 +68,13 @@ proc clock_root_net {net} {
 # Leaves clocked late, each moved onto a chain of its own, before the SRAMs and blocks are
 # tapped against the registers' median
 if {[info exists late_leaf_tolerance_ps]} {
+  set port_leads {}
+  if {[info exists port_input_lead_ps]} {
+    set port_leads [port_register_leads $port_lead_inputs $port_input_lead_ps $port_mean_ports]
+    puts "Clock tree: [dict size $port_leads] port registers"
+  }
   foreach clock_port $clock_ports {
-    set moved [retap_late_leaves $clock_port $block_tap_buffer $block_tap_spacing_um $late_leaf_tolerance_ps 3]
+    set moved [retap_late_leaves $clock_port $block_tap_buffer $block_tap_spacing_um $late_leaf_tolerance_ps 3 $port_leads]
     puts "Clock tree: $moved late leaves of $clock_port moved"
   }
 }

@@ -1,3 +1,13 @@
+# L2 port registers for the late-leaf pass after the tree: the inputs' clocked 20 ps ahead of
+# the median, the outputs' at it. The port budgets count from the mean with a minimum input
+# delay of 0, and with 5% OCV on about 620 ps of unshared tree an input register at the mean
+# still misses hold by about 60 ps at SS. Run 25's L2 input registers, 0 to 47 ps late, took
+# 3,880 hold buffers. Sign-off keeps port registers within 44.4 ps of the mean. The shader
+# clock's tree is about 150 ps deep, so its ports keep the ordinary tolerance.
+set port_input_lead_ps 20.0
+set port_lead_inputs {l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_data[*]}
+set port_mean_ports {l2_req_valid l2_req_addr[*] l2_req_id[*] l2_fill_ready}
+
 # Registers that drive the ports named in early_clock_ports, with their clock gates, taken off
 # the clock net before the tree; cts_after.tcl hangs them on an early tap of the port's net.
 # The level's settings name no port at present.
