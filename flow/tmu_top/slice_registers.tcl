@@ -16,8 +16,28 @@ proc other_ends {net inst} {
   return $ends
 }
 
+# Spans of the band's SRAMs with their halo. Over an SRAM only M6 runs east and west, and the
+# first global route of run 25 overflowed on it above the descriptor SRAM, where u_slice2's
+# registers stood under their pins in the strip between the SRAM and the slice. A north slice's
+# register there moves to the SRAM's east side, in pin order over half the SRAM's width, and its
+# net turns west in the channel under the north slices instead.
+set band_macro_spans {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] == $slice_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < $band_top} {
+    lappend band_macro_spans [list [expr {[$box xMin] - round($macro_halo * $dbu)}] \
+      [expr {[$box xMax] + round($macro_halo * $dbu)}]]
+  }
+}
+set north_y [expr {round([lindex [dict get $slice_places u_slice2] 1] * $dbu)}]
+
 set moved 0
 set pins 0
+set beside 0
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] != $slice_master} {
     continue
@@ -73,22 +93,36 @@ foreach slice [$block getInsts] {
     if {!$inside} {
       continue
     }
+    set target_x $pin_x
+    if {$pin_y >= $north_y} {
+      foreach span $band_macro_spans {
+        lassign $span span_west span_east
+        if {$target_x > $span_west && $target_x < $span_east} {
+          set target_x [expr {$span_east + ($target_x - $span_west) / 2}]
+          incr beside
+        }
+      }
+    }
     foreach inst $chain {
       lassign [$inst getLocation] x y
-      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+      set width [[$inst getMaster] getWidth]
+      if {$target_x == $pin_x} {
+        $inst setLocation [expr {$pin_x - $width / 2}] $y
+      } else {
+        $inst setLocation [expr {$target_x + $width}] $y
+      }
       incr moved
     }
     incr pins
   }
 }
-puts "Slice registers: $moved cells moved under $pins slice pins"
+puts "Slice registers: $moved cells moved under $pins slice pins, $beside of them beside a band SRAM"
 
 # A north slice's pin gets a buffer of its own in the band under it when its net also reaches
 # the other north slice or ends more than north_pin_reach_um away along the band. Without it the
 # router ran the fill bus between the two north slices, and u_slice2's miss requests to the
 # back column, along the channel between the slice rows (run 16).
 set master [[ord::get_db] findMaster $north_pin_buffer]
-set north_y [expr {round([lindex [dict get $slice_places u_slice2] 1] * $dbu)}]
 set buffer_y [expr {$band_top - round(3.0 * $dbu)}]
 set reach [expr {round($north_pin_reach_um * $dbu)}]
 set buffered 0
