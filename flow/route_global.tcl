@@ -7,6 +7,29 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+
+# M6 closed over each slice's whole width. The slice's own M6 obstruction stops 0.6 um short of
+# its east edge, and the router landed M7 vias in that strip whose M6 enclosure touched the
+# obstruction (u_slice1's east edge, runs 19 and 24). The strip along the north edge stays open
+# to the channel above.
+if {[info exists block_obstruction_file]} {
+  source $block_obstruction_file
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {layer_name rects} $block_obstructions {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set bottom [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]]
+    set top [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] != $slice_master} {
+        continue
+      }
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] + round($bottom * $dbu)}] \
+        [$box xMax] [expr {[$box yMin] + round($top * $dbu)}]
+    }
+  }
+}
 pin_access
 
 # A route with overflow stops here with the congestion report
@@ -36,9 +59,12 @@ if {[netlist_signature] != $before} {
 
 # The whole route takes its own detours, and at the top the stage ended 180 ps worse than its
 # repair had left it (run 22). A second round repairs on the final routes, and only the nets
-# that legalization touches are routed again.
+# that legalization touches are routed again. Slew and capacitance are repaired there too, with
+# a margin: without it, run 24's 243 slew misses at this stage grew to 816 on extracted wires.
 estimate_parasitics -global_routing
 set before [netlist_signature]
+set route_slew_margin_pct 15
+repair_design_all_modes -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
 repair_hold $hold_margin_early_ps 20
 if {[netlist_signature] != $before} {
