@@ -670,6 +670,72 @@ them. Records are beside this table.
      -
      -
      - 40,331
+   * - 26
+     - 12-21 23:26
+     - b2d9283
+     - top
+     - run 25's placement, tree with the L2 input registers led (last try kept)
+     - -81.6
+     - -1,417
+     - +10.1 (SS), +6.9 (FF)
+     -
+     -
+     - 37,019
+   * - 26
+     - 12-22 00:30
+     - b2d9283
+     - top
+     - its first global route, 64 extra iterations; stopped before repair
+     - -3,490.3
+     - -2,546,976
+     - -1,136.0 (SS), -1,041.0 (FF)
+     - 0
+     -
+     - 37,019
+   * - 27
+     - 12-22 00:03
+     - b2d9283
+     - top
+     - run 25's placement, tree with the closest try kept; route stopped
+     - -79.5
+     - -1,159
+     - +10.1 (SS), +10.0 (FF)
+     -
+     -
+     - 37,150
+   * - 28
+     - 12-22 00:01
+     - b2d9283
+     - top
+     - run 25's global placement, north registers beside the SRAM: placed
+     - -0.7
+     - -1.1
+     -
+     -
+     -
+     - 30,748
+   * - 28
+     - 12-22 00:50
+     - b2d9283
+     - top
+     - its tree stage
+     - -104.2
+     - -3,435
+     - +9.5 (SS), +2.9 (FF)
+     -
+     -
+     - 36,909
+   * - 28
+     - 12-22 01:05
+     - b2d9283
+     - top
+     - its first global route, 17 extra iterations
+     - -250.6
+     - -39,045
+     - -52.8 (SS), -15.4 (FF)
+     - 0
+     -
+     - 36,909
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

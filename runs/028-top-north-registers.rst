@@ -1,0 +1,86 @@
+Run 28: north-slice registers beside the descriptor SRAM, and the top's global route
+===================================================================================
+
+Reason
+------
+
+Run 25's first global route had not converged after 52 extra iterations, and run 26's took 64
+and came out with routes that no repair could use (its record). A global route of run 25's tree
+stage, stopped after 30 extra iterations with its congestion report, left 126 overflows (83 on
+M6, 25 on M4, 18 on M2, all horizontal), nearly all of them between x = 40 and 60 um and
+y = 10 and 65 um. That is the east half of the descriptor SRAM (x = 25.9 to 59.2 um) and the
+strip above it, below ``u_slice0``. Over the SRAM only M6 runs east and west, and the nets named
+most often in the report were the fill relay's outputs to ``u_slice2``:
+
+.. code-block:: text
+
+   over_s0    net:relay_fill_data[]:51  net:u_front.cell14706:9 ...
+   band_w     net:relay_fill_data[]:21  net:u_front.cell14482:7 ...
+
+The placement moves every register of a slice port under its pin, and ``u_slice2``'s west pins
+(fill data 0 to about 40, the result and scan ports) lie over the SRAM's span. Their 136
+registers, 110 of them the relay's, stood in the 5 um strip between the SRAM and the slice, and
+their inputs came along that strip from the east.
+
+Change
+------
+
+``flow/tmu_top/slice_registers.tcl``: a north slice's register whose pin lies over a band SRAM's
+span, halo included, stands on the SRAM's east side instead, in pin order over half the SRAM's
+width. Its net then climbs on M7 east of the SRAM and turns west in the channel under the north
+slices, where the horizontal layers are free.
+
+The global-route stage also changed in this run (``flow/route_global.tcl``): M6 is closed over
+each slice's whole width, for the M6 short at ``u_slice1``'s east edge of runs 19 and 24, and
+its second repair round runs ``repair_design`` with a 15% slew and capacitance margin.
+
+The run went from run 25's global placement through the repaired and detailed placement, the
+tree stage of run 27 and the global-route stage, at 4 threads in a folder of its own.
+
+Results
+-------
+
+Global route of the placed database alone (no tree), 30 extra iterations at most, without the
+closed M6 strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Extra iterations
+     - Overflow
+     - Runtime
+   * - Run 25
+     - 30, not converged
+     - 70 (42 on M6, 18 on M4, 10 on M2)
+     - 17 min
+   * - Run 28
+     - 12
+     - 0
+     - 8 min
+
+The stages of run 28, at SS on the stage's own parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (endpoints)
+     - Hold SS / FF
+     - Cells
+     - Other
+   * - Placed
+     - -0.7 ps
+     -
+     - 30,748
+     -
+   * - Tree stage
+     - -104.2 ps (81)
+     - +9.5 / +2.9 ps
+     - 36,909
+     - 4,541 hold buffers
+   * - First global route
+     - -250.6 ps (550)
+     - -52.8 / -15.4 ps (8)
+     - 36,909
+     - 0 overflow after 17 extra iterations (13 min), 951 slew misses
