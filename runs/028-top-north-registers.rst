@@ -84,3 +84,28 @@ The stages of run 28, at SS on the stage's own parasitics:
      - -52.8 / -15.4 ps (8)
      - 36,909
      - 0 overflow after 17 extra iterations (13 min), 951 slew misses
+   * - Global-route stage
+     - -90.9 ps (112)
+     - +10.3 / +9.5 ps
+     - 38,276
+     - 0 overflow, 39 slew misses
+
+The first repair round left -98.7 ps (24 endpoints, worst in the miss arbiter's queue) and put
+in 534 buffers for slew and 166 for hold. The whole route that follows it converged after 25
+extra iterations (10 min). The second round's slew repair, with its 15% margin, put in 517 more
+buffers over 819 nets, and its setup repair ended at -89.4 ps with the worst endpoint
+``u_l2_side.u_staging.request_pending[2]``; its hold repair stopped 5.8 ps short of its 10 ps
+margin on one scan input. The stage took 58 minutes. Against run 23's trial of the second repair (run
+22's tree, old collector, no relays), which ended at -79.6 ps with 243 slew misses, this one
+ends 11.3 ps worse with 39.
+
+The database was then copied into the main build folder with its stamps, and its detailed route
+started at 14 threads.
+
+Not done
+--------
+
+The paths behind the stage's -90.9 ps were not read beyond the repair's worst endpoints. The
+closed M6 strips are judged only by the detailed route. Whether the relays' nets take the
+channel, as intended, was not checked on the routes.
+

@@ -736,6 +736,17 @@ them. Records are beside this table.
      - 0
      -
      - 36,909
+   * - 28
+     - 12-22 01:50
+     - b2d9283
+     - top
+     - its global-route stage (two repair rounds, 25 and 0 extra iterations)
+     - -90.9
+     - -4,869
+     - +10.3 (SS), +9.5 (FF)
+     - 0
+     -
+     - 38,276
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

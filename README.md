@@ -106,12 +106,17 @@ Open:
 - The global-route stage now repairs a second time on its whole route (run 23): on the same tree
   it ends at -79.6 ps (97 endpoints) instead of -225.2 ps. The top's power grid now gives the rail
   above the descriptor SRAM its vias (run 20's 2.32% drop sat on that rail). A make run of the
-  top with these changes, the new collector and the fill relays (run 25, b2d9283) reached its
-  tree stage at -78.1 ps setup with hold met at both corners, but its hold repair put in 7,920
-  buffers, 3,880 of them in the back column, whose L2 input registers are clocked more than
-  100 ps after the mean arrival that the L2 budgets count from. Its first global route had not
-  converged after 52 extra iterations (run 22's took 20) when this landing stopped it; none of it
-  is routed yet.
+  top with these changes, the new collector and the fill relays (run 25, b2d9283) put in 7,920
+  hold buffers at its tree stage, and its first global route did not converge.
+- Runs 26 to 28 took that netlist to the end of the global-route stage. The L2 input registers
+  are now clocked ahead of the mean that the L2 budgets count from (-13 to +27 ps against 0 to
+  +47 ps on placement parasitics), which took 3,175 hold buffers out. The registers under
+  `u_slice2`'s west pins now stand east of the descriptor SRAM, where run 25's route overflowed:
+  the first global route then converged after 17 extra iterations. Run 28's global-route stage
+  ends at -90.9 ps setup (112 endpoints), hold met at both corners, 39 slew misses and no
+  overflow, with M6 closed over each slice's whole width for the old short at `u_slice1`'s edge.
+  Its detailed route is not finished, and none of these runs has been through the ECO or a
+  sign-off run.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
