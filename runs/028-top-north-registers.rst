@@ -102,10 +102,61 @@ ends 11.3 ps worse with 39.
 The database was then copied into the main build folder with its stamps, and its detailed route
 started at 14 threads.
 
+Detailed route
+--------------
+
+The detailed route ran in the main build folder at 14 threads (run 24's took 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Run 24
+     - Run 28
+   * - 0
+     - 20,386
+     - 22,870
+   * - 1
+     - 5,192
+     - 5,842
+   * - 2
+     - 4,710
+     - 5,176
+   * - 3
+     - 272
+     - 451
+   * - 4, 5, 6
+     - 54, 15, 15
+     - 110, 47, 25
+   * - 10 to end
+     - 1
+     - 12
+
+Iterations 0 to 3 took about 80 minutes. The closed M6 strip did not cure ``u_slice1``'s east edge.
+Every violation left at iteration 20 lies there (x = 365.69 to 365.94 um, y = 67 to 77 um), now
+as via stacks from M2 to M6 that overlap the slice's own obstructions of M2 to M5 and the closed
+M6, on three nets (among them ``miss_credit[0]``):
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: inst:u_slice1 net:net26721
+   	bbox = (365.7190, 76.7880) - (365.9390, 76.8060) on Layer M2
+   violation type: Short
+   	srcs: net:miss_credit\[0\] inst:u_slice1
+   	bbox = (365.9040, 71.9890) - (365.9280, 72.0730) on Layer M5
+
+The router drops from an M7 track that lies over the slice, less than 1 um inside its east edge,
+to reach cells in the back column, so the cause sits on M7 beside that edge rather than on M6.
+The route ended with 12 violations after 57 iterations and no antenna net, against run 24's 1.
+
 Not done
 --------
 
-The paths behind the stage's -90.9 ps were not read beyond the repair's worst endpoints. The
-closed M6 strips are judged only by the detailed route. Whether the relays' nets take the
-channel, as intended, was not checked on the routes.
+The paths behind the stage's -90.9 ps were read only as a list of endpoints on the stage's own
+global-route parasitics: the descriptor SRAM's address and the request read pointer in the front
+(-90.9 ps), the dispatch's sequence number and credits (-79.8 ps), ``l2_req_ready`` into the miss
+arbiter (-72.1 ps), the request read's clock-gate enables (-66.6 ps) and ``u_slice2``'s miss into
+the arbiter's queue (-54.2 ps). Whether the relays' nets take the channel, as intended, was not
+checked on the routes. The routed database was not extracted.
 

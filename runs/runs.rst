@@ -747,6 +747,17 @@ them. Records are beside this table.
      - 0
      -
      - 38,276
+   * - 28
+     - 12-22 03:54
+     - b2d9283
+     - top
+     - its detailed route at 14 threads (12 shorts at u_slice1's east edge), global-route parasitics
+     - -90.9
+     - -4,873
+     - +10.3 (SS), +9.5 (FF)
+     - 0
+     - 12
+     - 38,276
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -115,8 +115,9 @@ Open:
   the first global route then converged after 17 extra iterations. Run 28's global-route stage
   ends at -90.9 ps setup (112 endpoints), hold met at both corners, 39 slew misses and no
   overflow, with M6 closed over each slice's whole width for the old short at `u_slice1`'s edge.
-  Its detailed route is not finished, and none of these runs has been through the ECO or a
-  sign-off run.
+  Its detailed route left 12 violations, all at `u_slice1`'s east edge again (via stacks that
+  overlap the slice's obstructions below an M7 track just inside its edge), and the routed
+  database was neither extracted nor taken through the ECO or a sign-off run.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
