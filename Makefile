@@ -160,8 +160,8 @@ $(BUILD)/%/final_FF.spef $(BUILD)/%/final_TT.spef: $(BUILD)/%/final_SS.spef
 
 # ECO on the extracted routed database; it runs even when nothing needs repair
 $(BUILD)/%/eco.inputs: $(BUILD)/%/route_detail.odb $(BUILD)/%/route_detail_SS.spef FORCE
-	$(call stamp,$< $(BUILD)/$*/route_detail_SS.spef $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/eco.tcl \
-	  $(BLOCK_VIEWS_$*))
+	$(call stamp,$< $(BUILD)/$*/route_detail_SS.spef $(BUILD)/$*/route_drc.rpt $(SDC_$*) $(FLOW_BACKEND) \
+	  flow/$*/config.tcl flow/eco.tcl $(wildcard flow/$*/eco_*.tcl) $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
 	$(call openroad_stage,$*,flow/eco.tcl,eco)

@@ -13,6 +13,40 @@ set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 read_stage_parasitics route_detail
 report_backend_stage eco_before
 
+# Nets that the detailed route left in violation, from its report
+proc route_violation_nets {report_file} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set report [open $report_file]
+  foreach line [split [read $report] \n] {
+    if {![string match "*srcs:*" $line]} {
+      continue
+    }
+    foreach source [lrange [split [string trim $line] " "] 1 end] {
+      if {[string match "net:*" $source]} {
+        dict set names [string range $source 4 end] 1
+      }
+    }
+  }
+  close $report
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      error "ECO: $report_file names net $name, which the database lacks"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+set violation_nets [route_violation_nets $build_dir/route_drc.rpt]
+puts "ECO: [llength $violation_nets] nets in the detailed route's violations"
+
+# Level hook: reroute mode and edits ahead of the repair
+if {[file exists flow/$design/eco_before.tcl]} {
+  source flow/$design/eco_before.tcl
+}
+
 # Slew, capacitance, setup and hold, recorded for incremental global route. Setup and slew get
 # margins because the reroute below moves every wire: with none, run 10's slice came out of it
 # 5.7 ps short of setup and 1.3 ps over the slew limit.
@@ -24,7 +58,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps
 repair_hold $hold_margin_ps 5
 set after [netlist_signature]
 
-if {$after == $before} {
+if {$after == $before && [llength $violation_nets] == 0} {
   global_route -end_incremental
   puts "ECO: nothing to repair"
 } else {
@@ -44,9 +78,9 @@ if {$after == $before} {
   }
   if {$reroute == "changed"} {
     # The incremental global route has already removed the wires of the nets it rerouted
-    set nets [remove_wires [changed_nets $pins_before $before]]
+    set nets [remove_wires [concat [changed_nets $pins_before $before] $violation_nets]]
     puts "ECO: [llength [changed_cells $before]] new or resized cells, wires removed from $nets more nets"
-    if {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1} message]} {
+    if {[catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1} message]} {
       puts "ECO: detailed route stopped ($message), every signal wire routed again"
       set reroute all
     }
@@ -54,7 +88,7 @@ if {$after == $before} {
   if {$reroute == "all"} {
     set nets [remove_wires [$block getNets]]
     puts "ECO: [llength [changed_cells $before]] new or resized cells, $nets nets routed again"
-    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1
   }
   check_placement -verbose
   puts "ECO: [drt::detailed_route_num_drvs] route violations"
