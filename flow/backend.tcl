@@ -16,6 +16,11 @@ proc open_corners {db_file {clock_tree_built 1}} {
   # The platform gives M8 and M9 no resistance; these are the extraction rules' values
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  if {[info exists ::layer_capacitance]} {
+    foreach {layer capacitance} $::layer_capacitance {
+      set_layer_rc -layer $layer -capacitance $capacitance
+    }
+  }
   set_dont_use $place_dont_use_cells
 }
 

@@ -19,16 +19,36 @@ repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps
 
 set swaps [open $build_dir/vt_swaps.txt w]
 set count 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     error "Swap: new instance $name, where only flavours may change"
   }
   set master [[$inst getMaster] getName]
-  if {$master != [dict get $before $name]} {
-    puts $swaps "$name $master"
-    incr count
+  set old_master [dict get $before $name]
+  if {$master == $old_master} {
+    continue
   }
+
+  # The vt_swap sequence can also resize a cell (BUFx2 to BUFx3_SL on the slice). Such a move
+  # keeps only its flavour, on the old size, so that no outline changes under the wires.
+  if {![regexp {^(.*_ASAP7_75t_)(\w+)$} $master -> new_base flavour]
+      || ![regexp {^(.*_ASAP7_75t_)\w+$} $old_master -> old_base]} {
+    error "Swap: $name from $old_master to $master is not a standard cell's move"
+  }
+  if {$new_base != $old_base} {
+    set kept ${old_base}${flavour}
+    if {[[ord::get_db] findMaster $kept] == "NULL" || $kept == $old_master} {
+      puts "Swap: $name $old_master to $master resizes it, dropped"
+      continue
+    }
+    puts "Swap: $name $old_master to $master resizes it, $kept taken"
+    set master $kept
+    incr resized
+  }
+  puts $swaps "$name $master"
+  incr count
 }
 close $swaps
-puts "Swap: $count cells to another threshold flavour"
+puts "Swap: $count cells to another threshold flavour, $resized of them moves that resized a cell"

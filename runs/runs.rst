@@ -758,6 +758,39 @@ them. Records are beside this table.
      - 0
      - 12
      - 38,276
+   * - 29
+     - 12-22 04:40
+     - b2d9283
+     - top
+     - run 28's detailed route on extracted parasitics
+     - -61.7
+     - not kept
+     - -3.9 (SS), -9.1 (FF)
+     - 0
+     - 12
+     - 38,276
+   * - 29
+     - 12-22 05:10
+     - b2d9283
+     - top
+     - its ECO repair, estimates on the changed nets
+     - -22.2
+     - not kept
+     - not kept
+     - 0
+     - 12
+     - 38,411
+   * - 29
+     - 12-22 06:20
+     - b2d9283
+     - top
+     - its ECO route at 12 threads, killed for memory in the seventh iteration (97 violations after the sixth)
+     -
+     -
+     -
+     -
+     - 97
+     - 38,411
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -30,6 +30,15 @@ set min_route_layer M2
 set max_route_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# M7 capacitance in fF/um for the estimates after placement. The platform's 0.147 is a fit to
+# blocks where M7 is sparse. Over the south slices the north slices' buses fill M7 track by
+# track, and run 28's extraction gave 0.27 to 0.31 fF/um on three such nets, whose slew the
+# global-route estimates put at 60% of the extracted figure.
+set layer_capacitance {M7 0.28}
+# M7 closed in a strip inside each slice's west and east edges. M6 is closed over the slice, so
+# an M7 track within 1 um of the edge has no way down, and run 28's router dropped via stacks
+# from such tracks through the slice's own obstructions (12 shorts at u_slice1's east edge).
+set slice_edge_m7_strip_um 1.0
 
 # Slices R0 in a 2x2 grid with 11.88 um channels, above the south band and east of the west column.
 # The band is 54.54 um tall. At 48.06 um the descriptor SRAM (46.8 um) left M6 alone for the

@@ -1,6 +1,7 @@
 # Only the changed nets lose their wires. Run 19's ECO tried this with 3,029 changed cells and
 # met 11,265 violations a tenth into the router's first pass. On run 28's routed top, with three
-# nets' wires removed, that pass met 6, so the kept wires serve once the repair is small.
+# nets' wires removed, that pass met 6, so the kept wires serve once the repair is small. With
+# 757 changed cells (run 29) it met 13,116 and the router ran out of memory in its seventh pass.
 set eco_reroute changed
 
 # M7 closed beside a slice's vertical edge wherever the detailed route left a violation inside

@@ -43,5 +43,47 @@ add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 check_supplies -floorplanning
 
+# M7 strips along each slice's vertical edges, between the M7 straps that cross them
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] == $m7} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set strip [expr {round($slice_edge_m7_strip_um * $dbu)}]
+set strip_count 0
+foreach {name place} $slice_places {
+  set box [[$block findInst $name] getBBox]
+  foreach {left right} [list [$box xMin] [expr {[$box xMin] + $strip}] [expr {[$box xMax] - $strip}] [$box xMax]] {
+    set spans [list [list $left $right]]
+    foreach strap [lsort -integer -index 0 $straps] {
+      lassign $strap strap_left strap_right
+      set last [lindex $spans end]
+      if {$strap_right <= [lindex $last 0] || $strap_left >= [lindex $last 1]} {
+        continue
+      }
+      set spans [lreplace $spans end end]
+      if {$strap_left > [lindex $last 0]} {
+        lappend spans [list [lindex $last 0] $strap_left]
+      }
+      if {$strap_right < [lindex $last 1]} {
+        lappend spans [list $strap_right [lindex $last 1]]
+      }
+    }
+    foreach span $spans {
+      odb::dbObstruction_create $block $m7 [lindex $span 0] [$box yMin] [lindex $span 1] [$box yMax]
+      incr strip_count
+    }
+  }
+}
+puts "PDN: $strip_count M7 strips along the slices' edges"
+
 report_stage pdn
 write_db $build_dir/pdn.odb
