@@ -136,7 +136,8 @@ $(BUILD)/%/route_global.odb: $(BUILD)/%/route_global.inputs
 
 # Detailed route and its antenna check
 $(BUILD)/%/route_detail.inputs: $(BUILD)/%/route_global.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/route_detail.tcl $(BLOCK_VIEWS_$*))
+	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/route_detail.tcl \
+	  $(wildcard flow/$*/route_detail_*.tcl) $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/route_detail.odb: $(BUILD)/%/route_detail.inputs
 	$(call openroad_stage,$*,flow/route_detail.tcl,route_detail)

@@ -3,9 +3,12 @@ source flow/setup.tcl
 source flow/backend.tcl
 open_corners $build_dir/route_global.odb
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+if {[file exists flow/$design/route_detail_before.tcl]} {
+  source flow/$design/route_detail_before.tcl
+}
 
 detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
-  -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1
 
 # Antennas on the routed wires; a diode and another route where the kit has rules
 set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]

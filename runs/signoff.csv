@@ -1,15 +1,17 @@
 name,figure,value
-tmu_slice,bench_cycles,2895
+tmu_slice,bench_cycles,2944
+tmu_slice,bench_drain_phase_throughput_pct,100.01
+tmu_slice,bench_drain_throughput_pct,100.06
 tmu_slice,bench_quad_throughput_pct,99.95
-tmu_slice,cell_area_um2,9272.91
+tmu_slice,cell_area_um2,8960.17
 tmu_slice,core_area_um2,27299.6
 tmu_slice,die_area_um2,28018.1
 tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,1
-tmu_slice,hold_slack_ns,0.00481
+tmu_slice,hold_slack_ns,0.0028
 tmu_slice,period_ns,0.888
-tmu_slice,power_mw,55.6167
-tmu_slice,setup_slack_ns,0.010039
+tmu_slice,power_mw,55.5342
+tmu_slice,setup_slack_ns,-0.002697
 tmu_slice,synth_cells,55841
-tmu_slice,timed_endpoints,51036
-tmu_slice,wire_length_um,446532
+tmu_slice,timed_endpoints,51174
+tmu_slice,wire_length_um,459660

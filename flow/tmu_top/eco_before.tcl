@@ -49,3 +49,7 @@ foreach line [split [read $report] \n] {
 }
 close $report
 puts "ECO: $windows M7 windows closed beside slice edges"
+
+# The ECO's route ends with the optimization passes, for the same memory growth in the later
+# passes (runs 29 and 30)
+set route_end_iteration 6
