@@ -791,6 +791,105 @@ them. Records are beside this table.
      -
      - 97
      - 38,411
+   * - 30
+     - 12-22 12:01
+     - b2d9283
+     - slice
+     - detailed route, extracted
+     - -11.2
+     - -15.7
+     - +13.1 (SS), +2.9 (FF)
+     - 0
+     - 0
+     - 66,230
+   * - 30
+     - 12-22 12:13
+     - b2d9283
+     - slice
+     - ECO, every signal wire routed again, estimates
+     - +10.1
+     - 0
+     - +13.1 (SS), +5.3 (FF)
+     - 0
+     - 0
+     - 66,237
+   * - 30
+     - 12-22 14:20
+     - b2d9283
+     - slice
+     - final, extracted (13 threshold swaps)
+     - -7.7
+     - -54.8
+     - +14.1 (SS), +5.2 (FF)
+     - 0
+     - 0
+     - 66,237
+   * - 30
+     - 12-22 14:50
+     - b2d9283
+     - slice
+     - whole sign-off run: FAIL on slack (-2.7 ps) and port skew
+     - -2.7
+     - -7.1
+     - +2.8
+     - 0
+     - 0
+     - 66,237
+   * - 30
+     - 12-22 14:30
+     - b2d9283
+     - top
+     - placed
+     - -23.2
+     - -25.3
+     - 
+     - 
+     - 
+     - 30,638
+   * - 30
+     - 12-22 14:40
+     - b2d9283
+     - top
+     - its tree stage
+     - -83.6
+     - -2,046
+     - +10.1 (SS), +9.1 (FF)
+     - 
+     - 
+     - 37,904
+   * - 30
+     - 12-22 14:55
+     - b2d9283
+     - top
+     - its first global route
+     - -356.0
+     - -52,081
+     - -34.4 (SS), -23.1 (FF)
+     - 0
+     - 
+     - 37,904
+   * - 30
+     - 12-22 15:20
+     - b2d9283
+     - top
+     - its global-route stage
+     - -68.1
+     - -3,210
+     - +5.4 (SS), -0.3 (FF)
+     - 0
+     - 
+     - 39,345
+   * - 30
+     - 12-22 15:55
+     - b2d9283
+     - top
+     - its detailed route, killed for memory in iteration 9 (51 violations after iteration 8)
+     - 
+     - 
+     - 
+     - 0
+     - 51
+     - 39,345
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

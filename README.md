@@ -28,9 +28,9 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Sampler clock, `tmu_slice` | 888 ps | met at sign-off: WNS +10.0 ps at SS (`px_ref[16]` into the address stage on its 500 ps port budget), +4.336 ns in scan shift | run 12 |
+| Sampler clock, `tmu_slice` | 888 ps | sign-off WNS -2.7 ps at SS (7 endpoints, `fill_valid` into the fill gate's enables), a miss; run 12 met it at +10.0 ps | runs 12 and 30 |
 | Sampler clock, `tmu_top` | 888 ps | sign-off WNS -363.2 ps at SS (1,513 endpoints), worst inside the front's collector; flat with the slices' netlists -396.7 ps, on the fill bus into `u_slice2` | run 20 |
-| Hold, slice | met at SS and FF | met at sign-off: +11.8 ps SS, +4.8 ps FF | run 12 |
+| Hold, slice | met at SS and FF | met at sign-off: +2.8 ps worst | run 30 |
 | Hold, top | met at SS and FF | sign-off -111.7 ps SS, -151.3 ps FF (506 endpoints), worst from `u_slice0` into the collector; flat -117.1 ps SS, -154.5 ps FF | run 20 |
 | Slew, capacitance | Liberty limits | slice: met at sign-off; top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 12 and 20 |
 | Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 12, 19 and 20 |
@@ -42,10 +42,10 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% of the final top's own cells, 2.9% for the design (321,487 cells) | runs 12 and 20, `scripts/figures.py` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 12 and 20 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 70,698 in the routed slice, 38,695 in run 19's routed top | runs 10, 12, 19 and 25 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 66,237 in the routed slice (run 30), 38,695 in run 19's routed top | runs 10, 19, 25 and 30 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 19 (28 and 19 at eafca56), slice 30 and 18 | top 6fc5d0d, slice eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks pass; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 12 and 20 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL in run 30, 25 checks pass, failing slack (-2.7 ps) and clocks (port skew 47.5 ps against 44.4 ps), where run 12 passed all 27; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 12, 20 and 30 |
 
 ## Status
 
@@ -68,7 +68,8 @@ Closed:
 - Full RTL of both levels, frozen, with every case of the second review (DR-13 to DR-17) fixed or
   settled in the specification. The bench passes every run on both levels, and the coverage and
   mutant bars are met.
-- The slice from synthesis to GDS and `SIGNOFF PASS` (runs 10 and 12): routed with no
+- The slice from synthesis to GDS and `SIGNOFF PASS` (runs 10 and 12; the rebuild of run 30
+  misses, see Open): routed with no
   violations, an ECO with setup and slew margins, threshold swaps on the rerouted wires,
   fillers, GDS, LEF and Liberty views, and a whole `signoff run` in which all 27 applicable
   checks pass, among them equivalence, gate-level simulation, crossings, slack, electrical,
@@ -118,6 +119,16 @@ Open:
   Its detailed route left 12 violations, all at `u_slice1`'s east edge again (via stacks that
   overlap the slice's obstructions below an M7 track just inside its edge), and the routed
   database was neither extracted nor taken through the ECO or a sign-off run.
+- Run 29's ECO on run 28's routed top changed 757 cells, most for slew on the north slices'
+  buses over the south slices, and its route was killed for memory with 97 violations left.
+- Run 30 rebuilt both levels from the committed files on a new machine. The slice fails its
+  whole sign-off run by 2.7 ps of setup (the ECO's reroute of every wire took 17.8 ps against its
+  10 ps margin) and by 3.1 ps of port skew; a second ECO round is the fix, and it restarts the top.
+  The top, with M7 estimated at 0.28 fF/um and closed along each slice edge, ends its
+  global-route stage at -68.1 ps (146 endpoints) with no overflow. Its first detailed route was
+  killed for memory in the first stubborn-tile pass with 51 violations left, so the top's route
+  now ends after the guide-tile passes and leaves the rest to the ECO. That route, the ECO, GDS
+  and the top's sign-off run were not finished in run 30.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
