@@ -151,6 +151,7 @@ report, so the next blow-up can be placed.
 What was not run
 ----------------
 
-The second detailed route of the top, its ECO, final stage, GDS and sign-off had not finished
-when this record was written. Flat timing, the scan shift and the figures script were not run on
+The second detailed route of the top repeated the first one's counts exactly through
+iteration 5 (69 violations) and was still running when the session's work was handed in, so
+its ECO, final stage, GDS and sign-off run were not reached. Flat timing, the scan shift and the figures script were not run on
 either level in this build.
