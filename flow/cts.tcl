@@ -149,7 +149,12 @@ if {[file exists flow/$design/cts_after.tcl]} {
   source flow/$design/cts_after.tcl
 }
 
-# Scan chains in the tree's leaf order
+# Constraints as they read once the tree is built
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# Scan chains in the tree's leaf order, ends at the mean arrival
 source flow/scan_order.tcl
 set chain_indices {}
 foreach {clock_port first_chain chains} $scan_chains {
@@ -157,13 +162,11 @@ foreach {clock_port first_chain chains} $scan_chains {
     lappend chain_indices [expr {$first_chain + $chain}]
   }
 }
-scan_order_by_leaf $chain_indices
+scan_order_by_leaf $chain_indices $sync_first_stage_pattern
 
-# Tree buffers legalized, then the constraints as they read once the tree is built
+# Tree buffers legalized
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 clear_macros_then_legalize
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_backend_stage cts_tree
 write_db $build_dir/cts_tree.odb

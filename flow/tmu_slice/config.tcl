@@ -80,8 +80,9 @@ set tree_block_masters {}
 set setup_margin_ps 0
 set hold_margin_ps 5
 set hold_margin_early_ps 10
-# The ECO's setup margin in ps and slew and capacitance margin in percent
-set eco_setup_margin_ps 10
+# The ECO's setup margin in ps and slew and capacitance margin in percent. Its reroute of every
+# signal wire cost 17.8 ps of setup in run 30, so 10 ps left the final database short.
+set eco_setup_margin_ps 20
 set eco_slew_margin_pct 5
 
 # Global and detailed route. ASAP7 states no antenna rules and has no diode cell.
