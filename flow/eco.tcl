@@ -54,7 +54,9 @@ set before [netlist_signature]
 set pins_before [net_pins]
 global_route -start_incremental
 repair_design_all_modes -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps
+# Buffer removal stays off: on run 31's routed slice it crashed repair_timing (a segmentation
+# fault in its slew estimate after buffer removal, behind RSZ-0075 warnings)
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps -skip_buffer_removal
 repair_hold $hold_margin_ps 5
 set after [netlist_signature]
 
