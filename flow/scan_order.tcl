@@ -17,8 +17,9 @@ proc scan_flop_latency {inst} {
   return [expr {($late + $early) / 2.0}]
 }
 
-# The pin that the scan output hangs from on the chain's last flop: the port itself, or the
-# input of the first buffer on a path of buffers that lead only to the port
+# The pin that the scan output hangs from: the port itself, or the input of the first buffer on
+# a path of buffers that lead only to the port. Further up, a repair buffer can also drive
+# functional loads of the last flop (chain 49 at the top), so those stay where they are.
 proc scan_output_attachment {out_term} {
   set attachment $out_term
   set net [$out_term getNet]
@@ -182,8 +183,14 @@ proc scan_order_by_leaf {chain_indices first_stage_pattern} {
 
     # The new first flop takes the scan input's net, the new last flop the scan output's path
     lassign [scan_output_attachment [[ord::get_db_block] findBTerm scan_out\[$index\]]] attachment out_net
-    if {$out_net != [[$old_tail findITerm QN] getNet]} {
-      error "Scan order: scan_out\[$index\] is not reached from [$old_tail getName] through buffers alone"
+    set tail_net [[$old_tail findITerm QN] getNet]
+    set net $out_net
+    while {$net != $tail_net} {
+      set driver [$net getFirstOutput]
+      if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "Scan order: scan_out\[$index\] is not reached from [$old_tail getName] through buffers alone"
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
     }
     set in_net [[$head findITerm SI] getNet]
     foreach inst $flops {

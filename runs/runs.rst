@@ -890,6 +890,116 @@ them. Records are beside this table.
      - 0
      - 51
      - 39,345
+   * - 31
+     - 12-22 18:00
+     - b2d9283
+     - slice
+     - placed
+     - -3.7
+     - -7.8
+     - 
+     - 
+     - 
+     - 59,462
+   * - 31
+     - 12-22 18:30
+     - b2d9283
+     - slice
+     - its tree stage, chain ends at the mean arrival
+     - -76.6
+     - -948
+     - +16.8 (SS), +9.8 (FF)
+     - 
+     - 
+     - 66,667
+   * - 31
+     - 12-22 18:40
+     - b2d9283
+     - slice
+     - its global-route stage
+     - -21.3
+     - -35.9
+     - +15.1 (SS), +10.0 (FF)
+     - 0
+     - 
+     - 66,806
+   * - 31
+     - 12-22 19:10
+     - b2d9283
+     - slice
+     - detailed route, extracted
+     - -15.2
+     - -25.6
+     - -9.1 (SS), -5.6 (FF)
+     - 0
+     - 0
+     - 66,806
+   * - 31
+     - 12-22 20:05
+     - b2d9283
+     - slice
+     - ECO at a 20 ps margin, every signal wire routed again, estimates
+     - +20.0
+     - 0
+     - +12.9 (SS), +5.3 (FF)
+     - 0
+     - 0
+     - 66,826
+   * - 31
+     - 12-22 20:10
+     - b2d9283
+     - slice
+     - final, extracted (36 threshold swaps)
+     - +8.5
+     - 0
+     - +13.3 (SS), +5.7 (FF)
+     - 0
+     - 0
+     - 66,826
+   * - 31
+     - 12-22 21:15
+     - b2d9283
+     - slice
+     - whole sign-off run: every check passes, slack and clocks fail only on their stale pending rows
+     - +1.2
+     - 0
+     - +18.9 (SS), +7.1 (FF)
+     - 0
+     - 0
+     - 66,826
+   * - 31
+     - 12-22 20:40
+     - b2d9283
+     - top
+     - placed
+     - -23.1
+     - -42.1
+     - 
+     - 
+     - 
+     - 30,644
+   * - 31
+     - 12-22 21:40
+     - b2d9283
+     - top
+     - its tree stage
+     - -99.2
+     - -2,194
+     - +10.3 (SS), +8.8 (FF)
+     - 
+     - 
+     - 36,914
+   * - 31
+     - 12-22 22:20
+     - b2d9283
+     - top
+     - its first global route (47 extra iterations)
+     - -1,671.7
+     - -123,368
+     - -18.6 (SS), -9.7 (FF)
+     - 0
+     - 
+     - 36,914
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -28,12 +28,12 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Sampler clock, `tmu_slice` | 888 ps | sign-off WNS -2.7 ps at SS (7 endpoints, `fill_valid` into the fill gate's enables), a miss; run 12 met it at +10.0 ps | runs 12 and 30 |
+| Sampler clock, `tmu_slice` | 888 ps | sign-off WNS +1.2 ps at SS; run 30 missed by 2.7 ps before the ECO's margin was widened | runs 30 and 31 |
 | Sampler clock, `tmu_top` | 888 ps | sign-off WNS -363.2 ps at SS (1,513 endpoints), worst inside the front's collector; flat with the slices' netlists -396.7 ps, on the fill bus into `u_slice2` | run 20 |
-| Hold, slice | met at SS and FF | met at sign-off: +2.8 ps worst | run 30 |
+| Hold, slice | met at SS and FF | met at sign-off: +18.9 ps at SS, +7.1 ps at FF | run 31 |
 | Hold, top | met at SS and FF | sign-off -111.7 ps SS, -151.3 ps FF (506 endpoints), worst from `u_slice0` into the collector; flat -117.1 ps SS, -154.5 ps FF | run 20 |
-| Slew, capacitance | Liberty limits | slice: met at sign-off; top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 12 and 20 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations; sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 12, 19 and 20 |
+| Slew, capacitance | Liberty limits | slice: met at sign-off (run 31); top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 12 and 20 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations (run 31); sign-off's routing, DRC (on 58 of 289 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 12, 19 and 20 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Sampler rate, a quad per sampler clock | one row per sampler cycle, also after slices drift apart | 100.01 rows per 100 sampler cycles over whole phases, 100.06 over the first 8 rows after a miss (floors 97.87 and 95, from the measurement error); 91.15 before the credit change | bench `drain` at 372f7f5 |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d and again at b2d9283 |
@@ -41,11 +41,11 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Slice starting utilization | 50% | 50.6%, a miss (55.8% after routing) | runs 10 and 12, `scripts/figures.py` |
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% of the final top's own cells, 2.9% for the design (321,487 cells) | runs 12 and 20, `scripts/figures.py` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.6 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 12 and 20 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 66,237 in the routed slice (run 30), 38,695 in run 19's routed top | runs 10, 19, 25 and 30 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.4 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 31 and 20 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 66,826 in the routed slice (run 31), 38,695 in run 19's routed top | runs 10, 19, 25 and 31 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 19 (28 and 19 at eafca56), slice 30 and 18 | top 6fc5d0d, slice eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL in run 30, 25 checks pass, failing slack (-2.7 ps) and clocks (port skew 47.5 ps against 44.4 ps), where run 12 passed all 27; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 12, 20 and 30 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in run 31, all 27 applicable checks (run 30's rebuild had failed slack and port skew); top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 20 and 31 |
 
 ## Status
 
@@ -68,8 +68,8 @@ Closed:
 - Full RTL of both levels, frozen, with every case of the second review (DR-13 to DR-17) fixed or
   settled in the specification. The bench passes every run on both levels, and the coverage and
   mutant bars are met.
-- The slice from synthesis to GDS and `SIGNOFF PASS` (runs 10 and 12; the rebuild of run 30
-  misses, see Open): routed with no
+- The slice from synthesis to GDS and `SIGNOFF PASS` (runs 10 and 12, and again in run 31 after
+  run 30's rebuild had missed): routed with no
   violations, an ECO with setup and slew margins, threshold swaps on the rerouted wires,
   fillers, GDS, LEF and Liberty views, and a whole `signoff run` in which all 27 applicable
   checks pass, among them equivalence, gate-level simulation, crossings, slack, electrical,
@@ -121,14 +121,17 @@ Open:
   database was neither extracted nor taken through the ECO or a sign-off run.
 - Run 29's ECO on run 28's routed top changed 757 cells, most for slew on the north slices'
   buses over the south slices, and its route was killed for memory with 97 violations left.
-- Run 30 rebuilt both levels from the committed files on a new machine. The slice fails its
-  whole sign-off run by 2.7 ps of setup (the ECO's reroute of every wire took 17.8 ps against its
-  10 ps margin) and by 3.1 ps of port skew; a second ECO round is the fix, and it restarts the top.
-  The top, with M7 estimated at 0.28 fF/um and closed along each slice edge, ends its
-  global-route stage at -68.1 ps (146 endpoints) with no overflow. Its first detailed route was
-  killed for memory in the first stubborn-tile pass with 51 violations left, so the top's route
-  now ends after the guide-tile passes and leaves the rest to the ECO. That route, the ECO, GDS
-  and the top's sign-off run were not finished in run 30.
+- Run 30 rebuilt both levels from the committed files on a new machine. The top, with M7
+  estimated at 0.28 fF/um and closed along each slice edge, ended its global-route stage at
+  -68.1 ps (146 endpoints) with no overflow. Its first detailed route was killed for memory in the
+  first stubborn-tile pass with 51 violations left, so the top's route now ends after the
+  guide-tile passes and leaves the rest to the ECO.
+- Run 31 rebuilt both levels again. The slice, with its scan chains ending on flops at the
+  registers' mean clock arrival and a 20 ps ECO margin, passes its whole sign-off run. The top
+  on the new slice views ends its tree stage at -99.2 ps (66 endpoints), and its first global
+  route was still removing overflow after 47 extra iterations (run 28's needed 17) when the run
+  was stopped. The top's route, ECO, GDS and sign-off run are still to do, and its rows in
+  signoff/pending still describe runs 20 to 28.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
