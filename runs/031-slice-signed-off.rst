@@ -108,7 +108,14 @@ nothing failed under them any more::
 
 Its figures: setup +1.2 ps at SS, hold +18.9 ps at SS and +7.1 ps at FF, port skew 36.1 ps
 against 44.4 ps, static drop 0.81% (5.7 mV) at 55.4 mW. Setup came out 7.3 ps below the final
-stage's own extraction, so the margin is thin. The rows were removed and the whole run repeated.
+stage's own extraction, so the margin is thin. The rows were removed and the whole run repeated
+on the same database (67 minutes), with the same figures::
+
+   PASS  slack        36 of 36 items passed, 1201 s
+   PASS  clocks       10 of 10 items passed, 3688 s
+   PASS  drc          3 of 3 items passed, 3856 s
+           note: the deck ran on 58 of the die's 289 windows; --seed draws others
+   SIGNOFF PASS tmu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 The top
 -------

@@ -968,6 +968,17 @@ them. Records are beside this table.
      - 0
      - 66,826
    * - 31
+     - 12-22 22:30
+     - b2d9283
+     - slice
+     - whole sign-off run, the same database with those rows removed: SIGNOFF PASS
+     - +1.2
+     - 0
+     - +18.9 (SS), +7.1 (FF)
+     - 0
+     - 0
+     - 66,826
+   * - 31
      - 12-22 20:40
      - b2d9283
      - top
