@@ -128,10 +128,10 @@ Open:
   guide-tile passes and leaves the rest to the ECO.
 - Run 31 rebuilt both levels again. The slice, with its scan chains ending on flops at the
   registers' mean clock arrival and a 20 ps ECO margin, passes its whole sign-off run. The top
-  on the new slice views ends its tree stage at -99.2 ps (66 endpoints), and its first global
-  route was still removing overflow after 47 extra iterations (run 28's needed 17) when the run
-  was stopped. The top's route, ECO, GDS and sign-off run are still to do, and its rows in
-  signoff/pending still describe runs 20 to 28.
+  on the new slice views ends its tree stage at -99.2 ps (66 endpoints). Its first global route
+  cleared its overflow only after 47 extra iterations (run 28's needed 17) and read -1,671.7 ps
+  before repair, for causes not yet traced. The top's route, ECO, GDS and sign-off run are still
+  to do, and its rows in signoff/pending still describe runs 20 to 28.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
