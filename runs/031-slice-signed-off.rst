@@ -149,3 +149,11 @@ The top was started from synthesis (26,164 cells, as in run 30) on the new slice
 The first global route needed 47 extra iterations to clear its overflow, against 17 in run 28,
 and its worst setup path is 1.3 ns worse than run 30's (-356.0 ps). Both came with the new slice
 views and the top's chains ending at the mean arrival, and neither cause was traced in this run.
+The stage's repair then took setup to -369.8 ps (46 endpoints, worst into the front's
+``u_front.slot_data[304]``) and hold to +10.1 ps, and the global route after the repair again
+ran extra iterations for overflow. The run was stopped there, so the top has no global-route
+database, detailed route, ECO, GDS or sign-off run from this build.
+
+Not done in this run: the top's route, ECO, final stage, GDS and whole sign-off run, flat
+timing, the scan shift on the final netlists and the figures script, since none of them can run
+without a routed top.

@@ -1011,6 +1011,17 @@ them. Records are beside this table.
      - 0
      - 
      - 36,914
+   * - 31
+     - 12-22 23:10
+     - b2d9283
+     - top
+     - its global-route stage after repair, stopped in the global route that follows
+     - -369.8
+     - -4,780
+     - +10.1 (SS)
+     - 
+     - 
+     - 
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

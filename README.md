@@ -130,8 +130,10 @@ Open:
   registers' mean clock arrival and a 20 ps ECO margin, passes its whole sign-off run. The top
   on the new slice views ends its tree stage at -99.2 ps (66 endpoints). Its first global route
   cleared its overflow only after 47 extra iterations (run 28's needed 17) and read -1,671.7 ps
-  before repair, for causes not yet traced. The top's route, ECO, GDS and sign-off run are still
-  to do, and its rows in signoff/pending still describe runs 20 to 28.
+  before repair, for causes not yet traced; the stage's repair reached -369.8 ps (46 endpoints,
+  worst into `u_front.slot_data`) before the run was stopped in the global route that follows
+  it. The top's route, ECO, GDS and sign-off run are still to do, and its rows in
+  signoff/pending still describe runs 20 to 28.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
