@@ -1018,7 +1018,7 @@ them. Records are beside this table.
      - its global-route stage after repair, stopped in the global route that follows
      - -369.8
      - -4,780
-     - +10.1 (SS)
+     - +10.1 (repair's own figure)
      - 
      - 
      - 
