@@ -405,7 +405,11 @@ without the relays, that wire took 318 ps, with a slew of 958 ps at ``u_slice2``
 to the relays are left where the placer put them. The path from the bus register to a relay is
 the top's own and has the whole 861 ps: about 90 + 450 + 30 = 570 ps on run 24's figures. The
 other north-slice ports are not relayed. Their registers stand under the pins, and the climb
-leaves them less margin than the budget table assumes (design review DR-21). The
+leaves them less margin than the budget table assumes (design review DR-21). A north slice's
+net that runs far along the band gets a buffer of its own in the band under the pin. The miss
+and fill requests to the back column are the exception. Their registers there stand near the
+east end of the channel between the slice rows, and they take that channel, about 240 um from
+``u_slice2``'s pins, where the way through the band was about 550 um (run 31). The
 front's fence spans the band from the west column to the back column, because a fence on the
 band's west half alone was packed solid once the top's tree and hold buffers were added (run
 11). A 24 um column along the
@@ -425,7 +429,11 @@ top, 351 um of edge. The L2 ports have 562 pins on the east edge beside the back
 between 49.0 um and the notch at 238.4 um, and ``clk_smp`` joins them there as the lowest, above
 the 12% line (563 pins). Scan pins and the
 resets sit on the south edge. Keeping every east and west pin above the
-12% line lets floorplan B keep them where they are.
+12% line lets floorplan B keep them where they are. The slices' chain ports stand in two groups
+on the south edge, each below its slice column's scan pins (east of the descriptor SRAM in the
+west column), and the resets, ``scan_en``, ``scan_mode`` and the top's own chains lie between
+the groups. Spread over the edge in port order, ``u_slice2``'s chain outputs ran 230 um along
+the band to their ports and missed their output budget by 99 ps after the tree (run 31).
 
 Inside a slice the four texel banks (16.72 x 84 um each) stand in a row near the south edge, R0
 with their pins on their west side facing their lanes, so that fill data enter under the banks

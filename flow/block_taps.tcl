@@ -529,6 +529,47 @@ proc retap_late_leaves {root_name buffer_master spacing_um tolerance_ps tries {p
   set moved 0
   foreach entry $late {
     lassign $entry leaf lateness allowed
+
+    # A leaf far from its sinks first moves to their centre, unless that lies on a block. The
+    # builder's repeaters on long clock wires count as leaves here, and a chain brought to one
+    # that stood 130 um from its clock gate in the band left that gate's registers 180 ps late
+    # at FF, with hold misses the repair could not mend (run 32).
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] != $leaf} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+      }
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {$sinks > 0} {
+      set centre_x [expr {round($sum_x / $sinks)}]
+      set centre_y [expr {round($sum_y / $sinks)}]
+      set on_block 0
+      foreach outline $outlines {
+        lassign $outline x0 y0 x1 y1
+        if {$centre_x > $x0 && $centre_x < $x1 && $centre_y > $y0 && $centre_y < $y1} {
+          set on_block 1
+        }
+      }
+      set away [expr {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y)}]
+      if {!$on_block && $away > $spacing} {
+        $leaf setLocation $centre_x $centre_y
+        estimate_parasitics -placement
+        set before $lateness
+        set lateness [leaf_lateness $leaf $medians $port_leads]
+        puts [format "Late leaves: %s moved %.1f um to its sinks, %.1f ps late before and %.1f ps after" \
+          [$leaf getName] [expr {$away / double($dbu)}] $before $lateness]
+        if {$lateness <= $allowed} {
+          continue
+        }
+      }
+    }
+
     set input [$leaf findITerm A]
     set pin [get_pins [$leaf getName]/A]
     set target [expr {[pin_clock_arrival $pin] - $lateness}]

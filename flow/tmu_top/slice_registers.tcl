@@ -120,12 +120,26 @@ puts "Slice registers: $moved cells moved under $pins slice pins, $beside of the
 
 # A north slice's pin gets a buffer of its own in the band under it when its net also reaches
 # the other north slice or ends more than north_pin_reach_um away along the band. Without it the
-# router ran the fill bus between the two north slices, and u_slice2's miss requests to the
-# back column, along the channel between the slice rows (run 16).
+# router ran the fill bus between the two north slices along the channel between the slice rows,
+# which overflowed (run 16).
+#
+# A net whose other ends all lie in the back column, east of every slice, keeps the channel. The
+# back column's registers on it stand near the channel's east end, and through the band its route
+# ran down over the south slice, east along the band and up the column again: about 550 um for
+# u_slice2's miss address against 240 um along the channel, and the worst endpoints of run 31's
+# first global route. These are the miss and fill requests, about 50 nets a slice, where run 16's
+# channel also carried the 512-bit fill bus.
 set master [[ord::get_db] findMaster $north_pin_buffer]
 set buffer_y [expr {$band_top - round(3.0 * $dbu)}]
 set reach [expr {round($north_pin_reach_um * $dbu)}]
+set slices_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $slice_master} {
+    set slices_east [expr {max($slices_east, [[$inst getBBox] xMax])}]
+  }
+}
 set buffered 0
+set eastward 0
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] != $slice_master} {
     continue
@@ -160,6 +174,20 @@ foreach slice [$block getInsts] {
     if {!$far} {
       continue
     }
+    set east_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] == $slice} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$x < $slices_east} {
+        set east_only 0
+      }
+    }
+    if {$east_only && [llength [$net getBTerms]] == 0} {
+      incr eastward
+      continue
+    }
     set name northbuf_[regsub -all {[^A-Za-z0-9]+} "[$slice getName]_[[$pin getMTerm] getName]" _]
     set buffer [odb::dbInst_create $block $master $name]
     set branch [odb::dbNet_create $block ${name}_net]
@@ -177,4 +205,4 @@ foreach slice [$block getInsts] {
     incr buffered
   }
 }
-puts "Slice registers: $buffered north slice pins on a buffer of their own in the band"
+puts "Slice registers: $buffered north slice pins on a buffer of their own in the band, $eastward left to run east along the channel"
