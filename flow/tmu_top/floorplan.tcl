@@ -158,18 +158,14 @@ place_edge_pins [with_clock [concat [ports_matching shd_req_*] [ports_matching s
 place_edge_pins [concat clk_smp [ports_matching l2_req_*] [ports_matching l2_fill_*]] \
   right [expr {$floor + $core_margin}] [expr {$notch_y - $core_margin}] $pin_layer_horizontal
 
-# Scan and resets on the south edge, under the band. The slices' chain ports stand below their
-# column's slice scan pins, east of any band SRAM there. Spread over the edge in port order,
-# u_slice2's chain outputs ran 230 um along the band to their ports and missed their budget by
-# 99 ps after the tree (run 31).
+# Scan and resets on the south edge, under the band. The slices' chain ports stand right below
+# their column's slice scan pins, so that their nets run straight down on M5 and M7, over the
+# descriptor SRAM in the west column. Spread over the edge in port order, u_slice2's chain
+# outputs ran 230 um along the band and missed their budget by 99 ps after the tree (run 31),
+# and placed east of the SRAM their jogs crossed the band's west end, where the request data
+# from the west column meets the most overflow and its global routes ran up to 350 um out of
+# their way (run 32).
 set scan_pin_pitch 0.72
-set band_srams {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] != $slice_master && [[$inst getBBox] yMin] < round($column_bottom * $dbu)} {
-    lappend band_srams $inst
-  }
-}
 set column_ports [dict create]
 set other_ports [concat [ports_matching rst_*] scan_en scan_mode]
 foreach name [concat [ports_matching scan_in*] [ports_matching scan_out*]] {
@@ -191,14 +187,6 @@ foreach column [lsort -integer [dict keys $column_ports]] {
   set ports [lsort -integer -index 0 [dict get $column_ports $column]]
   set from [expr {[lindex $ports 0 0] / double($dbu)}]
   set length [expr {[llength $ports] * $scan_pin_pitch}]
-  foreach sram $band_srams {
-    set box [$sram getBBox]
-    set west [expr {[$box xMin] / double($dbu) - $macro_halo}]
-    set east [expr {[$box xMax] / double($dbu) + $macro_halo}]
-    if {$from < $east && $from + $length > $west} {
-      set from [expr {$east + $scan_pin_pitch}]
-    }
-  }
   place_edge_pins [lmap port $ports {lindex $port 1}] bottom $from [expr {$from + $length}] $pin_layer_vertical
   lappend column_spans [list $from [expr {$from + $length}]]
 }
