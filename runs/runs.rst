@@ -1022,6 +1022,72 @@ them. Records are beside this table.
      - 
      - 
      - 
+   * - 32
+     - 12-23 00:10
+     - b2d9283
+     - top
+     - placed, slice chain ports below their slices east of the descriptor SRAM, north-slice miss and fill requests along the row channel
+     - +2.2
+     - 0
+     - 
+     - 
+     - 
+     - 30,501
+   * - 32
+     - 12-23 00:40
+     - b2d9283
+     - top
+     - its first tree, with a clock repeater left 145 um from its gate
+     - -22.0
+     - -150
+     - -18.8 (SS), -77.0 (FF)
+     - 
+     - 
+     - 36,875
+   * - 32
+     - 12-23 01:15
+     - b2d9283
+     - top
+     - its tree stage, far late leaves moved to their sinks
+     - -23.3
+     - -165
+     - +10.0 (SS), +9.6 (FF)
+     - 
+     - 
+     - 36,955
+   * - 32
+     - 12-23 02:05
+     - b2d9283
+     - top
+     - first global route of its global-route stage (61 extra iterations), before repair
+     - -3,150.8
+     - -2,624,399
+     - -566.4 (SS), -635.7 (FF)
+     - 0
+     - 
+     - 36,955
+   * - 33
+     - 12-23 02:45
+     - b2d9283
+     - top
+     - placed, slice chain ports right below their slice scan pins
+     - -1.3
+     - -2.4
+     - 
+     - 
+     - 
+     - 30,477
+   * - 33
+     - 12-23 03:10
+     - b2d9283
+     - top
+     - its tree stage
+     - -47.7
+     - -389
+     - +10.1 (SS), +9.2 (FF)
+     - 
+     - 
+     - 37,161
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
@@ -1031,7 +1097,8 @@ from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_g
 and ``tmu_top_cts_17.png`` (run 17, after the tree stage, with the slice registers and the north
 slices' band buffers under their pins along the band's top row) and ``tmu_top_routed_19.png``
 (run 19, detailed-routed, cell outlines only) and ``tmu_top_routed_24.png`` (run 24, the same for
-run 22's tree trial).
+run 22's tree trial) and ``tmu_top_placed_33.png`` (run 33, placed, with the front crowded
+into the band's west half and the corner west of the descriptor SRAM).
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed

@@ -134,6 +134,17 @@ Open:
   worst into `u_front.slot_data`) before the run was stopped in the global route that follows
   it. The top's route, ECO, GDS and sign-off run are still to do, and its rows in
   signoff/pending still describe runs 20 to 28.
+- Runs 32 and 33 traced run 31's top. Its tree stage now ends at -23.3 to -47.7 ps with hold
+  met, after three changes: the slices' chain ports stand below their slices, `u_slice2`'s miss
+  and fill requests take the channel between the slice rows instead of a 550 um way through the
+  band, and a late clock leaf far from its sinks moves to them before it is retapped. The first
+  global route is still the block: it clears its overflow only after about 60 extra iterations
+  and reads -3,150.8 ps before repair (run 32), because it detours the request FIFO's data from
+  the west column to `u_front.slot_data` by up to 350 um round the slices. The band's west end,
+  where the two SRAMs leave only M6 and a 7 um row, also holds about 1,850 of the front's cells
+  west of the descriptor SRAM, whose nets cross the same span. Timing-driven global routing,
+  CUGR and a smaller layer adjustment did not help, and two ways of keeping the front's cells
+  out of that corner crashed or stopped the detailed placer (runs/032-top-route-detours.rst).
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
