@@ -131,6 +131,8 @@ Global-route settings tried on the second tree's database, each once:
        ``u_front.descriptor_write_data[24]`` (DPL-0017)
    * - The same fence with a second box over the row above the descriptor SRAM
      - the same crash as the first fence
+   * - Fence of the front starting at the descriptor SRAM's west edge (x = 25.9 um)
+     - the detailed placer could not place ``u_front.descriptor_write_data[248]`` (DPL-0017)
 
 Run 33
 ------
@@ -140,6 +142,16 @@ the slice scan pins and over the descriptor SRAM on M5, so that their nets no lo
 the band's west end. Placed, it reads -1.3 ps (30,477 cells), and its tree stage -47.7 ps
 (41 endpoints) with hold at +10.1 ps at SS and +9.2 ps at FF (37,161 cells, 156 slew misses).
 Its global-route stage was not started, since run 32 showed where that route goes.
+
+A full global route of run 33's placed database, before the tree (3 threads, ideal clocks),
+converged after 12 extra iterations in 6 min 10 s (1,243,328 um) and read -174.9 ps, with the
+request data into ``u_front.slot_data`` at +435 ps or more. So the route goes wrong only once
+the tree stage has added its 6,700 cells and its clock nets (1,339 in run 32, routed on M4 and
+above, against 71 before the tree).
+The tree stage's 4,743 hold buffers stand 2,412 in the back column, 1,367 in the west column,
+940 in the band east of x = 62 um and 172 west of it, and its 1,453 clock cells 318 in the west
+column and 102 at the band's west end. Which of them pushes the request data off its way was not
+found in this run.
 
 Not done
 --------

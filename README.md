@@ -143,8 +143,10 @@ Open:
   the west column to `u_front.slot_data` by up to 350 um round the slices. The band's west end,
   where the two SRAMs leave only M6 and a 7 um row, also holds about 1,850 of the front's cells
   west of the descriptor SRAM, whose nets cross the same span. Timing-driven global routing,
-  CUGR and a smaller layer adjustment did not help, and two ways of keeping the front's cells
-  out of that corner crashed or stopped the detailed placer (runs/032-top-route-detours.rst).
+  CUGR and a smaller layer adjustment did not help, and four ways of keeping the front's cells
+  out of that corner crashed or stopped the detailed placer. The placed database alone routes
+  in 12 extra iterations with the request data at +435 ps, so the tree stage's cells and clock
+  nets are what tip the route over (runs/032-top-route-detours.rst).
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
