@@ -148,9 +148,9 @@ converged after 12 extra iterations in 6 min 10 s (1,243,328 um) and read -174.9
 request data into ``u_front.slot_data`` at +435 ps or more. So the route goes wrong only once
 the tree stage has added its 6,700 cells and its clock nets (1,339 in run 32, routed on M4 and
 above, against 71 before the tree).
-The tree stage's 4,743 hold buffers stand 2,412 in the back column, 1,367 in the west column,
-940 in the band east of x = 62 um and 172 west of it, and its 1,453 clock cells 318 in the west
-column and 102 at the band's west end. Which of them pushes the request data off its way was not
+Run 33's tree stage has 4,891 hold buffers, 2,412 of them in the back column, 1,367 in the
+west column, 940 in the band east of x = 62 um and 172 west of it, and 1,453 clock cells, 318
+of them in the west column and 102 at the band's west end. Which of them pushes the request data off its way was not
 found in this run.
 
 Not done
