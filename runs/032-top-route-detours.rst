@@ -141,22 +141,40 @@ Run 33 is the make chain from the floorplan with these changes, the chain ports 
 the slice scan pins and over the descriptor SRAM on M5, so that their nets no longer jog across
 the band's west end. Placed, it reads -1.3 ps (30,477 cells), and its tree stage -47.7 ps
 (41 endpoints) with hold at +10.1 ps at SS and +9.2 ps at FF (37,161 cells, 156 slew misses).
-Its global-route stage was not started, since run 32 showed where that route goes.
+Its global-route stage then ran in the make chain (12 threads). Its first global route cleared
+the overflow after 15 extra iterations in 10 min 21 s (1,332,645 um) and reads -186.1 ps
+(488 endpoints), hold -38.9 ps at SS and -42.4 ps at FF, with 2,336 slew and 8 capacitance
+misses, against run 32's -3,150.8 ps after 61 iterations and run 31's -1,671.7 ps after 47:
+
+.. code-block:: text
+
+   [INFO GRT-0303] Global routing runtime = 00:10:21
+   stage route_global_first
+   wns_ps -186.1
+   hold_wns_SS_ps -38.9
+   hold_wns_FF_ps -42.4
+
+A diagnosis route of the same tree-stage database at 3 threads needed 23 extra iterations and
+read -275.5 ps, worst at the request FIFO's head-gate enables, with the crossing into
+``u_front.slot_data`` met by 82 ps or more. The only change between runs 32 and 33 is where the
+40 chain ports of ``u_slice0`` and ``u_slice2`` stand. One route of each does not show whether
+that change or the route's sensitivity to any change made the difference.
 
 A full global route of run 33's placed database, before the tree (3 threads, ideal clocks),
 converged after 12 extra iterations in 6 min 10 s (1,243,328 um) and read -174.9 ps, with the
-request data into ``u_front.slot_data`` at +435 ps or more. So the route goes wrong only once
-the tree stage has added its 6,700 cells and its clock nets (1,339 in run 32, routed on M4 and
-above, against 71 before the tree).
-Run 33's tree stage has 4,891 hold buffers, 2,412 of them in the back column, 1,367 in the
-west column, 940 in the band east of x = 62 um and 172 west of it, and 1,453 clock cells, 318
-of them in the west column and 102 at the band's west end. Which of them pushes the request data off its way was not
-found in this run.
+request data into ``u_front.slot_data`` at +435 ps or more. The tree stage adds about 6,700
+cells and its clock nets (1,339 in run 32, routed on M4 and above, against 71 before the tree).
+In run 33 it has 4,891 hold buffers, 2,412 of them in the back column, 1,367 in the west column,
+940 in the band east of x = 62 um and 172 west of it, and 1,453 clock cells, 318 of them in the
+west column and 102 at the band's west end. With them the route went wrong in runs 31 and 32
+and not in run 33. The band's west end stays the place with the least room, and the top's
+route is near its limit there.
 
 Not done
 --------
 
-The repair of the second tree's first global route and everything after it, the detailed route,
-the ECO, GDS and the whole sign-off run of the top were not reached. The chain-port change was
-judged on the initial overflow of the placed database only (2,323 units at the band's west end
-against 2,372).
+Run 32's global-route stage was stopped in its first repair, which had run for over two hours
+on the -3,150.8 ps route. Run 33's global-route stage was still repairing when this record was
+written, and its detailed route, ECO, GDS and the whole sign-off run of the top were not
+reached. The chain-port change was judged before run 33's route on the initial overflow of the
+placed database only (2,323 units at the band's west end against 2,372).

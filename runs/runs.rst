@@ -1088,6 +1088,17 @@ them. Records are beside this table.
      - 
      - 
      - 37,161
+   * - 33
+     - 12-23 04:20
+     - b2d9283
+     - top
+     - first global route of its global-route stage (15 extra iterations), before repair
+     - -186.1
+     - -33,560
+     - -38.9 (SS), -42.4 (FF)
+     - 0
+     - 
+     - 37,161
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -144,9 +144,11 @@ Open:
   where the two SRAMs leave only M6 and a 7 um row, also holds about 1,850 of the front's cells
   west of the descriptor SRAM, whose nets cross the same span. Timing-driven global routing,
   CUGR and a smaller layer adjustment did not help, and four ways of keeping the front's cells
-  out of that corner crashed or stopped the detailed placer. The placed database alone routes
-  in 12 extra iterations with the request data at +435 ps, so the tree stage's cells and clock
-  nets are what tip the route over (runs/032-top-route-detours.rst).
+  out of that corner crashed or stopped the detailed placer. Run 33, with the chain ports of the
+  west slices right below their pins, routed after 15 extra iterations at -186.1 ps, hold -42.4
+  ps at FF, before repair. Its global-route stage was still repairing at the end of the session,
+  and one route of each does not show that the port change, and not chance, made the difference
+  (runs/032-top-route-detours.rst).
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
