@@ -137,18 +137,19 @@ Open:
 - Runs 32 and 33 traced run 31's top. Its tree stage now ends at -23.3 to -47.7 ps with hold
   met, after three changes: the slices' chain ports stand below their slices, `u_slice2`'s miss
   and fill requests take the channel between the slice rows instead of a 550 um way through the
-  band, and a late clock leaf far from its sinks moves to them before it is retapped. The first
-  global route is still the block: it clears its overflow only after about 60 extra iterations
-  and reads -3,150.8 ps before repair (run 32), because it detours the request FIFO's data from
-  the west column to `u_front.slot_data` by up to 350 um round the slices. The band's west end,
+  band, and a late clock leaf far from its sinks moves to them before it is retapped. Run 32's
+  first global route cleared its overflow only after 61 extra iterations and read -3,150.8 ps
+  before repair, because it detoured the request FIFO's data from the west column to
+  `u_front.slot_data` by up to 350 um round the slices. The band's west end,
   where the two SRAMs leave only M6 and a 7 um row, also holds about 1,850 of the front's cells
   west of the descriptor SRAM, whose nets cross the same span. Timing-driven global routing,
   CUGR and a smaller layer adjustment did not help, and four ways of keeping the front's cells
   out of that corner crashed or stopped the detailed placer. Run 33, with the chain ports of the
   west slices right below their pins, routed after 15 extra iterations at -186.1 ps, hold -42.4
-  ps at FF, before repair. Its global-route stage was still repairing at the end of the session,
-  and one route of each does not show that the port change, and not chance, made the difference
-  (runs/032-top-route-detours.rst).
+  ps at FF, before repair. One route of each does not show that the port change, and not chance,
+  made the difference (runs/032-top-route-detours.rst). Run 33's global-route stage was still
+  repairing at the end of the session, and the top's detailed route, ECO, GDS and sign-off run
+  are still to do.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
