@@ -430,10 +430,11 @@ between 49.0 um and the notch at 238.4 um, and ``clk_smp`` joins them there as t
 the 12% line (563 pins). Scan pins and the
 resets sit on the south edge. Keeping every east and west pin above the
 12% line lets floorplan B keep them where they are. The slices' chain ports stand in two groups
-on the south edge, each below its slice column's scan pins (east of the descriptor SRAM in the
-west column), and the resets, ``scan_en``, ``scan_mode`` and the top's own chains lie between
-the groups. Spread over the edge in port order, ``u_slice2``'s chain outputs ran 230 um along
-the band to their ports and missed their output budget by 99 ps after the tree (run 31).
+on the south edge, each right below its slice column's scan pins, so that their nets run
+straight down on M5 and M7 (over the descriptor SRAM in the west column). The resets,
+``scan_en``, ``scan_mode`` and the top's own chains lie between the groups. Spread over the
+edge in port order, ``u_slice2``'s chain outputs ran 230 um along the band to their ports and
+missed their output budget by 99 ps after the tree (run 31).
 
 Inside a slice the four texel banks (16.72 x 84 um each) stand in a row near the south edge, R0
 with their pins on their west side facing their lanes, so that fill data enter under the banks
