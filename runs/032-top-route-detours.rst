@@ -174,7 +174,10 @@ Not done
 --------
 
 Run 32's global-route stage was stopped in its first repair, which had run for over two hours
-on the -3,150.8 ps route. Run 33's global-route stage was still repairing when this record was
-written, and its detailed route, ECO, GDS and the whole sign-off run of the top were not
+on the -3,150.8 ps route. Run 33's global-route stage was stopped in its first repair, when the
+slew repair had resized 1,501 cells and put 605 buffers on 635 nets and the setup repair had
+started at -269.6 ps (418 endpoints, worst ``u_front.u_request_read.u_slot_gate.u_icg_group1/ENA``)
+without a further report line in 15 minutes. So no global-route database of run 33 was written,
+and its detailed route, ECO, GDS and the whole sign-off run of the top were not
 reached. The chain-port change was judged before run 33's route on the initial overflow of the
 placed database only (2,323 units at the band's west end against 2,372).

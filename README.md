@@ -147,9 +147,9 @@ Open:
   out of that corner crashed or stopped the detailed placer. Run 33, with the chain ports of the
   west slices right below their pins, routed after 15 extra iterations at -186.1 ps, hold -42.4
   ps at FF, before repair. One route of each does not show that the port change, and not chance,
-  made the difference (runs/032-top-route-detours.rst). Run 33's global-route stage was still
-  repairing at the end of the session, and the top's detailed route, ECO, GDS and sign-off run
-  are still to do.
+  made the difference (runs/032-top-route-detours.rst). Run 33's global-route stage was stopped in
+  its first setup repair, which started at -269.6 ps, so it wrote no database, and the top's
+  detailed route, ECO, GDS and sign-off run are still to do.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
