@@ -160,9 +160,52 @@ have taken over an hour and then ended with the same whole route, which took bac
 gain in both rounds of this stage. The ECO on extracted wires repairs with estimates on the nets
 it changes only, which took minutes on run 28's routed top.
 
+It ran in the make chain at 12 threads, to the flow's last iteration (9), in 1 h 14 min with a
+peak of 20.3 GB, and ended with no violation and no antenna net. This is the first routed top
+without violations. Runs 19, 24 and 28 had left 2, 1 and 12 shorts at ``u_slice1``'s east edge,
+and the edge is clean here with M6 closed over each slice and M7 closed along its edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Run 28
+     - Run 33
+   * - 0
+     - 22,870
+     - 23,259
+   * - 1
+     - 5,842
+     - 6,291
+   * - 2
+     - 5,176
+     - 5,467
+   * - 3
+     - 451
+     - 525
+   * - 4, 5
+     - 110, 47
+     - 147, 55
+   * - 6 to 9
+     - 25 at 6
+     - 3, 3, 0
+
+.. code-block:: text
+
+   Detailed route: 0 violations, 0 antenna nets
+   route_violations 0
+   antenna_nets 0
+
+The stage's slack figures are still the global route's estimates (-117.1 ps).
+
 Not done
 --------
 
 The ECO, final stage, GDS and the whole sign-off run of the top were not reached in this run.
+The detailed-routed database stands in the make chain's build folder, so the next step is
+``make ... build/tmu_top/eco.odb`` from it.
 The front's enable paths need either the route to stop adding 150 ps on them or the RTL to
-start those enables earlier. Neither was changed here.
+start those enables earlier. The fill bus into ``u_slice0`` has about 405 ps for some 330 um of
+wire from the back column, and the route's detours use it up. Its pipeline register could stand
+nearer the band's middle, or ``u_slice0`` could take the bus through a relay as the north
+slices do, which the 5-cycle fill target allows. None of these was changed here.

@@ -1110,6 +1110,17 @@ them. Records are beside this table.
      - 0
      - 
      - 38,663
+   * - 33
+     - 12-23 10:20
+     - b2d9283
+     - top
+     - detailed route (9 iterations), global-route estimates
+     - -117.1
+     - -4,483
+     - +0.4 (SS), -3.6 (FF)
+     - 0
+     - 0
+     - 38,663
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

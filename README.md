@@ -147,9 +147,18 @@ Open:
   out of that corner crashed or stopped the detailed placer. Run 33, with the chain ports of the
   west slices right below their pins, routed after 15 extra iterations at -186.1 ps, hold -42.4
   ps at FF, before repair. One route of each does not show that the port change, and not chance,
-  made the difference (runs/032-top-route-detours.rst). Run 33's global-route stage was stopped in
-  its first setup repair, which started at -269.6 ps, so it wrote no database, and the top's
-  detailed route, ECO, GDS and sign-off run are still to do.
+  made the difference (runs/032-top-route-detours.rst).
+- Run 33's global-route stage, started again, ran to its end in 3 h 35 min at -117.1 ps (151
+  endpoints), hold -3.6 ps at FF on one endpoint, and no overflow. Its setup repair is slow
+  because every move reroutes its nets in the congested grid, and the whole route that ends the
+  stage took back 67 ps of the second round's gain. The worst paths are the fill bus into
+  `u_slice0` and the descriptor cache's clock-gate enables, within a few picoseconds or met on
+  placement parasitics, to which the route's detours in the band add 150 to 190 ps. A
+  resistance-aware global route of the same tree-stage database read -129.0 ps against
+  -186.1 ps before repair, and is not yet in the flow
+  (runs/033-top-global-route-stage.rst). Its detailed route, started at that slack, ended with
+  no violation and no antenna net, the first routed top without shorts at `u_slice1`'s edge.
+  The top's ECO, GDS and sign-off run are still to do.
 - Floorplan B is not started. The design is not signed off.
 
 ## Tools
