@@ -4,7 +4,9 @@
 # input hashes that is rewritten only when a hash differs.
 
 export FLOW_HOME ?= /opt/orfs/flow
-export THREADS ?= 8
+# Routes and repairs repeat exactly only at one thread count, so it is pinned
+override THREADS := 12
+export THREADS
 export TMPDIR ?= /tmp
 BUILD := build
 OPENROAD := openroad -no_init -exit
@@ -84,6 +86,10 @@ $(BUILD)/%/place_global.inputs: $(BUILD)/%/pdn.odb FORCE
 
 $(BUILD)/%/place_global.odb: $(BUILD)/%/place_global.inputs
 	$(call openroad_stage,$*,flow/place_global.tcl,place_global)
+
+# Starting utilization of the slice, from its floorplan
+$(BUILD)/tmu_slice/start.json: $(BUILD)/tmu_slice/floorplan.odb flow/report_start.tcl
+	$(call openroad_stage,tmu_slice,flow/report_start.tcl,report_start)
 
 # Layout report of the global placement, written by the same stage
 $(BUILD)/%/layout_global.json: $(BUILD)/%/place_global.odb
@@ -256,17 +262,17 @@ tmu_top-gds: $(BUILD)/tmu_top/final.gds
 # Our own checks run after sign-off, whatever its verdict, and each failure counts.
 signoff: tmu_slice tmu_top
 	signoff run signoff/tmu_slice.toml; slice=$$?; signoff run signoff/tmu_top.toml; top=$$?; \
-	  own=0; for check in scan-shift four-state flat-timing figures; do \
+	  own=0; for check in check-floorplan scan-shift four-state flat-timing figures; do \
 	    $(MAKE) $$check || own=1; done; \
 	  test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0
 
 # Continuous integration: the slice through global placement. The stages fail on a
 # constraint that reads with a warning, an unconstrained endpoint, an illegal macro
 # or an unconnected supply. The layout report feeds the floorplan check.
-ci-place: $(BUILD)/tmu_slice/place_global.odb $(BUILD)/tmu_slice/layout_global.json
+ci-place: $(BUILD)/tmu_slice/place_global.odb $(BUILD)/tmu_slice/layout_global.json $(BUILD)/tmu_slice/start.json
 
 # Floorplan and scan targets of both levels
-check-floorplan: $(BUILD)/tmu_slice/layout.json $(BUILD)/tmu_top/layout.json
+check-floorplan: $(BUILD)/tmu_slice/layout.json $(BUILD)/tmu_slice/start.json $(BUILD)/tmu_top/layout.json
 	python3 scripts/check_floorplan.py tmu_slice
 	python3 scripts/check_floorplan.py tmu_top
 

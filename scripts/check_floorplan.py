@@ -17,6 +17,10 @@ SRAM_ORIENT = {
     "u_l2_side.u_staging.u_staging_low.u_ram": "R0",
     "u_l2_side.u_staging.u_staging_high.u_ram": "R0",
 }
+# Starting utilization of the slice by floorplan, cells and macros over the core, in percent.
+# A slice more than a point under its figure is oversized, so that fails too.
+SLICE_UTILIZATION = {"A": 50.0, "B": 56.0}
+SLICE_UTILIZATION_SPAN = 1.0
 CHAIN_LIMIT = 1000
 PIN_FLOOR = 0.12
 CHANNEL_LIMIT = 12.0
@@ -94,28 +98,44 @@ def interface_side(design, name):
     return "south"
 
 
-def check(design, settings_path, layout_path):
+def check(design, settings_path, layout_path, floorplan):
     failures = []
     spec = SPEC[design]
     settings = read_settings(settings_path, os.path.dirname(layout_path))
     with open(layout_path) as handle:
         layout = json.load(handle)
 
-    # Utilization of the core by cells, taps and macros
+    # Utilization of the core by cells, taps and macros. The slice's target is its starting
+    # figure, from the floorplan's own report beside the layout report.
     margin = float(setting(settings, "core_margin"))
     outline = [tuple(point) for point in layout["outline"]]
     core_area = polygon_area(inset(outline, margin))
     basis = setting(settings, "utilization_basis")
+    if design == "tmu_slice":
+        with open(os.path.join(os.path.dirname(layout_path), "start.json")) as handle:
+            start = json.load(handle)
+        if start["stage"] != "floorplan" or start["macro_area_um2"] != layout["macro_area_um2"]:
+            failures.append(f"start report of stage {start['stage']}, macros {start['macro_area_um2']} um2")
+        placed = 100 * (layout["cell_area_um2"] + layout["macro_area_um2"]) / core_area
+        print(f"utilization {placed:.2f}% at the {layout['stage']} stage")
+        layout = dict(layout, cell_area_um2=start["cell_area_um2"])
     if basis == "core":
         utilization = 100 * (layout["cell_area_um2"] + layout["macro_area_um2"]) / core_area
     elif basis == "free":
         utilization = 100 * layout["cell_area_um2"] / (core_area - layout["macro_area_um2"])
     else:
         raise ValueError(f"utilization_basis {basis}")
-    low, high = (float(value) for value in setting_list(settings, "target_utilization_pct"))
-    print(f"utilization {utilization:.1f}% ({basis}, core {core_area:.0f} um2, range {low:g} to {high:g})")
+    if design == "tmu_slice":
+        if basis != "core":
+            failures.append(f"utilization_basis {basis}, the slice's target counts over the core")
+        high = SLICE_UTILIZATION[floorplan]
+        low = high - SLICE_UTILIZATION_SPAN
+    else:
+        low, high = (float(value) for value in setting_list(settings, "target_utilization_pct"))
+    print(f"starting utilization {utilization:.2f}% ({basis}, core {core_area:.0f} um2, floorplan {floorplan}, "
+          f"range {low:g} to {high:g})")
     if not low <= utilization <= high:
-        failures.append(f"utilization {utilization:.1f}% outside {low:g} to {high:g}")
+        failures.append(f"utilization {utilization:.2f}% outside {low:g} to {high:g}")
 
     # Keep-outs and macro orientation, as placed and as set
     halo = float(setting(settings, "macro_halo"))
@@ -238,6 +258,7 @@ def main():
     parser.add_argument("design", choices=sorted(SPEC))
     parser.add_argument("--settings", help="flow settings (default flow/DESIGN/config.tcl)")
     parser.add_argument("--layout", help="layout report (default build/DESIGN/layout.json)")
+    parser.add_argument("--floorplan", choices=sorted(SLICE_UTILIZATION), default="A")
     arguments = parser.parse_args()
     settings = arguments.settings or f"flow/{arguments.design}/config.tcl"
     layout = arguments.layout or f"build/{arguments.design}/layout.json"
@@ -246,7 +267,7 @@ def main():
             print(f"FAIL {arguments.design}: {path} is missing")
             return 2
     try:
-        failures = check(arguments.design, settings, layout)
+        failures = check(arguments.design, settings, layout, arguments.floorplan)
     except (KeyError, ValueError, OSError, tkinter.TclError) as error:
         print(f"FAIL {arguments.design}: a report or setting could not be read ({error})")
         return 2

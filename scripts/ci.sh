@@ -32,10 +32,10 @@ signoff_step() {
 
 # Lane 1: physical flow of the slice, then the early checks of both levels
 physical() {
-  step flow_slice_place_global make THREADS=6 ci-place
+  step flow_slice_place_global make ci-place
   step floorplan_check python3 scripts/check_floorplan.py tmu_slice --layout build/tmu_slice/layout_global.json
   signoff_step early_slice signoff/tmu_slice.toml --early build/tmu_slice/place_global.odb
-  step synth_top make THREADS=6 tmu_top-synth
+  step synth_top make tmu_top-synth
   signoff_step early_top signoff/tmu_top.toml --early build/tmu_top/synth.v
 }
 

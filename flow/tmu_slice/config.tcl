@@ -9,13 +9,13 @@ set synth_keep_modules {}
 set block_lefs {}
 set block_libraries {SS {} TT {} FF {}}
 
-# Die and rows: cells after the scan swap and macros fill 50% of the core at the start. The
-# width plus an 11.88 um channel falls on the top's 0.432 um grid, the height plus one on its 2.16 um grid.
+# Die and rows: cells after the scan swap and macros fill just under 50% of the core at the start.
+# The width plus an 11.88 um channel falls on the top's 0.432 um grid, the height plus one on its
+# 2.16 um grid.
 set die_width 165.240
-set die_height 169.560
+set die_height 173.880
 set core_margin 1.080
 set utilization_basis core
-set target_utilization_pct {40 60}
 
 # Routing
 set min_route_layer M2

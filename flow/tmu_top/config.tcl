@@ -17,9 +17,9 @@ set block_libraries [dict create \
 
 # Notched die: the notch at the north-east corner holds no cells, wires, pins or supply
 set die_width 440.856
-set die_height 408.240
+set die_height 416.880
 set notch_x 378.864
-set notch_y 238.410
+set notch_y 242.730
 set core_margin 1.080
 # Utilization of the top counts its own cells over the core that macros leave free
 set utilization_basis free
@@ -46,7 +46,7 @@ set slice_edge_m7_strip_um 1.0
 # added above it carry about 300 more.
 set slice_master tmu_slice
 set slice_orient R0
-set slice_places {u_slice0 {24.192 56.160} u_slice1 {201.312 56.160} u_slice2 {24.192 237.600} u_slice3 {201.312 237.600}}
+set slice_places {u_slice0 {24.192 56.160} u_slice1 {201.312 56.160} u_slice2 {24.192 241.920} u_slice3 {201.312 241.920}}
 
 # SRAMs: reorder buffer and descriptor table at the band's west end, staging in the back column.
 # Every pin of these SRAMs is on one edge, west at R0. The two at the band's west end are
@@ -72,9 +72,9 @@ set place_fences 1
 # The level's own logic, the reset synchronizers of the band and the slices, joins the band's fence
 set own_logic_fence u_front
 set fences {
-  u_shader_side {1.080 56.160 23.328 407.160}
+  u_shader_side {1.080 56.160 23.328 415.800}
   u_front {1.080 1.080 366.120 55.620}
-  u_l2_side {367.200 1.080 439.776 237.330}
+  u_l2_side {367.200 1.080 439.776 241.650}
 }
 
 # Pins: shader on the west edge, L2 on the east edge, all above 12% of the die height
