@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below gives the failing case that was shown, its severity, the fix now in the plan and
-in doc/plan.rst, and what covers it. Coverage marked *planned* is not in place yet.
+in the plan, and what covers it. Coverage marked *planned* is not in place yet.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ in doc/plan.rst, and what covers it. Coverage marked *planned* is not in place y
      - A descriptor write is accepted and ``rst_smp_n`` falls before the sampler reads it from
        the request FIFO; the write is lost while the shader core takes it as done.
      - moderate
-     - doc/interface.rst states that a reset of either domain loses every accepted packet not
+     - The interface specification states that a reset of either domain loses every accepted packet not
        yet executed, descriptor writes included, returns no response for a lost quad, and that
        the shader core must rewrite its descriptors after a sampler reset.
      - Bench runs ``reset_smp`` and ``reset_shd``: no response for a lost quad, rewritten
@@ -96,7 +96,7 @@ delays, the 4-cycle fill path, and the 1% and 2% split of the static drop.
 Review of the resized floorplan
 -------------------------------
 
-Floorplan A was sized again after trial synthesis (doc/plan.rst, "Floorplan A"), and the change
+Floorplan A was sized again after trial synthesis (the plan, "Floorplan A"), and the change
 was reviewed the same way, by a reviewer who had only the requirements and the plan.
 
 .. list-table::
@@ -198,7 +198,7 @@ through the design as it then stood, and each held.
      - serious
      - The specification now gives per-axis weights. 3x3 places its passes at ``u - 1`` with
        the fraction of ``u``, which gives (1-g, 1, g)/2. 4x4 weights its passes so that each
-       axis gets (1-f, 2-f, 1+f, f)/4. doc/interface.rst has worked examples.
+       axis gets (1-f, 2-f, 1+f, f)/4. The interface specification has worked examples.
      - Reference model tests against the exact per-axis filters at every fraction, the
        examples at ``u = v = 10.5``, mirror symmetry, and regenerated cases, unit vectors and
        bench runs.
@@ -211,8 +211,8 @@ through the design as it then stood, and each held.
      - The plan did not say what the port budgets count from. The specification's port limits
        count from the mean clock arrival at the registers on port paths, and sign-off's clock
        check holds those registers close to that mean, so the block's own insertion delay does not come
-       out of the 490 ps. doc/integration.rst now asks the chip's tree to deliver ``clk_smp``
-       early by the insertion delay that the block's timing view gives, as it must for any
+       out of the 490 ps. The integration notes now ask the chip's tree to deliver ``clk_smp``
+       early by the block's insertion delay, which the top's clock report gives, as it must for any
        hardened block. An early tap for the L2 registers was rejected, because it would move
        them away from the mean.
      - Sign-off's timing and clock checks with propagated clocks, and the clock report of each
@@ -256,7 +256,7 @@ requirements and that plan reviewed the change.
      - serious
      - None in the RTL: run 24's extracted route met ``u_slice0``'s fill pins, which the
        estimate does not show, since the band path there is short of the climb's detours. Relays
-       for both slices of a column would give every slice the same 5-cycle fill latency, at the
+       for both slices of a column would give every slice the same 4-cycle fill latency, at the
        price of changing the placement of slice registers, and stay the fallback.
      - Sign-off timing and flat timing of the next routed top.
    * - DR-20
@@ -285,13 +285,13 @@ requirements and that plan reviewed the change.
        never read. The relay is flushed with the bus, as the staging is.
      - Bench run ``reset_shd``.
 
-Three minor findings were settled without a change. The north fill budget stays 540 ps in,
-although 430 ps on the top's side against 80 ps on the slice's is not an even split, because the
-slice is signed off with it. The bus register drives pins of two slices and is left where the
-placer put it, and the relays are the level's own logic, so they join the band's fence and are
-moved under their slice's pins like every other slice register. The relays add 1,044 flops, their
-data gated by the slice's fill valid, and are scanned like the rest; the next synthesis gives the
-sizes. The reviewer found sound: the fill latency of 5 cycles against the limit of 5, the hit
-latency, a fill arriving a cycle later, the order of fills to one slice, a sampler reset with a
-line in a relay, the order between slices, landed notices against the relayed bus, the staging
-read and arbitration, and hold on the relay's paths.
+Three minor findings were settled without a change. The north fill budget stays 540 ps in, although
+430 ps on the top's side against 80 ps on the slice's is not an even split, because the slice is
+signed off with it. The bus register drives pins of two slices and is left where the placer put it,
+and the relays are the level's own logic, so they join the band's fence and are moved under their
+slice's pins like every other slice register. The relays add 1,044 flops, their data gated by the
+slice's fill valid, and are scanned like the rest; the next synthesis gives the sizes. The reviewer
+found sound: the north slices' fill latency of 4 cycles, from the staging SRAMs' read address to the
+banks' write, against the limit of 5, the hit latency, a fill arriving a cycle later, the order of
+fills to one slice, a sampler reset with a line in a relay, the order between slices, landed notices
+against the relayed bus, the staging read and arbitration, and hold on the relay's paths.

@@ -3,12 +3,12 @@ Integration notes
 
 These notes are for whoever places ``tmu_top`` in the shader core's floorplan. They give what
 the block expects from its surroundings; the ports themselves are specified in
-doc/interface.rst and the floorplan in doc/plan.rst.
+the interface specification and the floorplan in the plan.
 
 Outline and pins
 ----------------
 
-The block is a notched rectangle of 440.856 x 408.240 um with a 61.992 x 169.830 um notch at its
+The block is a notched rectangle of 440.856 x 416.880 um with a 61.992 x 174.150 um notch at its
 north-east corner, left for the shader core's L1 data macros. The notch holds no cells, wires,
 pins or supply of the block. The shader channel and ``clk_shd`` are on the west edge, the L2
 ports and ``clk_smp`` on the east edge below the notch, and scan, ``scan_en``, ``scan_mode`` and
@@ -22,11 +22,15 @@ Clocks and resets
 ``clk_smp`` is the sampler clock at 1.125 GHz, shared with the L2 fabric, so the L2 ports are
 synchronous to it and must be timed with it; the block's budget is 490 ps of input and output
 delay on those ports. ``clk_shd`` is the shader core's clock at 1.0 GHz, asynchronous to
-``clk_smp``, with 450 ps on the shader channel. Both budgets count from the mean clock arrival at
+``clk_smp``, with 450 ps on the shader channel. The crossings are bounded by one sampler period
+(888 ps), so a shader clock faster than that needs tighter bounds than the block was built with.
+Both budgets count from the mean clock arrival at
 the block's registers, so the clock's insertion delay inside the block does not come out of them.
 The chip's clock tree must therefore deliver ``clk_smp`` to the block's pin early by the block's
-insertion delay, which the timing view gives, so that the L2 fabric's registers and the block's
-port registers are clocked together. The same holds for ``clk_shd`` and the shader core.
+insertion delay, so that the L2 fabric's registers and the block's port registers are clocked
+together. The same holds for ``clk_shd`` and the shader core. That delay is the mean arrival at
+the top's registers, which the clock report of the top's final database gives for each clock at
+SS and FF on extracted parasitics (``make build/tmu_top/clock_report.txt``).
 
 Both resets may be asserted at any time, but both clocks must run, because each reset is caught
 and then synchronized on both edges inside the block. At power-up ``rst_smp_n`` must be held for
@@ -49,6 +53,6 @@ held low.
 Views
 -----
 
-The block is not signed off yet, and its hand-off views (GDS, LEF, Liberty, netlist, SPEF) are
-not built; the Makefile builds both levels to placement and the slice's abstract and timing
-views. The SRAM figures rest on typical-only Liberty and are estimates.
+The block is not signed off yet. The Makefile builds both levels to GDS, with their netlists and
+SPEF, and the slice's LEF and Liberty. Only the top's LEF and Liberty are not built. The SRAM
+figures rest on typical-only Liberty and are estimates.

@@ -12,7 +12,8 @@ Top-level ports
 
 Every port is registered inside the block. Each ready and valid output is the AND of its
 register with registers that close the port around a reset (see `Resets`_), which is the only
-logic between the registers and the pins.
+logic between the registers and the pins. On every valid/ready channel an offered transfer holds
+valid and its data until it is taken, and only a reset withdraws it.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ logic between the registers and the pins.
    * - ``clk_shd``
      - in
      -
-     - Shader clock, 1.0 GHz, asynchronous to ``clk_smp``.
+     - Shader clock, 1.0 GHz, asynchronous to ``clk_smp``. The reset timing holds for periods
+       from 0.74 to 2.0 ns.
    * - ``rst_smp_n``
      - in
      - async
@@ -237,9 +239,10 @@ timing does. A quad is looked up while it is the oldest packet in the request FI
 index that it names and the cache lacks, it stays there one sampler cycle longer while that
 descriptor is read from the table. The packets behind it wait with it. Every descriptor write
 and every read puts its descriptor into the cache, and a descriptor leaves the cache only when
-another one is put in while the cache is full, never while the oldest quad names it. Once a workload's descriptors, eight at most, are all in
-the cache, its quads do not wait for descriptors again until another descriptor is written or
-named.
+another one is put in while the cache is full, never while the oldest quad names it. A write to an
+index that the cache holds updates that entry. Once a workload's descriptors, eight at most, are
+all in the cache, its quads do not wait for descriptors again until another descriptor is written
+or named.
 
 Texel addressing
 ----------------
@@ -416,8 +419,7 @@ Responses
 ---------
 
 Every quad returns exactly one response, and responses come in the order in which their quads were
-accepted. Descriptor writes, invalidates and reserved packets return none. A response holds
-``shd_rsp_valid`` and its data until it is taken.
+accepted. Descriptor writes, invalidates and reserved packets return none.
 
 L2 ports
 --------
@@ -483,7 +485,8 @@ catcher and two synchronizer flops, so that a domain sees it only at its own clo
 every port output changes only at a rising edge of its own clock. No port accepts or offers a
 transfer while the logic behind it is in reset. At power-up ``rst_smp_n`` must be held for at
 least 12 sampler cycles, which brings the sampler's reset sequence to a known state from any
-start.
+start. This also resets the shader side, so ``rst_shd_n`` need not be pulsed, and the ports are
+undefined until the sampler's stop has closed them.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +509,7 @@ start.
        late fill never lands in a reused entry. ``l2_req_valid`` and ``l2_fill_ready`` keep
        working, and requests already made are still sent.
    * - Both
-     - Both of the above.
+     - Both of the above. Each port opens at the later of the edges that the two sequences give.
 
 The port timing follows in clock edges, counted from the change of the reset input, whose first
 rising edge is edge 1. The figure in parentheses applies when the input changes within the setup
@@ -537,12 +540,17 @@ time of an edge, so that the first synchronizer flop takes one edge longer to se
      - ``shd_req_ready`` rises at ``clk_shd`` edge 4 (5), and not before edge 7 (8) after the
        fall.
 
+When pulses overlap a sequence, each fall closes the ports as the table gives, the ports may open
+between pulses, and after the last pulse they open no later than the table gives for that pulse
+alone.
+
 A sampler reset alone leaves the shader core running, and its ports keep transferring until
 they drop. A response taken there is a valid response, and a packet accepted there is lost like
 any packet accepted before a reset. While ``rst_shd_n`` is asserted the shader core must hold
 ``shd_req_valid`` and ``shd_rsp_ready`` low, because the ports can still take a transfer at the
-first two (three) ``clk_shd`` edges after the fall. A packet accepted there is lost in the same
-way.
+first two (three) ``clk_shd`` edges after the fall. A short pulse can end before those edges,
+and the core may then drive both signals again. A response taken at those edges is valid, and a
+packet accepted there is lost in the same way.
 
 The L2 fabric shares ``rst_smp_n``. It must forget every request it has taken when the reset is
 asserted, however short the pulse, and also any request taken at the few edges before the L2
@@ -597,7 +605,8 @@ entry.
      - Synchronous reset, active low, from the top's sampler-domain synchronizer.
    * - ``px_valid``
      - in
-     - A pixel or an invalidate. Spends one ``px`` credit (8 at reset).
+     - A pixel or an invalidate. Spends one ``px`` credit (8 at reset). An invalidate returns its
+       ``px`` credit and no result.
    * - ``px_inval``
      - in
      - With ``px_valid``, an invalidate instead of a pixel.
@@ -605,7 +614,11 @@ entry.
      - in
      - Level from a register at the top, high while the sampler domain is flushed (at least 8
        cycles for each shader reset) and while it is in reset. Flushes the slice as `Resets`_
-       says.
+       says. The top ignores ``px_credit``, ``res_*`` and ``fill_req_*`` from the edge at which
+       ``px_flush`` rises to the edge before it falls. The slice holds ``px_credit``,
+       ``res_valid`` and ``fill_req_valid`` low from the second edge after ``px_flush`` rises
+       until the second edge after it falls, and after that these ports concern only pixels sent
+       after the flush.
    * - ``px_mode[1:0]``
      - in
      - Footprint mode.
@@ -660,7 +673,8 @@ the tag valid bits. An entry that still waits for L2 stays allocated, its reques
 on the miss channel, and it is freed without a bank write when its ``fill_landed_valid``
 arrives. The top flushes its fill requests, the fill bus and the north slices' fill relays at the
 same time, so no line asked for before a flush reaches a slice after it. A north slice receives
-its fills and landed notices one cycle later than a south slice, through its relay.
+its fills and landed notices one cycle later than a south slice, through its relay. A landed notice
+or a fill may come any number of cycles, one or more, after the request that it answers.
 
 Scan
 ----

@@ -6,7 +6,7 @@ coordinates from the shader core, looks their texels up in four private texel ca
 each texel with the pixel's reference depth and returns one 16-bit filtered result per pixel. It
 is built in ASAP7 as two levels: ``tmu_slice``, a hardened partition placed four times
 (``u_slice0`` to ``u_slice3``), and ``tmu_top``, which holds the slices, the shared front and back
-logic and four SRAMs. What is seen at the ports is specified in doc/interface.rst; this document
+logic and four SRAMs. What is seen at the ports is specified in the interface specification; this document
 is the design behind it.
 
 Data flow
@@ -57,7 +57,7 @@ are split by texel parity, so a 2x2 pass reads one texel from each bank, also ac
 Each bank has its own lane (texel select, unorm to FP32 conversion, FP32 bias add and compare),
 and only four pass bits leave the lanes. The weight stage sums the bilinear weights of the
 passing positions, packs the pass bits for gather and adds up four passes for 3x3 and 4x4, with the per-axis
-weights that doc/interface.rst gives for each.
+weights that the interface specification gives for each.
 
 The top collects each slice's results in a small in-order FIFO and writes a reorder-buffer row
 once all four results of the oldest quad are in. The shader side reads the rows in order. Misses
@@ -156,10 +156,11 @@ costs one cycle between the FIFO and edge 0 that the budget does not count, and 
 FIFO's eight entries. A stream of one-line hits still leaves the slot at every sampler edge that has
 a quad behind it, since the slot refills at the edge at which its quad leaves.
 
-A staged line takes one cycle in the staging SRAM, one to the bus pipeline register, one to the
-slice's fill register and one to the bank write: 4 cycles against the limit of 5. A line for a
-north slice passes one more register, a relay in the band under that slice's pins (see
-`Floorplan A`_), and takes 5 cycles.
+Fill latency is counted from the edge at which the staging SRAMs take the read address to the
+edge at which the slice's banks take the write. The line enters the fill bus register at the next
+edge and the slice's fill register at the one after, and the banks are written at the third, so a
+south slice takes 3 cycles. A line for a north slice passes one more register, a relay in the band
+under that slice's pins (see `Floorplan A`_), and takes 4 cycles against the limit of 5.
 
 Clocks
 ------
@@ -276,13 +277,6 @@ low at least 3.2 ns before the sampler logic is reset. A fourth shader edge woul
 accepted at the edge at which the ports drop is written while the shader side is still running,
 and is lost with the reset.
 
-The shader side clears its pointers one edge after its ports close, while the sampler still
-runs for up to five nanoseconds. The request FIFO's read side then sees a write pointer that
-went back to zero and can fetch old entries, so the sampler can execute again a few packets that
-it had executed before. All that it does then is undone by the reset, except descriptor
-writes, which can put older data back into the table. This is why the shader core must rewrite
-its descriptors after a sampler reset.
-
 The sampler domain takes the shader reset, seen through its own synchronizer, as a flush, a
 level that changes only at sampler edges. It holds the front (request FIFO read side, descriptor
 cache, dispatch and collector) in reset, reaches the slices as ``px_flush`` through the dispatch
@@ -356,24 +350,25 @@ Floorplan A
    * - Item
      - Size
    * - Slice
-     - 165.240 x 169.560 um, 49.9% starting utilization
+     - 165.240 x 173.880 um, 49.8% starting utilization (cells with taps, and macros, over the core)
    * - Die bounding box
-     - 440.856 x 408.240 um, 179,975 um2: 24.2 + 165.2 + 11.9 + 165.2 + 74.3 across and
-       56.2 + 169.6 + 11.9 + 169.6 + 1.1 up
+     - 440.856 x 416.880 um, 183,784 um2: 24.2 + 165.2 + 11.9 + 165.2 + 74.3 across and
+       56.2 + 173.9 + 11.9 + 173.9 + 1.1 up
    * - Die area without the notch
-     - 169,447 um2
+     - 172,988 um2
    * - Notch
-     - 61.992 x 169.830 um at the north-east corner, from (378.864, 238.410)
+     - 61.992 x 174.150 um at the north-east corner, from (378.864, 242.730)
    * - Channels between slices
      - 11.88 um
 
 The plan started from a slice of about 142 x 146 um and a die of about 394 x 354 um, sized for
 the 24,000-cell estimate. The slice synthesizes to 54,134 cells with its pending queue of 16
 (12,784 um2 with its macros' Liberty area of 5,805 um2), so the outline was derived again for the
-specification's 50% starting utilization: 6,979 um2 of cells, 683 um2 more for the scan flops
-and 5,969 um2 of macros as their LEF outlines place them need a core of 27,261 um2, and the core
-is 163.08 x 167.40 um. The die grows with the
-slices; the band, the columns, the channels and the notch's width keep their sizes.
+specification's 50% starting utilization. The floorplan's cells, with their scan flops and taps,
+take 7,973 um2 and the macros 5,969 um2 as their LEF outlines place them (run 34), which needs a
+core of 27,884 um2. The core is 163.08 x 171.72 um, its height a whole number of the top's
+2.16 um steps. The die grows with the slices; the band, the columns, the channels and the
+notch's width keep their sizes.
 
 The four slices stand R0 in a 2x2 grid: ``u_slice0`` south-west, ``u_slice1`` south-east,
 ``u_slice2`` north-west and ``u_slice3`` north-east. Each slice has its interface pins on its
@@ -424,9 +419,9 @@ M6 over each slice itself, which leaves M7 open (run 13). The notch holds no cel
 or supply.
 
 The shader channel has 449 pins (``shd_*`` and ``clk_shd``). They sit on the west edge beside
-the west column, between its foot at 56.2 um, above 12% of the die height (49.0 um), and the
-top, 351 um of edge. The L2 ports have 562 pins on the east edge beside the back column,
-between 49.0 um and the notch at 238.4 um, and ``clk_smp`` joins them there as the lowest, above
+the west column, between its foot at 56.2 um, above 12% of the die height (50.0 um), and the
+top, 360 um of edge. The L2 ports have 562 pins on the east edge beside the back column,
+between 50.0 um and the notch at 242.7 um, and ``clk_smp`` joins them there as the lowest, above
 the 12% line (563 pins). Scan pins and the
 resets sit on the south edge. Keeping every east and west pin above the
 12% line lets floorplan B keep them where they are. The slices' chain ports stand in two groups

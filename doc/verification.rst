@@ -1,7 +1,7 @@
 Verification
 ============
 
-The design is verified against doc/interface.rst at four levels: a bit-exact reference model that
+The design is verified against the interface specification at four levels: a bit-exact reference model that
 generates the testbench's expected results, a self-checking testbench of the top level that also
 tests each slice where it stands, a unit testbench of the slice's back half, and two protocol
 models of the miss and fill rules. Sign-off's own checks (bench, coverage, mutants, gate-level
@@ -12,9 +12,9 @@ Reference model
 
 ``model/`` computes every response from the request packets and a memory image, with no cache
 state, since results never depend on it. ``model/gen_cases.py`` writes the testbench's cases
-into ``tests/cases/`` (format in doc/cases.rst). ``python3 -m unittest model.test_model`` holds
+into ``tests/cases/`` (format in Testbench cases). ``python3 -m unittest model.test_model`` holds
 the model to numpy's binary32 addition around the flush rules, to exact fractions for the unorm
-conversion, to the worked examples of doc/interface.rst and to hand-worked footprints; each of
+conversion, to the worked examples of the interface specification and to hand-worked footprints; each of
 eight deliberately broken copies of the model failed it.
 
 The 3x3 and 4x4 weights are checked in three independent ways. At every fraction, with a random
@@ -297,7 +297,7 @@ once on a bad input. Broken RTL was built only in a scratch folder.
 Protocol models
 ---------------
 
-``make model`` runs the two Murphi models of doc/models.rst with rumur; both pass, and each of
+``make model`` runs the two Murphi models of Protocol models with rumur; both pass, and each of
 three deliberately broken variants finds its error.
 
 Scan shift, four-state, flat timing and figures

@@ -5,7 +5,7 @@ Run on the RTL of 4c6970d (which is the frozen RTL) with the flow of ee87a55, 8 
 build folder of its own. The top was placed against the views of the slice placed in run 4,
 because the slice's ports did not change; its final run reads the routed slice's views.
 
-The second review of the plan (doc/design_review.rst, DR-13 to DR-17) changed three parts of the
+The second review of the plan (the design review, DR-13 to DR-17) changed three parts of the
 RTL. Each reset input is now caught and synchronized on both edges in every domain that uses it,
 a sampler reset closes the ports 8 cycles before the domain is reset, and the ports change only
 at their own clock's edges. The descriptor lookup moved ahead of the request FIFO's exit, into a

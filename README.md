@@ -37,7 +37,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Sampler rate, a quad per sampler clock | one row per sampler cycle, also after slices drift apart | 100.01 rows per 100 sampler cycles over whole phases, 100.06 over the first 8 rows after a miss (floors 97.87 and 95, from the measurement error); 91.15 before the credit change | bench `drain` at 372f7f5 |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d and again at b2d9283 |
-| Staging read to farthest bank write | at most 5 cycles | 4 (north slices, through their relays), 3 (south slices) | latency script at b2d9283 |
+| Staging read to farthest bank write | at most 5 cycles | 4 (north slices, through their relays), 3 (south slices), from the edge at which the staging SRAMs take the read address to the edge at which the banks take the write | latency script at b2d9283 |
 | Slice starting utilization | 50% | 50.6%, a miss (55.8% after routing) | runs 10 and 12, `scripts/figures.py` |
 | Channels between slices | at most 12 um | 11.88 um | run 12, `scripts/figures.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% of the final top's own cells, 2.9% for the design (321,487 cells) | runs 12 and 20, `scripts/figures.py` |
