@@ -134,7 +134,8 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 
 # Global route, with repair on its parasitics; it stops on overflow
 $(BUILD)/%/route_global.inputs: $(BUILD)/%/cts.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/route_global.tcl $(BLOCK_VIEWS_$*))
+	$(call stamp,$< $(SDC_$*) $(FLOW_BACKEND) flow/$*/config.tcl flow/route_global.tcl \
+	  $(wildcard flow/$*/route_global_*.tcl) $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/route_global.odb: $(BUILD)/%/route_global.inputs
 	$(call openroad_stage,$*,flow/route_global.tcl,route_global)

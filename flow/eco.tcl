@@ -47,17 +47,41 @@ if {[file exists flow/$design/eco_before.tcl]} {
   source flow/$design/eco_before.tcl
 }
 
+# Small setup misses alone go to the swap stage, whose flavour swaps move no wire. A level sets
+# eco_swap_only_below_ps for this, because the reroute below can cost more than it gains: on run
+# 34's slice it took 87 changed cells from -7.0 ps to -23.9 ps after the swaps. Hold then keeps
+# only what the route left, without the ECO's hold margin.
+set swap_only 0
+if {[info exists eco_swap_only_below_ps] && [llength $violation_nets] == 0} {
+  set figures [dict create]
+  set summary [open $build_dir/eco_before.summary]
+  foreach line [split [read $summary] \n] {
+    if {[llength $line] == 2} {
+      dict set figures {*}$line
+    }
+  }
+  close $summary
+  set worst [expr {min([dict get $figures setup_wns_SS_ps], [dict get $figures setup_wns_FF_ps])}]
+  if {$worst > -$eco_swap_only_below_ps && [dict get $figures hold_failing] == 0
+      && [dict get $figures slew_violations] == 0 && [dict get $figures capacitance_violations] == 0} {
+    set swap_only 1
+    puts "ECO: setup $worst ps and nothing else to repair, left to the swap stage"
+  }
+}
+
 # Slew, capacitance, setup and hold, recorded for incremental global route. Setup and slew get
 # margins because the reroute below moves every wire: with none, run 10's slice came out of it
 # 5.7 ps short of setup and 1.3 ps over the slew limit.
 set before [netlist_signature]
 set pins_before [net_pins]
 global_route -start_incremental
-repair_design_all_modes -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-# Buffer removal stays off: on run 31's routed slice it crashed repair_timing (a segmentation
-# fault in its slew estimate after buffer removal, behind RSZ-0075 warnings)
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps -skip_buffer_removal
-repair_hold $hold_margin_ps 5
+if {!$swap_only} {
+  repair_design_all_modes -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+  # Buffer removal stays off: on run 31's routed slice it crashed repair_timing (a segmentation
+  # fault in its slew estimate after buffer removal, behind RSZ-0075 warnings)
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps -skip_buffer_removal
+  repair_hold $hold_margin_ps 5
+}
 set after [netlist_signature]
 
 if {$after == $before && [llength $violation_nets] == 0} {

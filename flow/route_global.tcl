@@ -7,6 +7,10 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+set route_setup_margin_ps $setup_margin_ps
+if {[file exists flow/$design/route_global_before.tcl]} {
+  source flow/$design/route_global_before.tcl
+}
 
 # M6 closed over each slice's whole width. The slice's own M6 obstruction stops 0.6 um short of
 # its east edge, and the router landed M7 vias in that strip whose M6 enclosure touched the
@@ -49,7 +53,7 @@ report_backend_stage route_global_first
 # minute here, does not have.
 set before [netlist_signature]
 repair_design_all_modes
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin_ps
 repair_hold $hold_margin_early_ps 20
 clear_macros_then_legalize
 if {[netlist_signature] != $before} {
@@ -65,7 +69,7 @@ estimate_parasitics -global_routing
 set before [netlist_signature]
 set route_slew_margin_pct 15
 repair_design_all_modes -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin_ps
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin_ps
 repair_hold $hold_margin_early_ps 20
 if {[netlist_signature] != $before} {
   global_route -start_incremental

@@ -132,7 +132,8 @@ def check(design, settings_path, layout_path, floorplan):
         low = high - SLICE_UTILIZATION_SPAN
     else:
         low, high = (float(value) for value in setting_list(settings, "target_utilization_pct"))
-    print(f"starting utilization {utilization:.2f}% ({basis}, core {core_area:.0f} um2, floorplan {floorplan}, "
+    label = "starting utilization" if design == "tmu_slice" else "utilization"
+    print(f"{label} {utilization:.2f}% ({basis}, core {core_area:.0f} um2, floorplan {floorplan}, "
           f"range {low:g} to {high:g})")
     if not low <= utilization <= high:
         failures.append(f"utilization {utilization:.2f}% outside {low:g} to {high:g}")
