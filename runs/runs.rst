@@ -1121,8 +1121,96 @@ them. Records are beside this table.
      - 0
      - 0
      - 38,663
+   * - 34
+     - 12-23 21:30
+     - b2d9283
+     - slice
+     - floorplan, 173.88 um tall
+     -
+     -
+     -
+     -
+     -
+     - 55,841, 49.8% with taps
+   * - 34
+     - 12-23 21:40
+     - b2d9283
+     - slice
+     - placed
+     - -3.4
+     - -15
+     -
+     -
+     -
+     - 59,144
+   * - 34
+     - 12-23 22:16
+     - b2d9283
+     - slice
+     - detailed route, extracted
+     - -7.0
+     - -32
+     - +13.4 (SS), +1.3 (FF)
+     - 0
+     - 0
+     - 66,061
+   * - 34
+     - 12-23 22:44
+     - b2d9283
+     - slice
+     - final after an ECO that rerouted every wire, extracted
+     - -23.9
+     - -259
+     - +14.1 (SS), +6.0 (FF)
+     - 0
+     - 0
+     - 66,069
+   * - 34
+     - 12-23 23:05
+     - b2d9283
+     - slice
+     - final with swaps alone, extracted
+     - -4.1
+     - -25
+     - +13.4 (SS), +1.3 (FF)
+     - 0
+     - 0
+     - 66,061
+   * - 34
+     - 12-24 00:33
+     - b2d9283
+     - slice
+     - global-route stage with a 10 ps margin, then route, ECO and final, extracted; SIGNOFF PASS
+     - +20.0
+     - 0
+     - +13.9 (SS), +5.7 (FF)
+     - 0
+     - 0
+     - 66,078
+   * - 34
+     - 12-24 00:45
+     - b2d9283
+     - top
+     - placed on the taller slice
+     - -1.3
+     - -3
+     -
+     -
+     -
+     - 30,516
+   * - 34
+     - 12-24 01:00
+     - b2d9283
+     - top
+     - tree stage
+     - -51.8
+     -
+     - +10.1 (SS), +9.9 (FF)
+     -
+     -
+     - 36,667
 
-Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 12, final, with fillers,
+Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 34, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
 (run 4, global placement, before repair), ``tmu_top_placed.png`` (run 5, placed),
 ``tmu_top_cts.png`` (run 11, after the tree stage with the slices on their own chains) and
