@@ -164,15 +164,54 @@ command draws them. The slice's flow files are those of f9c7500, run at 12 threa
 What does not repeat, and what was not run
 ------------------------------------------
 
-Synthesis does not repeat. Three runs of the same files gave three netlists with the same
-55,849 cells and area but about 6,100 lines apart, in which buffers of wire-to-wire
-assignments join other nets: run 34's own, a second in this checkout with another build folder,
-and the one that CI built in a clone. The cause was not traced. A clean ``make`` therefore builds
-another slice netlist than run 34's and places and routes it differently, so this pass rests on
-run 34's database and is not shown to repeat. CI's global placement of the slice, on its own
-netlist, read -65.7 ps against this run's -99.5 ps.
+Synthesis does not repeat. Five runs of the same files (run 34's own, one more in this checkout,
+the one that CI built in a clone, and two with the front end's parser on one thread) gave five
+netlists with the same 55,849 cells and area. Every difference lies among the 10,562 buffers that
+``insbuf`` puts on wire-to-wire assignments: each run has the same 10,562 pairs of driving and
+driven net, on other instance names and in another order. So the netlists are the same circuit,
+but the placer sees another instance order and places and routes it differently. The parser's
+threads are not the cause, and the cause inside synthesis was not found. A clean ``make``
+therefore builds another slice than run 34's, so this pass rests on run 34's database and is not
+shown to repeat. CI's global placement of the slice, on its own netlist, read -65.7 ps against
+this run's -99.5 ps.
 
 The scan shift, flat timing and figures scripts were not run, since they need the top's final
-database. The top on these slice views was placed (-1.3 ps, 30,516 cells) and its tree stage
-ended at -51.8 ps with hold met at both corners (36,667 cells); its global-route stage was still
-running when this record was written.
+database.
+
+The top
+-------
+
+The top was built on these slice views from its floorplan, at 12 threads, with the die 8.64 um
+taller. Its floorplan check passes (channels 11.88 um, 1,128 pins on their sides, 16 chains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (endpoints)
+     - Hold SS / FF
+     - Cells
+     - Other
+   * - Placed
+     - -1.3 ps
+     -
+     - 30,516
+     -
+   * - Tree stage
+     - -51.8 ps
+     - +10.1 / +9.9 ps
+     - 36,667
+     -
+   * - Global-route stage
+     - -61.8 ps (69)
+     - +12.6 / +10.0 ps
+     - 38,363
+     - 78 slew misses, 1 capacitance miss, TNS -1,220 ps
+
+Its global-route stage took about 50 minutes, against 3 h 35 min in run 33, and ends 55 ps
+better. While it ran, a second ``make`` started by mistake in the same build folder began another
+global route of the top. It was stopped, and on stopping it deleted the stage's database, which
+the first run had written and from which its detailed route had already started. The stage's log
+holds the lines of both runs, and the first route's summary is the second run's. Any later
+``make`` of the top repeats the global-route stage. The detailed route was still running when
+this record was written.

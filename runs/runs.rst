@@ -1209,6 +1209,17 @@ them. Records are beside this table.
      -
      -
      - 36,667
+   * - 34
+     - 12-24 01:52
+     - b2d9283
+     - top
+     - global-route stage
+     - -61.8
+     - -1,220
+     - +12.6 (SS), +10.0 (FF)
+     - 0
+     -
+     - 38,363
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 34, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

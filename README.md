@@ -61,14 +61,16 @@ repeats exactly only at one thread count.
 
 `tmu_slice` passes its whole sign-off run (`SIGNOFF PASS`, run 34) on floorplan A, 165.24 x
 173.88 um, starting at 49.8%. That database was built by `make` at 12 threads with the flow files
-of f9c7500. Synthesis does not repeat, though: three runs of the same files gave netlists with
-the same cells and area but different connections of about 6,100 buffers' nets, for a cause not
-yet found. A clean `make` therefore builds another slice netlist than run 34's, so the pass is of
+of f9c7500. Synthesis does not repeat, though: every run of the same files gives the same
+circuit, but the 10,562 buffers that synthesis puts on wire-to-wire assignments come out under
+other instance names and in another order, for a cause not yet found, and the placer then places
+them differently. A clean `make` therefore builds another slice than run 34's, so the pass is of
 a database that the committed flow does not rebuild exactly, and it is not shown to repeat.
 
 Open:
-- The top on the current floorplan is placed and through its tree stage (run 34, -51.8 ps, hold
-  met) and has not been routed or signed off. Its rows in signoff/pending give run 20's figures,
+- The top on the current floorplan ends its global-route stage at -61.8 ps (69 endpoints) with
+  hold met, 78 slew misses and no overflow (run 34), and has not been detailed-routed or signed
+  off. Its rows in signoff/pending give run 20's figures,
   from the older floorplan and a database outside the make chain; runs 21 to 33 in runs/ trace
   its timing and routing since.
 - The scan shift, flat timing and figures scripts need the top's final database, so they have not
