@@ -164,16 +164,17 @@ command draws them. The slice's flow files are those of f9c7500, run at 12 threa
 What does not repeat, and what was not run
 ------------------------------------------
 
-Synthesis does not repeat. Five runs of the same files (run 34's own, one more in this checkout,
-the one that CI built in a clone, and two with the front end's parser on one thread) gave five
-netlists with the same 55,849 cells and area. Every difference lies among the 10,562 buffers that
-``insbuf`` puts on wire-to-wire assignments: each run has the same 10,562 pairs of driving and
-driven net, on other instance names and in another order. So the netlists are the same circuit,
-but the placer sees another instance order and places and routes it differently. The parser's
-threads are not the cause, and the cause inside synthesis was not found. A clean ``make``
-therefore builds another slice than run 34's, so this pass rests on run 34's database and is not
-shown to repeat. CI's global placement of the slice, on its own netlist, read -65.7 ps against
-this run's -99.5 ps.
+Synthesis does not repeat. Seven runs of the same files (run 34's own, one more in this checkout,
+the one that CI built in a clone, two with the front end's parser on one thread and two under
+``setarch -R``) gave seven netlists with the same 55,849 cells and area. Every difference lies among
+the 10,562 buffers that ``insbuf`` puts on wire-to-wire assignments: each run has the same 10,562
+pairs of driving and driven net, on other instance names and in another order. So the netlists are
+the same circuit, but the placer sees another instance order and places and routes it differently.
+Neither the parser's threads nor address randomization is the cause (the runs under ``setarch -R``
+differ the same way), and the cause inside synthesis was not found. A clean ``make`` therefore
+builds another slice than run 34's, so this pass rests on run 34's database and is not shown to
+repeat. CI's global placement of the slice, on its own netlist, read -65.7 ps against this run's
+-99.5 ps.
 
 The scan shift, flat timing and figures scripts were not run, since they need the top's final
 database.
