@@ -50,12 +50,13 @@ endef
 
 # Synthesis
 $(BUILD)/%/synth.inputs: FORCE
-	$(call stamp,$(RTL_$*) $(BLACKBOX_$*) flow/synth.tcl flow/abc_delay.script flow/platform.tcl flow/$*/config.tcl)
+	$(call stamp,$(RTL_$*) $(BLACKBOX_$*) flow/synth.tcl flow/synth_netlist.tcl flow/abc_delay.script flow/platform.tcl flow/$*/config.tcl)
 
 $(BUILD)/tmu_top/synth.inputs: $(BLACKBOX_tmu_top)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	DESIGN=$* BUILD_DIR=$(BUILD)/$* RTL_FILES="$(RTL_$*)" $(YOSYS) flow/synth.tcl -l $(BUILD)/$*/synth.log > /dev/null
+	DESIGN=$* BUILD_DIR=$(BUILD)/$* $(YOSYS) flow/synth_netlist.tcl -l $(BUILD)/$*/synth_netlist.log > /dev/null
 	@grep -E "cells$$|Chip area" $(BUILD)/$*/synth_stat.txt
 
 # Floorplan with scan flops, macros, taps and pins

@@ -66,17 +66,7 @@ foreach module $synth_keep_modules {
 }
 flatten
 
-# Netlist clean-up
-splitnets
-opt_clean -purge
-hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
-insbuf -buf $buffer_cell A Y
-check -assert -mapped
-
-# Reports and netlist
-set stat_args {}
-foreach lib [concat $slow_libraries $macro_libraries] {
-  lappend stat_args -liberty $lib
-}
-tee -o $out_dir/synth_stat.txt stat {*}$stat_args
-write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
+# The clean-up runs in a process of its own. Run in this one, after abc, it ordered the
+# split wires differently from run to run, and insbuf then put the same buffers on other
+# instance names, which changes placement.
+write_rtlil $out_dir/synth_flat.il
