@@ -66,7 +66,9 @@ foreach module $synth_keep_modules {
 }
 flatten
 
-# The clean-up runs in a process of its own. Run in this one, after abc, it ordered the
-# split wires differently from run to run, and insbuf then put the same buffers on other
-# instance names, which changes placement.
+# Bits of each bus as wires of their own, sorted by name. splitnets creates them in the
+# order of their memory addresses, and unsorted they put insbuf's buffers on other instance
+# names from run to run. The clean-up then starts from the file in a process of its own.
+splitnets
+sort
 write_rtlil $out_dir/synth_flat.il

@@ -1,4 +1,4 @@
-# Netlist clean-up of one level's flat mapped design
+# Netlist of one level from its flat mapped design
 yosys -import
 source flow/platform.tcl
 source flow/$::env(DESIGN)/config.tcl
@@ -11,8 +11,7 @@ foreach lib [concat $slow_libraries $macro_libraries] {
 }
 read_rtlil $out_dir/synth_flat.il
 
-# Netlist clean-up
-splitnets
+# Tie cells and assignment buffers
 opt_clean -purge
 hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 insbuf -buf $buffer_cell A Y
