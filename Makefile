@@ -61,12 +61,14 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 
 # Floorplan with scan flops, macros, taps and pins
 $(BUILD)/%/floorplan.inputs: $(BUILD)/%/synth.v FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/$*/config.tcl flow/$*/floorplan.tcl)
+	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/$*/config.tcl flow/$*/floorplan.tcl \
+	  $(BLOCK_LEF_$*))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
 	$(call openroad_stage,$*,flow/$*/floorplan.tcl,floorplan)
 
-$(BUILD)/tmu_top/floorplan.inputs: $(SLICE_VIEWS) $(BUILD)/tmu_top/tmu_slice_top.lef
+BLOCK_LEF_tmu_top := $(BUILD)/tmu_top/tmu_slice_top.lef
+$(BUILD)/tmu_top/floorplan.inputs: $(SLICE_VIEWS) $(BLOCK_LEF_tmu_top)
 
 # The slice's LEF as the top reads it, with its M6 obstruction moved into the top's floorplan
 $(BUILD)/tmu_top/tmu_slice_top.lef: $(BUILD)/tmu_slice/tmu_slice.lef flow/block_lef.py
@@ -80,10 +82,11 @@ $(BUILD)/%/pdn.inputs: $(BUILD)/%/floorplan.odb FORCE
 $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.inputs
 	$(call openroad_stage,$*,flow/$*/pdn.tcl,pdn)
 
-# Global placement and scan chains
+# Global placement and scan chains. Placement is timing-driven, so a block's views count
+# from here on.
 $(BUILD)/%/place_global.inputs: $(BUILD)/%/pdn.odb FORCE
 	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/fanout_tree.tcl flow/$*/config.tcl \
-	  flow/place_global.tcl flow/layout_report.tcl $(wildcard flow/$*/clear_macros.tcl))
+	  flow/place_global.tcl flow/layout_report.tcl $(wildcard flow/$*/clear_macros.tcl) $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/place_global.odb: $(BUILD)/%/place_global.inputs
 	$(call openroad_stage,$*,flow/place_global.tcl,place_global)
@@ -99,14 +102,15 @@ $(BUILD)/%/layout_global.json: $(BUILD)/%/place_global.odb
 # Repair of the global placement
 $(BUILD)/%/place_repaired.inputs: $(BUILD)/%/place_global.odb FORCE
 	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_repair.tcl $(wildcard flow/$*/clear_macros.tcl) \
-	  $(wildcard flow/$*/slice_registers.tcl))
+	  $(wildcard flow/$*/slice_registers.tcl) $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/place_repaired.odb: $(BUILD)/%/place_repaired.inputs
 	$(call openroad_stage,$*,flow/place_repair.tcl,place_repaired)
 
 # Detailed placement
 $(BUILD)/%/placed.inputs: $(BUILD)/%/place_repaired.odb FORCE
-	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_detail.tcl $(wildcard flow/$*/clear_macros.tcl))
+	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/$*/config.tcl flow/place_detail.tcl $(wildcard flow/$*/clear_macros.tcl) \
+	  $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/placed.odb: $(BUILD)/%/placed.inputs
 	$(call openroad_stage,$*,flow/place_detail.tcl,placed)
@@ -114,7 +118,7 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/placed.inputs
 # Timing and layout reports of the placed level
 $(BUILD)/%/report.inputs: $(BUILD)/%/placed.odb FORCE
 	$(call stamp,$< $(SDC_$*) $(FLOW_COMMON) flow/scan.tcl flow/$*/config.tcl flow/report_placed.tcl \
-	  flow/layout_report.tcl)
+	  flow/layout_report.tcl $(BLOCK_VIEWS_$*))
 
 $(BUILD)/%/layout.json: $(BUILD)/%/report.inputs
 	$(call openroad_stage,$*,flow/report_placed.tcl,report)
