@@ -79,7 +79,16 @@ if {!$swap_only} {
   repair_design_all_modes -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
   # Buffer removal stays off: on run 31's routed slice it crashed repair_timing (a segmentation
   # fault in its slew estimate after buffer removal, behind RSZ-0075 warnings)
-  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps -skip_buffer_removal
+  # Rebuffering can stop with RSZ-0074, when a net's global route does not reach all of its
+  # pins (run 35's slice). The repair then goes on from there without new buffers.
+  set setup_args [list -setup -repair_tns 100 -setup_margin $eco_setup_margin_ps -skip_buffer_removal]
+  if {[catch {repair_timing {*}$setup_args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "ECO: setup repair stopped ($message), repeated without buffering"
+    repair_timing {*}$setup_args -skip_buffering
+  }
   repair_hold $hold_margin_ps 5
 }
 set after [netlist_signature]
