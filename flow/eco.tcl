@@ -69,12 +69,80 @@ if {[info exists eco_swap_only_below_ps] && [llength $violation_nets] == 0} {
   }
 }
 
+# Registers left on a branch net of the clock tree see that branch's slow far-end edge. Run 35's
+# slice had a register 64 um west of its branch buffer at 87 ps of clock slew at TT, against a limit
+# of 60 ps. A level that sets eco_retap_branch_registers moves each such register to the nearest
+# leaf buffer on the same branch net, inside the incremental route so that both nets are routed
+# again. The repair then sees its later clock.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] == "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc retap_branch_registers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net == "NULL" || [$net getFirstOutput] == "NULL"} {
+      continue
+    }
+    if {![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$load getMaster] getName]]} {
+        continue
+      }
+      set output [[$load findITerm Y] getNet]
+      if {$output == "NULL" || ![drives_registers $output]} {
+        continue
+      }
+      lassign [$load getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best == "" || $distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+    if {$best == ""} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "ECO: %s moved from %s to %s, %.1f um away" [$inst getName] [$net getName] \
+      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr moved
+  }
+  return $moved
+}
+
 # Slew, capacitance, setup and hold, recorded for incremental global route. Setup and slew get
 # margins because the reroute below moves every wire: with none, run 10's slice came out of it
 # 5.7 ps short of setup and 1.3 ps over the slew limit.
 set before [netlist_signature]
 set pins_before [net_pins]
 global_route -start_incremental
+set retapped 0
+if {[info exists eco_retap_branch_registers] && $eco_retap_branch_registers} {
+  set retapped [retap_branch_registers]
+  puts "ECO: $retapped registers moved from branch nets of the clock tree"
+  if {$retapped > 0} {
+    set swap_only 0
+  }
+}
 if {!$swap_only} {
   repair_design_all_modes -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
   # Buffer removal stays off: on run 31's routed slice it crashed repair_timing (a segmentation
@@ -93,7 +161,7 @@ if {!$swap_only} {
 }
 set after [netlist_signature]
 
-if {$after == $before && [llength $violation_nets] == 0} {
+if {$after == $before && $retapped == 0 && [llength $violation_nets] == 0} {
   global_route -end_incremental
   puts "ECO: nothing to repair"
 } else {
