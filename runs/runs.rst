@@ -1220,8 +1220,63 @@ them. Records are beside this table.
      - 0
      -
      - 38,363
+   * - 35
+     - 12-24 02:57
+     - b2d9283
+     - slice
+     - synthesis, netlist clean-up in its own process
+     -
+     -
+     -
+     -
+     -
+     - 55,849
+   * - 35
+     - 12-24 03:11
+     - b2d9283
+     - slice
+     - placed
+     - -2.3
+     - -14
+     -
+     -
+     -
+     - 59,374
+   * - 35
+     - 12-24 03:52
+     - b2d9283
+     - slice
+     - global-route stage, then detailed route, extracted
+     - -66.3
+     - -669
+     - +13.6 (SS), +0.9 (FF)
+     - 0
+     - 0
+     - 67,847
+   * - 35
+     - 12-24 04:38
+     - b2d9283
+     - slice
+     - ECO (setup repair again without buffering after RSZ-0074), final, extracted; SIGNOFF FAIL on 2 clock pins' slew at TT
+     - +10.1
+     - 0
+     - +11.6 (SS), +6.1 (FF)
+     - 0
+     - 0
+     - 67,862
+   * - 35
+     - 12-24 05:52
+     - b2d9283
+     - slice
+     - the same ECO with three registers moved off branch nets of the tree, final, extracted; SIGNOFF PASS
+     - +7.7
+     - 0
+     - +11.9 (SS), +3.2 (FF)
+     - 0
+     - 0
+     - 67,862
 
-Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 34, final, with fillers,
+Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 35, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
 (run 4, global placement, before repair), ``tmu_top_placed.png`` (run 5, placed),
 ``tmu_top_cts.png`` (run 11, after the tree stage with the slices on their own chains) and

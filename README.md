@@ -10,7 +10,7 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 
 <img src="runs/tmu_slice_routed.png" width="300" alt="tmu_slice routed with fillers: four texel banks in a row near the south edge, tag SRAMs above them, logic around and north of them">
 
-`tmu_slice` routed on floorplan A (run 34 in runs/, RTL of b2d9283), drawn by `flow/picture.py`
+`tmu_slice` routed on floorplan A (run 35 in runs/, RTL of b2d9283), drawn by `flow/picture.py`
 from its final DEF: 165.2 x 173.9 um, the four 256x128 texel banks in a row near the south edge
 with their lanes to the west of each, the four tag SRAMs above them. The top on the current
 floorplan, 440.9 x 416.9 um with its notch, has not been routed. Its latest routed picture,
@@ -28,24 +28,24 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Sampler clock, `tmu_slice` | 888 ps | sign-off WNS +20.0 ps at SS | run 34 |
+| Sampler clock, `tmu_slice` | 888 ps | sign-off WNS +5.9 ps at SS | run 35 |
 | Sampler clock, `tmu_top` | 888 ps | sign-off WNS -363.2 ps at SS (1,513 endpoints), worst inside the front's collector; flat with the slices' netlists -396.7 ps, on the fill bus into `u_slice2` | run 20 |
-| Hold, slice | met at SS and FF | met at sign-off: +13.9 ps at SS, +5.7 ps at FF | run 34 |
+| Hold, slice | met at SS and FF | met at sign-off: +11.9 ps at SS, +3.2 ps at FF | run 35 |
 | Hold, top | met at SS and FF | sign-off -111.7 ps SS, -151.3 ps FF (506 endpoints), worst from `u_slice0` into the collector; flat -117.1 ps SS, -154.5 ps FF | run 20 |
-| Slew, capacitance | Liberty limits | slice: met at sign-off (run 34); top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 20 and 34 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations (run 34); sign-off's routing, DRC (on 62 of 306 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 19, 20 and 34 |
+| Slew, capacitance | Liberty limits | slice: met at sign-off, register clock slew 43.0 ps at TT against 60 ps (run 35); top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 20 and 35 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations (run 35); sign-off's routing, DRC (on 62 of 306 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 19, 20 and 35 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Sampler rate, a quad per sampler clock | one row per sampler cycle, also after slices drift apart | 100.01 rows per 100 sampler cycles over whole phases, 100.06 over the first 8 rows after a miss (floors 97.87 and 95, from the measurement error); 91.15 before the credit change | bench `drain` at 372f7f5 |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d and again at b2d9283 |
 | Staging read to farthest bank write | at most 5 cycles | 4 (north slices, through their relays), 3 (south slices), from the edge at which the staging SRAMs take the read address to the edge at which the banks take the write | latency script at b2d9283 |
-| Slice starting utilization | 50% | 49.8% (cells with taps, and macros, over the core), 50.7% after global placement | run 34, `scripts/check_floorplan.py` |
-| Channels between slices | at most 12 um | 11.88 um | run 34's placed top, `scripts/check_floorplan.py` |
+| Slice starting utilization | 50% | 49.8% (cells with taps, and macros, over the core) | run 35, `scripts/check_floorplan.py` |
+| Channels between slices | at most 12 um | 11.88 um | run 35's placed top, `scripts/check_floorplan.py` |
 | SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% of the final top's own cells, 2.9% for the design (321,487 cells) | runs 12 and 20, `scripts/figures.py` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.3 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 34 and 20 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 66,078 in the routed slice (run 34), 38,695 in run 19's routed top | runs 10, 19, 25 and 34 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.5 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 35 and 20 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 67,862 in the routed slice (run 35), 38,695 in run 19's routed top | runs 10, 19, 25 and 35 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 19 (28 and 19 at eafca56), slice 30 and 18 | top 6fc5d0d, slice eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in run 34, all 27 applicable checks, port skew 26.3 ps against 44.4 ps; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 20 and 34 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in run 35, all 27 applicable checks, port skew 21.2 ps against 44.4 ps; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 20 and 35 |
 
 ## Status
 
@@ -57,15 +57,12 @@ fill victim (run 11), the collector's row write and result credits (run 23) and 
 slices' fill relays (run 25). Both levels are built from the RTL of b2d9283.
 
 `make` runs every stage at 12 threads, which the Makefile pins, because a route or a repair
-repeats exactly only at one thread count.
+repeats exactly only at one thread count. Synthesis gives the same netlist from run to run and
+in build folders of different paths (run 35).
 
-`tmu_slice` passes its whole sign-off run (`SIGNOFF PASS`, run 34) on floorplan A, 165.24 x
-173.88 um, starting at 49.8%. That database was built by `make` at 12 threads with the flow files
-of f9c7500. Synthesis does not repeat, though: every run of the same files gives the same
-circuit, but the 10,562 buffers that synthesis puts on wire-to-wire assignments come out under
-other instance names and in another order, for a cause not yet found, and the placer then places
-them differently. A clean `make` therefore builds another slice than run 34's, so the pass is of
-a database that the committed flow does not rebuild exactly, and it is not shown to repeat.
+`tmu_slice` passes its whole sign-off run (`SIGNOFF PASS`, run 35) on floorplan A, 165.24 x
+173.88 um, starting at 49.8%. That database was built by `make` from synthesis at 12 threads
+with the flow files of 82e34b4. A second clean build has not been run to compare databases.
 
 Open:
 - The top on the current floorplan ends its global-route stage at -61.8 ps (69 endpoints) with
@@ -74,8 +71,7 @@ Open:
   from the older floorplan and a database outside the make chain; runs 21 to 33 in runs/ trace
   its timing and routing since.
 - The scan shift, flat timing and figures scripts need the top's final database, so they have not
-  run on the current floorplan. The floorplan check passes on both placed levels (run 34).
-- Synthesis does not repeat (above).
+  run on the current floorplan. The floorplan check passes on both placed levels (run 35).
 - Floorplan B is not started.
 
 ## Tools
