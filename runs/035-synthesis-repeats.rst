@@ -210,3 +210,66 @@ Neither the SRAM twin's feed nor the legalization move in the global-route stage
 changed, and the hold margin at FF is 3.2 ps where flat timing at the top has read hold inside a
 block 4 to 6 ps worse than alone. All three are listed in the README as weaknesses of this
 build. No second clean build of the slice was run to compare its database with this one.
+
+The top
+-------
+
+The top was built twice from its synthesis, which the new clean-up also changes. The first build
+used the slice's views from the first final database, before the registers were moved off the
+branch nets. The second used the views of the signed-off slice, whose earliest register is 14.6 ps
+later, in the second checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - On the first slice views
+     - On the signed-off slice's views
+   * - Placed
+     - -1.0 ps, 30,524 cells
+     - -2.2 ps, 30,510 cells
+   * - Tree stage
+     - -39.3 ps (39), hold +10.2 / +5.9 ps, 36,522 cells
+     - -31.2 ps (31), hold +10.1 / +8.9 ps, 37,272 cells
+   * - First global route
+     - -551.0 ps (583), hold -14.4 / -19.2 ps
+     - -766.9 ps (592), hold -28.3 / -11.6 ps
+   * - Global-route stage
+     - -169.0 ps (624), hold -1.9 / -33.9 ps, 38,559 cells
+     - -361.7 ps (85), hold +5.7 / -0.4 ps, 39,137 cells
+
+The floorplan check passes on the first build's placed top (channels 11.88 um, 1,128 pins on
+their sides, 16 chains). The first build's second repair left -41.4 ps, and hold met at its 10 ps
+margin. Clearing the macros' keep-outs then moved 95 cells, legalization moved one by 21.9 um,
+and the incremental route ended the stage at -169.0 ps with 144 hold misses at FF. Its detailed
+route was stopped at once, since it would have started that far from timing. The second build's
+first repair left -403.8 ps and its second -353.1 ps, both at ``u_front.slot_data``, and its
+stage ended at -361.7 ps with 72 slew misses. Its detailed route was stopped too.
+
+Timed on placement parasitics, that stage's worst path runs from ``u_front.request_read_address``
+to ``u_front.slot_data``, and two causes add up on it. The front's registers on the register tree
+are clocked about 140 ps after the slot registers behind their clock gates, in the tree stage
+already. The register tree's root has two delay buffers, one of them 101 ps behind a wire
+buffer, which the gated tree does not have::
+
+     2   22.1   21.6  213.4 ^ wire24049/Y (BUFx6f_ASAP7_75t_SL)
+     1    2.7  101.3  314.7 ^ delaybuf_0_/Y (BUFx12f_ASAP7_75t_L)
+    11    7.5  130.1  672.1 ^ clkbuf_leaf_3_clk_smp_regs/Y (BUFx8_ASAP7_75t_L)
+                 0.4  672.4 ^ u_front.request_read_address[2]$_SDFF_PN0_/CLK (SDFHx4_ASAP7_75t_SL)
+   ...
+    12    5.8   32.3 1418.7 ^ u_front.u_request_read.u_slot_gate.u_icg_group28/GCLK (ICGx4_ASAP7_75t_L)
+
+At the tree stage the path met with +18.4 ps (``slot_data[303]``). The second build's tree
+stage clocks ``request_read_address[2]`` at 730.6 ps, through a retap chain of its own
+(``clkbuf_retap_clkbuf_leaf_4_clk_smp_regs_0``), against 538.5 ps at ``slot_data[305]``, and
+that path met by +4.0 ps. By the end of the first build's global-route stage the data path
+through the west column's request entries had grown by about 150 ps, through repeaters that
+drive long wires after legalization (186.6 ps at ``wire21372``). The worst hold miss at FF,
+-5.9 ps on placement parasitics, runs from ``u_l2_side.fill_data`` to a fill relay register
+clocked 98 ps later. None of this has been changed yet.
+
+Not done
+--------
+
+Neither top was detailed-routed, so the ECO, GDS, the top's sign-off run, flat timing, the scan
+shift and the figures script did not run on the current floorplan.

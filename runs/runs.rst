@@ -1275,6 +1275,28 @@ them. Records are beside this table.
      - 0
      - 0
      - 67,862
+   * - 35
+     - 12-24 06:20
+     - b2d9283
+     - top
+     - global-route stage on the first slice views; detailed route stopped
+     - -169.0
+     - -28,020
+     - -1.9 (SS), -33.9 (FF)
+     - 0
+     -
+     - 38,559
+   * - 35
+     - 12-24 07:32
+     - b2d9283
+     - top
+     - global-route stage on the signed-off slice's views; detailed route stopped
+     - -361.7
+     - -3,545
+     - +5.7 (SS), -0.4 (FF)
+     - 0
+     -
+     - 39,137
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 35, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -65,14 +65,25 @@ in build folders of different paths (run 35).
 with the flow files of 82e34b4. A second clean build has not been run to compare databases.
 
 Open:
-- The top on the current floorplan ends its global-route stage at -61.8 ps (69 endpoints) with
-  hold met, 78 slew misses and no overflow (run 34), and has not been detailed-routed or signed
-  off. Its rows in signoff/pending give run 20's figures,
-  from the older floorplan and a database outside the make chain; runs 21 to 33 in runs/ trace
-  its timing and routing since.
+- The top on the current floorplan has not been detailed-routed or signed off. Built on the
+  signed-off slice's views, its global-route stage ends at -361.7 ps (85 endpoints) with 72 slew
+  misses (run 35). The front's
+  request read registers are clocked 140 to 190 ps after the slot registers behind their clock
+  gates, and legalization after the stage's last repair lengthens the request data paths. Both are described in the run's
+  record and not yet mended. The top's rows in signoff/pending still give run 20's sign-off
+  figures, from the older floorplan and a database outside the make chain.
 - The scan shift, flat timing and figures scripts need the top's final database, so they have not
   run on the current floorplan. The floorplan check passes on both placed levels (run 35).
 - Floorplan B is not started.
+
+Weaknesses of the signed-off slice (run 35):
+- The clock of the tag SRAM `u_tag.g_way[0]` arrives 65 ps after the registers' mean, because
+  its buffer hangs on a branch net of the tree whose driver is about 120 um away.
+- Legalization after the global-route stage's last repair moved a cell by 23.9 um, and the stage
+  ended at -72.9 ps. The ECO repaired it, after its setup repair had stopped with RSZ-0074 and
+  was repeated without buffering.
+- Hold at FF is +3.2 ps, a thin margin for flat timing across the hierarchy, which has not yet
+  run on this slice.
 
 ## Tools
 
