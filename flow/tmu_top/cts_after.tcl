@@ -21,3 +21,14 @@ if {[llength $early_pins] > 0} {
   $tap setPlacementStatus PLACED
   puts "Clock tree: [llength $early_pins] clock pins on the early tap from $early_clock_source"
 }
+
+# Leaves balanced once every chain is hung, up to the 80th percentile of the registers and
+# within 10 ps of it. The slices' clock pins count with their own insertion delay and the
+# SRAMs' with their lead.
+source flow/tmu_top/cts_balance.tcl
+set balance_offsets [dict create]
+set insertion [liberty_clock_tree_delay [lindex [dict get $block_libraries SS] 0] [lindex $block_clock_pins 0]]
+dict set balance_offsets $slice_master [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+foreach clock_port $clock_ports {
+  balance_leaves $clock_port $buffer_cell 80 10.0 6 $port_leads $balance_offsets $sram_clock_early_ps
+}
