@@ -1297,6 +1297,28 @@ them. Records are beside this table.
      - 0
      -
      - 39,137
+   * - 36
+     - 12-24 13:00
+     - b2d9283
+     - top
+     - tree stage with the leaf balance, signed-off slice's views
+     - -127.7
+     - -924
+     - +10.2 (SS), +7.2 (FF)
+     -
+     -
+     - 37,646
+   * - 36
+     - 12-24 13:33
+     - b2d9283
+     - top
+     - global-route stage; detailed route not started
+     - -87.0
+     - -2,444
+     - +10.7 (SS), +1.7 (FF)
+     - 0
+     -
+     - 39,224
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 35, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -66,12 +66,13 @@ with the flow files of 82e34b4. A second clean build has not been run to compare
 
 Open:
 - The top on the current floorplan has not been detailed-routed or signed off. Built on the
-  signed-off slice's views, its global-route stage ends at -361.7 ps (85 endpoints) with 72 slew
-  misses (run 35). The front's
-  request read registers are clocked 140 to 190 ps after the slot registers behind their clock
-  gates, and legalization after the stage's last repair lengthens the request data paths. Both are described in the run's
-  record and not yet mended. The top's rows in signoff/pending still give run 20's sign-off
-  figures, from the older floorplan and a database outside the make chain.
+  signed-off slice's views with the tree's leaf balance, its global-route stage ends at -87.0 ps
+  (141 endpoints) with hold +10.7 ps at SS and +1.7 ps at FF and 75 slew misses (run 36). The
+  sampler registers are clocked within 61 ps of each other at SS after the tree stage, but
+  `u_slice2`'s clock pin is 41.7 ps later than its target. Legalization after the stage's last
+  repair still costs about 50 ps (run 36), and that cause, named in run 35, is not yet mended.
+  The top's rows in signoff/pending still give run 20's sign-off figures, from the older
+  floorplan and a database outside the make chain, except the slack row.
 - The scan shift, flat timing and figures scripts need the top's final database, so they have not
   run on the current floorplan. The floorplan check passes on both placed levels (run 35).
 - Floorplan B is not started.
