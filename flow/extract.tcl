@@ -6,6 +6,19 @@ source flow/backend.tcl
 set stage $::env(STAGE)
 open_corners $build_dir/$stage.odb
 extract_parasitics -ext_model_file $rcx_rules
+
+# The date line is blanked, so that a stage whose stamp holds a SPEF runs again only when the
+# parasitics change, not each time they are extracted
 foreach corner $corner_names {
-  write_spef $build_dir/${stage}_$corner.spef
+  set spef_file $build_dir/${stage}_$corner.spef
+  write_spef $spef_file
+  set channel [open $spef_file]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} {
+    error "Extraction: $spef_file has no date line"
+  }
+  set channel [open $spef_file w]
+  puts -nonewline $channel $text
+  close $channel
 }

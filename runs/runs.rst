@@ -1319,6 +1319,28 @@ them. Records are beside this table.
      - 0
      -
      - 39,224
+   * - 37
+     - 12-24 17:57
+     - b2d9283
+     - top
+     - detailed route, on the global-route stage's parasitics
+     - -87.0
+     - -2,445
+     - +10.7 (SS), +1.7 (FF)
+     - 0
+     - 20
+     - 39,224
+   * - 37
+     - 12-24 19:49
+     - b2d9283
+     - top
+     - final, after the ECO and swaps, extracted
+     - -44.3
+     - -551
+     - +4.3 (SS), +2.5 (FF)
+     - 0
+     - 94
+     - 39,398
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 35, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``
@@ -1329,7 +1351,8 @@ and ``tmu_top_cts_17.png`` (run 17, after the tree stage, with the slice registe
 slices' band buffers under their pins along the band's top row) and ``tmu_top_routed_19.png``
 (run 19, detailed-routed, cell outlines only) and ``tmu_top_routed_24.png`` (run 24, the same for
 run 22's tree trial) and ``tmu_top_placed_33.png`` (run 33, placed, with the front crowded
-into the band's west half and the corner west of the descriptor SRAM).
+into the band's west half and the corner west of the descriptor SRAM) and ``tmu_top_routed_37.png``
+(run 37, final, with fillers, from its final DEF).
 
 RTL given as a time is the working tree at that time, between commits: the slice of 23:56 holds
 the first back-half restructure, and that of 00:23 the control restructure too (both committed

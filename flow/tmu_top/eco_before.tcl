@@ -1,8 +1,7 @@
-# Only the changed nets lose their wires. Run 19's ECO tried this with 3,029 changed cells and
-# met 11,265 violations a tenth into the router's first pass. On run 28's routed top, with three
-# nets' wires removed, that pass met 6, so the kept wires serve once the repair is small. With
-# 757 changed cells (run 29) it met 13,116 and the router ran out of memory in its seventh pass.
-set eco_reroute changed
+# Every signal wire is routed again, as the level's settings give. The changed nets alone could
+# not be routed once the repair had changed hundreds of cells: with 757 (run 29) the router ran
+# out of memory in its seventh pass, and with 467 (run 37) it stopped with DRT-1231, after which
+# the whole route in the same session ended with 7,963 violations.
 
 # M7 closed beside a slice's vertical edge wherever the detailed route left a violation inside
 # the slice. M6 is closed over the whole slice, so an M7 track within the edge has no way down,

@@ -13,39 +13,39 @@ partition, `tmu_slice`, and a shared top, `tmu_top`, with 36 SRAMs.
 `tmu_slice` routed on floorplan A (run 35 in runs/, RTL of b2d9283), drawn by `flow/picture.py`
 from its final DEF: 165.2 x 173.9 um, the four 256x128 texel banks in a row near the south edge
 with their lanes to the west of each, the four tag SRAMs above them. The top on the current
-floorplan, 440.9 x 416.9 um with its notch, has not been routed. Its latest routed picture,
-runs/tmu_top_routed_24.png (run 24, cell outlines only), is of the older floorplan with slices
-4.32 um shorter: the front logic in the band's west half, the west column, the staging SRAMs in
-the back column and the slices' interface registers along the band's top row.
+floorplan, 440.9 x 416.9 um with its notch, is drawn routed with fillers in
+runs/tmu_top_routed_37.png (run 37): the four slices, the notch at the north-east corner, the
+descriptor SRAM and the reorder buffer at the band's west end and the staging SRAMs in the back
+column.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
 100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. The
-top's figures come from run 20, on the older floorplan with slices 4.32 um shorter: run 19's
-detailed route taken through the final stage, GDS and a whole sign-off run without its ECO.
+top's figures come from run 37, the current floorplan routed through the ECO and GDS by `make`
+and judged by the sign-off command in subsets, not by one whole run.
 SRAM figures rest on typical-only Liberty, so they are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Sampler clock, `tmu_slice` | 888 ps | sign-off WNS +5.9 ps at SS | run 35 |
-| Sampler clock, `tmu_top` | 888 ps | sign-off WNS -363.2 ps at SS (1,513 endpoints), worst inside the front's collector; flat with the slices' netlists -396.7 ps, on the fill bus into `u_slice2` | run 20 |
+| Sampler clock, `tmu_top` | 888 ps | sign-off WNS -44.3 ps at SS (28 endpoints), from `u_slice2`'s credit output into the front's dispatch; flat with the slices' netlists -154.4 ps, on the fill relay into `u_slice2` | run 37 |
 | Hold, slice | met at SS and FF | met at sign-off: +11.9 ps at SS, +3.2 ps at FF | run 35 |
-| Hold, top | met at SS and FF | sign-off -111.7 ps SS, -151.3 ps FF (506 endpoints), worst from `u_slice0` into the collector; flat -117.1 ps SS, -154.5 ps FF | run 20 |
-| Slew, capacitance | Liberty limits | slice: met at sign-off, register clock slew 43.0 ps at TT against 60 ps (run 35); top: capacitance met, 990 pins over the slew limit at SS, worst at register-tree leaves in the back column | runs 20 and 35 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations (run 35); sign-off's routing, DRC (on 62 of 306 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 2 detailed-route violations (M6 shorts with `u_slice1`'s obstruction at its east edge), no antenna net; sign-off's LVS and DRC (on 369 of 1,845 windows) pass | runs 19, 20 and 35 |
+| Hold, top | met at SS and FF | sign-off: met at SS, -6.3 ps at FF from `scan_in[0]` into `u_slice0` (2 endpoints), -14.9 ps at FF in scan shift (14); flat +8.9 ps at SS, -5.3 ps at FF | run 37 |
+| Slew, capacitance | Liberty limits | slice: met at sign-off, register clock slew 43.0 ps at TT against 60 ps (run 35); top: capacitance met, 26 pins over the slew limit at SS, worst `wire24049/A` at 498 ps against 320 ps | runs 35 and 37 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations (run 35); sign-off's routing, DRC (on 62 of 306 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 94 violations left after the ECO's route, no antenna net; sign-off's LVS finds 14 shorts | runs 35 and 37 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Sampler rate, a quad per sampler clock | one row per sampler cycle, also after slices drift apart | 100.01 rows per 100 sampler cycles over whole phases, 100.06 over the first 8 rows after a miss (floors 97.87 and 95, from the measurement error); 91.15 before the credit change | bench `drain` at 372f7f5 |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d and again at b2d9283 |
 | Staging read to farthest bank write | at most 5 cycles | 4 (north slices, through their relays), 3 (south slices), from the edge at which the staging SRAMs take the read address to the edge at which the banks take the write | latency script at b2d9283 |
 | Slice starting utilization | 50% | 49.8% (cells with taps, and macros, over the core) | run 35, `scripts/check_floorplan.py` |
 | Channels between slices | at most 12 um | 11.88 um | run 35's placed top, `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 35% | 2.9% in the routed slice, 3.1% of the final top's own cells, 2.9% for the design (321,487 cells) | runs 12 and 20, `scripts/figures.py` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.5 mW; top VDD 2.32% (16.3 mV), a miss, and VSS 1.81% at 40.1 mW; both estimates on typical-only SRAM views | runs 35 and 20 |
-| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 67,862 in the routed slice (run 35), 38,695 in run 19's routed top | runs 10, 19, 25 and 35 |
+| SLVT share of cells | at most 35% | 4.4% in the routed slice, 3.4% of the final top's own cells, 4.3% for the design (310,846 cells) | runs 35 and 37, `scripts/figures.py` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.81% (5.7 mV) at sign-off's 55.5 mW; top VDD 2.39% (16.8 mV) and VSS 2.17% (15.2 mV), both misses, over the slices, each slice drawing 55.5 mW; both estimates on typical-only SRAM views | runs 35 and 37 |
+| Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 67,862 in the routed slice (run 35), 39,398 in the routed top (run 37) | runs 10, 25, 35 and 37 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 19 (28 and 19 at eafca56), slice 30 and 18 | top 6fc5d0d, slice eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in run 35, all 27 applicable checks, port skew 21.2 ps against 44.4 ps; top: SIGNOFF FAIL, 21 checks pass (LVS, DRC on 369 of 1,845 windows, equivalence, gate-level simulation among them), failing slack, electrical, clocks (port skew), ir, routing (2 shorts), crossings (mended since), macros (the slice's LEF read without its M6 obstruction), levels (no slice run in that build folder) and record | runs 20 and 35 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in run 35, all 27 applicable checks, port skew 21.2 ps against 44.4 ps; top: not signed off, judged in subsets in run 37, where 20 checks pass (equivalence, gate-level simulation, crossings, power, grid, corners, the SDC checks, levels among them) and slack, electrical, clocks (port skew 59.1 ps), ir, routing (94 violations), macros (the slice's LEF read without its M6 obstruction) are open and LVS fails (14 shorts) | runs 35 and 37 |
 
 ## Status
 
@@ -65,16 +65,20 @@ in build folders of different paths (run 35).
 with the flow files of 82e34b4. A second clean build has not been run to compare databases.
 
 Open:
-- The top on the current floorplan has not been detailed-routed or signed off. Built on the
-  signed-off slice's views with the tree's leaf balance, its global-route stage ends at -87.0 ps
-  (141 endpoints) with hold +10.7 ps at SS and +1.7 ps at FF and 75 slew misses (run 36). The
-  sampler registers are clocked within 61 ps of each other at SS after the tree stage, but
-  `u_slice2`'s clock pin is 41.7 ps later than its target. Legalization after the stage's last
-  repair still costs about 50 ps (run 36), and that cause, named in run 35, is not yet mended.
-  The top's rows in signoff/pending still give run 20's sign-off figures, from the older
-  floorplan and a database outside the make chain, except the slack row.
-- The scan shift, flat timing and figures scripts need the top's final database, so they have not
-  run on the current floorplan. The floorplan check passes on both placed levels (run 35).
+- The top is routed on the current floorplan by `make` through the ECO and GDS (run 37), but not
+  signed off. Sign-off ran in subsets, not as one whole run, so no record row exists. Setup is
+  -44.3 ps at SS (28 endpoints), worst from `u_slice2`, whose clock pin is 41.7 ps later than its
+  target. The ECO's route, which must end on its seventh pass to stay within memory, leaves 94
+  violations north of the descriptor SRAM, and LVS finds 14 shorts there. Port skew, slew, the
+  top's IR share and flat timing are also missed, with figures in signoff/pending.
+- The scan shift passes on both final netlists and the floorplan check on both placed levels
+  (run 37). Flat timing fails at -154.4 ps into `u_slice2`, where it finds 682.7 ps of wire delay
+  that the top's own timing at the slice pin does not show.
+- Legalization after the top's last global-route repair still costs about 50 ps (run 36).
+- The SPEF rules of the Makefile go by file dates, so a new checkout extracts every routed level
+  again. The SPEF's date line is now blanked, so the stages stamped with a SPEF run again only
+  when the parasitics change, but the first extraction with the blank line reruns each level's
+  ECO once.
 - Floorplan B is not started.
 
 Weaknesses of the signed-off slice (run 35):
@@ -83,8 +87,8 @@ Weaknesses of the signed-off slice (run 35):
 - Legalization after the global-route stage's last repair moved a cell by 23.9 um, and the stage
   ended at -72.9 ps. The ECO repaired it, after its setup repair had stopped with RSZ-0074 and
   was repeated without buffering.
-- Hold at FF is +3.2 ps, a thin margin for flat timing across the hierarchy, which has not yet
-  run on this slice.
+- Hold at FF is +3.2 ps, a thin margin for flat timing across the hierarchy. Flat timing with
+  run 37's top misses hold at FF by 5.3 ps, from `scan_in[0]` into `u_slice0`.
 
 ## Tools
 
