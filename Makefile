@@ -179,16 +179,38 @@ $(BUILD)/%/eco.inputs: $(BUILD)/%/route_detail.odb $(BUILD)/%/route_detail_SS.sp
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
 	$(call openroad_stage,$*,flow/eco.tcl,eco)
 
-# Threshold-flavour swaps found on the ECO's extracted wires
-$(BUILD)/%/vt_swaps.txt: $(BUILD)/%/eco.odb $(BUILD)/%/eco_SS.spef flow/swap.tcl $(FLOW_BACKEND) flow/%/config.tcl
-	$(call openroad_stage,$*,flow/swap.tcl,swap)
+# Route repair: the nets in the ECO route's violations routed again around the other wires
+$(BUILD)/%/route_repair.inputs: $(BUILD)/%/eco.odb FORCE
+	$(call stamp,$< $(BUILD)/$*/eco_drc.rpt $(FLOW_BACKEND) flow/$*/config.tcl flow/route_repair.tcl \
+	  flow/route_repair_round.tcl $(wildcard flow/$*/route_repair_*.tcl))
+
+$(BUILD)/%/route_repair.odb: $(BUILD)/%/route_repair.inputs
+	$(call openroad_stage,$*,flow/route_repair.tcl,route_repair)
+	@grep -E "^(eco_route_violations|round_|route_violations)" $(BUILD)/$*/route_repair.summary
+
+$(BUILD)/%/route_repair_SS.spef: $(BUILD)/%/route_repair.odb flow/extract.tcl
+	$(call openroad_stage,$*,flow/extract.tcl,extract_route_repair,STAGE=route_repair)
+
+$(BUILD)/%/route_repair_FF.spef $(BUILD)/%/route_repair_TT.spef: $(BUILD)/%/route_repair_SS.spef
+	@test -s $@
+
+# The routed database that the swap and final stages start from: the ECO's, or at a level whose
+# ECO route leaves violations, the route repair's
+ROUTED_tmu_slice := eco
+ROUTED_tmu_top := route_repair
+.SECONDEXPANSION:
+
+# Threshold-flavour swaps found on the routed database's extracted wires
+$(BUILD)/%/vt_swaps.txt: $(BUILD)/%/$$(ROUTED_$$*).odb $(BUILD)/%/$$(ROUTED_$$*)_SS.spef flow/swap.tcl \
+  $(FLOW_BACKEND) flow/%/config.tcl
+	$(call openroad_stage,$*,flow/swap.tcl,swap,ROUTED_STAGE=$(ROUTED_$*))
 
 # The swaps, fillers, final database, DEF and netlist
-$(BUILD)/%/final.inputs: $(BUILD)/%/eco.odb $(BUILD)/%/vt_swaps.txt FORCE
+$(BUILD)/%/final.inputs: $(BUILD)/%/$$(ROUTED_$$*).odb $(BUILD)/%/vt_swaps.txt FORCE
 	$(call stamp,$< $(BUILD)/$*/vt_swaps.txt $(FLOW_BACKEND) flow/$*/config.tcl flow/final.tcl)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.inputs
-	$(call openroad_stage,$*,flow/final.tcl,final)
+	$(call openroad_stage,$*,flow/final.tcl,final,ROUTED_STAGE=$(ROUTED_$*))
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 	@test -s $@
@@ -256,7 +278,7 @@ tmu_top: $(BUILD)/tmu_top/layout.json $(BUILD)/tmu_top/placed.png $(call FINAL_V
 
 # Stage targets: make tmu_slice-floorplan, tmu_slice-cts and so on
 STAGES := synth.v floorplan.odb pdn.odb place_global.odb place_repaired.odb placed.odb layout.json \
-  cts.odb route_global.odb route_detail.odb eco.odb final.odb
+  cts.odb route_global.odb route_detail.odb eco.odb route_repair.odb final.odb
 $(foreach level,tmu_slice tmu_top,$(foreach stage,$(STAGES),\
   $(eval $(level)-$(basename $(stage)): $(BUILD)/$(level)/$(stage))))
 .PHONY: $(foreach level,tmu_slice tmu_top,$(foreach stage,$(STAGES),$(level)-$(basename $(stage))))

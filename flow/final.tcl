@@ -1,9 +1,14 @@
 # Filler cells and the final database, DEF and netlist
 source flow/setup.tcl
 source flow/backend.tcl
-open_corners $build_dir/eco.odb
+# The routed stage is the ECO's unless the Makefile names the route repair's
+set routed_stage eco
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+open_corners $build_dir/$routed_stage.odb
 
-# Threshold-flavour swaps found by flow/swap.tcl on the ECO's extracted wires
+# Threshold-flavour swaps found by flow/swap.tcl on the routed stage's extracted wires
 set block [ord::get_db_block]
 set swaps [open $build_dir/vt_swaps.txt]
 set count 0

@@ -1,12 +1,17 @@
-# Threshold-flavour swaps for the setup misses that the ECO's reroute left, found on its
+# Threshold-flavour swaps for the setup misses that the routed database holds, found on its
 # extracted wires and written as a list for the final stage. A swap keeps each cell's outline and
 # pins, so no wire moves. The repair runs inside an incremental global route, since the swap
 # calls the router's bookkeeping (without one, swapMaster crashed there), and that route rips
 # the wires of every net that it marks, so this session writes no database.
 source flow/setup.tcl
 source flow/backend.tcl
-open_corners $build_dir/eco.odb
-read_stage_parasitics eco
+# The routed stage is the ECO's unless the Makefile names the route repair's
+set routed_stage eco
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+open_corners $build_dir/$routed_stage.odb
+read_stage_parasitics $routed_stage
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -116,7 +116,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make` | both levels from RTL to GDS, with the slice's abstract and timing views from its routed database |
-| `make tmu_slice-cts`, `make tmu_top-synth`, ... | one stage of one level (synth, floorplan, pdn, place_global, place_repaired, placed, cts, route_global, route_detail, eco, final, gds); stages rerun when their inputs' content changes |
+| `make tmu_slice-cts`, `make tmu_top-synth`, ... | one stage of one level (synth, floorplan, pdn, place_global, place_repaired, placed, cts, route_global, route_detail, eco, route_repair, final, gds); stages rerun when their inputs' content changes |
 | `make early-views` | the slice's LEF and Liberty from its tree-stage database, in build/early, for a top that starts before the slice is routed (figures on them are estimates) |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` on the slice and the top, and the own checks below |
 | `make scan-shift` | a shift through every scan chain of both levels' netlists |
