@@ -194,10 +194,11 @@ $(BUILD)/%/route_repair_SS.spef: $(BUILD)/%/route_repair.odb flow/extract.tcl
 $(BUILD)/%/route_repair_FF.spef $(BUILD)/%/route_repair_TT.spef: $(BUILD)/%/route_repair_SS.spef
 	@test -s $@
 
-# The routed database that the swap and final stages start from: the ECO's, or at a level whose
-# ECO route leaves violations, the route repair's
+# The routed database that the swap and final stages start from: the ECO's, or the route
+# repair's (make tmu_top-route_repair). No level's chain holds the repair yet: on the top it does
+# not clear the M7 violations beside the supply straps over the south slices (run 38).
 ROUTED_tmu_slice := eco
-ROUTED_tmu_top := route_repair
+ROUTED_tmu_top := eco
 .SECONDEXPANSION:
 
 # Threshold-flavour swaps found on the routed database's extracted wires

@@ -1341,6 +1341,17 @@ them. Records are beside this table.
      - 0
      - 94
      - 39,398
+   * - 38
+     - 12-26 15:50
+     - b2d9283
+     - top
+     - final, run 37's layout built again from the committed files; sign-off's DRC
+     - -44.3
+     - -551
+     - +4.3 (SS), +2.5 (FF)
+     - 0
+     - 94 (router); 9 sign-off markers in 5 rules, on 378 of 1,890 windows
+     - 39,398
 
 Pictures, drawn by ``flow/picture.py``: ``tmu_slice_routed.png`` (run 35, final, with fillers,
 from its final DEF), ``tmu_slice_placed.png`` (run 4, placed), ``tmu_top_place_global.png``

@@ -23,7 +23,8 @@ column.
 Figures come from the runs named in the last column (runs/runs.rst). Timing is at SS (0.63 V,
 100 C) with 5% OCV derates, the specification's uncertainty, scan flops and clock gates. The
 top's figures come from run 37, the current floorplan routed through the ECO and GDS by `make`
-and judged by the sign-off command in subsets, not by one whole run.
+and judged by the sign-off command in subsets, not by one whole run; its DRC comes from run 38,
+the same layout built again.
 SRAM figures rest on typical-only Liberty, so they are estimates.
 
 | Target | Specification | Measured | Where |
@@ -33,7 +34,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Hold, slice | met at SS and FF | met at sign-off: +11.9 ps at SS, +3.2 ps at FF | run 35 |
 | Hold, top | met at SS and FF | sign-off: met at SS, -6.3 ps at FF from `scan_in[0]` into `u_slice0` (2 endpoints), -14.9 ps at FF in scan shift (14); flat +8.9 ps at SS, -5.3 ps at FF | run 37 |
 | Slew, capacitance | Liberty limits | slice: met at sign-off, register clock slew 43.0 ps at TT against 60 ps (run 35); top: capacitance met, 26 pins over the slew limit at SS, worst `wire24049/A` at 498 ps against 320 ps | runs 35 and 37 |
-| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations (run 35); sign-off's routing, DRC (on 62 of 306 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 94 violations left after the ECO's route, no antenna net; sign-off's LVS finds 14 shorts | runs 35 and 37 |
+| Routing | no overflow, no DRC | slice: no overflow, 0 detailed-route violations (run 35); sign-off's routing, DRC (on 62 of 306 windows) and LVS (metal traced to the cells' pins, as ASAP7 has no LVS deck) pass; top: no overflow, 94 violations left after the ECO's route, no antenna net; sign-off's LVS finds 14 shorts (run 37) and its DRC 9 markers in five rules on 378 of 1,890 windows (run 38), all at the route's violations | runs 35, 37 and 38 |
 | Quad throughput, one-line hits | at least 99 per 100 shader cycles | 99.95 | bench `workload` at 4c6970d |
 | Sampler rate, a quad per sampler clock | one row per sampler cycle, also after slices drift apart | 100.01 rows per 100 sampler cycles over whole phases, 100.06 over the first 8 rows after a miss (floors 97.87 and 95, from the measurement error); 91.15 before the credit change | bench `drain` at 372f7f5 |
 | Hit latency | at most 18 sampler cycles, every hit | 12 (one-line 2x2) to 18 (4x4 on four lines, also with four uncached descriptors) | latency script at 4c6970d and again at b2d9283 |
@@ -45,7 +46,7 @@ SRAM figures rest on typical-only Liberty, so they are estimates.
 | Cells | 24,000 a slice, 16,000 at the top | 55,849 and 26,164 at synthesis (the top 23,664 before the collector change and the fill relays); 67,862 in the routed slice (run 35), 39,398 in the routed top (run 37) | runs 10, 25, 35 and 37 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | 4c6970d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 19 (28 and 19 at eafca56), slice 30 and 18 | top 6fc5d0d, slice eafca56 |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in run 35, all 27 applicable checks, port skew 21.2 ps against 44.4 ps; top: not signed off, judged in subsets in run 37, where 20 checks pass (equivalence, gate-level simulation, crossings, power, grid, corners, the SDC checks, levels among them) and slack, electrical, clocks (port skew 59.1 ps), ir, routing (94 violations), macros (the slice's LEF read without its M6 obstruction) are open and LVS fails (14 shorts) | runs 35 and 37 |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in run 35, all 27 applicable checks, port skew 21.2 ps against 44.4 ps; top: not signed off, judged in subsets in run 37, where 20 checks pass (equivalence, gate-level simulation, crossings, power, grid, corners, the SDC checks, levels among them) and slack, electrical, clocks (port skew 59.1 ps), ir, routing (94 violations), macros (the slice's LEF read without its M6 obstruction) are open and LVS fails (14 shorts); in run 38 its DRC fails on five rules, at the route's violations | runs 35, 37 and 38 |
 
 ## Status
 
@@ -62,15 +63,25 @@ in build folders of different paths (run 35).
 
 `tmu_slice` passes its whole sign-off run (`SIGNOFF PASS`, run 35) on floorplan A, 165.24 x
 173.88 um, starting at 49.8%. That database was built by `make` from synthesis at 12 threads
-with the flow files of 82e34b4. A second clean build has not been run to compare databases.
+with the flow files of 82e34b4. Run 38 built both levels again on another machine from the
+committed files, and every figure that the stages print came out as in runs 35 and 37; the
+databases themselves were not compared.
 
 Open:
 - The top is routed on the current floorplan by `make` through the ECO and GDS (run 37), but not
   signed off. Sign-off ran in subsets, not as one whole run, so no record row exists. Setup is
   -44.3 ps at SS (28 endpoints), worst from `u_slice2`, whose clock pin is 41.7 ps later than its
   target. The ECO's route, which must end on its seventh pass to stay within memory, leaves 94
-  violations north of the descriptor SRAM, and LVS finds 14 shorts there. Port skew, slew, the
-  top's IR share and flat timing are also missed, with figures in signoff/pending.
+  violations, most of them north of the descriptor SRAM, and LVS finds 14 shorts there. Sign-off's
+  DRC fails on five rules (M4.S.2, M7.AUX.3, M7.S.1, V4.S.1-2-3 and V5.S.1-2-3), with 9
+  markers on the 378 of the die's 1,890 windows that it checks, each at one of those violations
+  (run 38). Two of them are
+  north-slice fill relay wires on M7 over the south slices, on the tracks beside a supply strap:
+  one touches VSS, one lies 8 nm from VDD. Port skew, slew, the top's IR share and flat timing are
+  also missed, with figures in signoff/pending.
+- A route-repair stage after the ECO (`make tmu_top-route_repair`) routes the nets in the ECO
+  route's violations again. On the top it left 16 of the 94 after six passes, both M7 wires among
+  them, and its seventh pass ran out of memory (run 38), so no level's chain holds it yet.
 - The scan shift passes on both final netlists and the floorplan check on both placed levels
   (run 37). Flat timing fails at -154.4 ps into `u_slice2`, where it finds 682.7 ps of wire delay
   that the top's own timing at the slice pin does not show.
